@@ -192,8 +192,9 @@ s's bitmap of the key's interval in every one of the four fields.
 
 Each level-4 word also holds summary bits: for each of its four intervals, one bit for each slice and word. The
 bitmap word (s, w) of the four intervals is read only when the summary bit (s, w) is set in all four fields. A word
-that is not read counts as all zeros. Software must keep a summary bit at 1 whenever any field's bitmap word (s, w)
-of that interval has a rule bit set. A summary bit of 1 over an empty word is always safe.
+that is not read counts as all zeros. Software must keep field f's summary bit (s, w) of an interval at 1 whenever
+field f's bitmap word (s, w) of that interval has a rule bit set. A summary bit of 1 over an empty word is always
+safe.
 
 The result is the lowest r that matches. ``res_hit`` is 1 and ``res_index`` is r, or ``res_hit`` is 0 and
 ``res_index`` is 0 when no rule matches.

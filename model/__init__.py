@@ -1,0 +1,1 @@
+"""Tannate-ACL reference model."""
