@@ -182,9 +182,11 @@ With c1 to c4 the child numbers taken at levels 1 to 4:
 * the level-4 node is 16 c1 + 4 c2 + c3,
 * the interval is 64 c1 + 16 c2 + 4 c3 + c4.
 
-Software lays 255 sorted boundaries into the tree so that the interval is the number of boundaries that are less
-than or equal to v. The hardware does not check the order, and a tree that is not sorted gives whatever the walk
-above gives. Unused boundaries are set to the field's largest value.
+Software lays 255 sorted boundaries B0 to B254 into the tree so that the interval is the number of boundaries that
+are less than or equal to v. The level-1 node holds B63, B127 and B191, level-2 node m holds B(64m + 15),
+B(64m + 31) and B(64m + 47), level-3 node n holds B(16n + 3), B(16n + 7) and B(16n + 11), and level-4 node q holds
+B(4q), B(4q + 1) and B(4q + 2). The hardware does not check the order, and a tree that is not sorted gives whatever
+the walk above gives. Unused boundaries are set to the field's largest value.
 
 A rule r (0 to 959) lives in slice s = r / 240, word w = (r mod 240) / 120 and bit b = r mod 120. For each field
 and interval, each slice holds a 120-bit bitmap per word. Rule r matches a key when bit b of word w is set in slice
@@ -497,7 +499,7 @@ Modes
      - ``clk`` 888.8 ps, ``pclk`` 10 ns
    * - ``shift``
      - 1
-     - 1
+     - free
      - 0
      - ``clk`` 10 ns; the APB registers run on ``clk``
    * - ``mbist``

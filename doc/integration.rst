@@ -1,0 +1,208 @@
+Tannate-ACL integration notes
+=============================
+
+Tannate-ACL is delivered as one hard block, ``acl_top``, which contains its four slices and all 40 SRAM macros. It
+fills the strip between two match-action stages, takes keys on its west edge and sends results to the action stage
+on its east edge. Its ports, registers and commands are specified in *Tannate-ACL interface*, and its design in
+*Tannate-ACL specification*.
+
+Views
+-----
+
+The Makefile builds the views below from the routed databases of both levels.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed block with the slices merged in
+   * - LEF
+     - the abstract of ``acl_top`` with its pins, obstructions and supply pins
+   * - Liberty
+     - a timing model of ``acl_top`` for each sign-off corner, SS (0.63 V, 100 C) and FF
+   * - netlist
+     - gate-level Verilog of ``acl_top`` and ``acl_slice``
+   * - SPEF
+     - extracted parasitics of both levels for each corner
+   * - SDC
+     - constraints for each mode, ``func``, ``shift`` and ``mbist``
+
+The SRAM macros are the kit's ``fakeram7_64x256`` and ``fakeram_256x128``, and their own views come from the kit.
+Their timing views are typical only and are derated by 10% in sign-off, so the figures of the paths through them are
+estimates. Each macro's BIST result, the chain lengths and the timing in each mode of the delivered design are given
+in the test note that comes with the hand-off.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - west
+     - ``clk``, ``rst_n``, ``key_valid``, ``key_data``, ``key_tag``, ``pclk``, ``presetn``, the ``apb_*`` ports,
+       ``irq``, ``test_mode``, ``mbist_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - east
+     - ``res_valid``, ``res_hit``, ``res_index``, ``res_tag``, ``res_error``
+   * - north, south
+     - none
+
+The order of the pins along the west and east edges, and of the slice pins along the spine, is fixed by the flow.
+The floorplan script writes it into the hand-off LEF of each level, which is the reference for it.
+
+Keys and results
+----------------
+
+The block takes a key in any cycle and never stalls. The parser in front of it must leave at least one cycle
+without ``key_valid`` in every 32, because table writes and the background scrub run only in those cycles. Without
+them, commands and scrubbing wait, while lookups go on. A result whose ``res_error`` is high met an uncorrectable
+error, and its other bits are not to be trusted.
+
+Clocks and constraints
+----------------------
+
+.. list-table:: Constraints by mode
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Constants
+     - Port delays
+   * - ``func``
+     - 888.8 ps
+     - 10 ns, asynchronous to ``clk``
+     - ``test_mode`` 0, ``mbist_mode`` 0, ``scan_en`` 0
+     - keys 400 ps in, results 355 ps out, APB and ``irq`` 5 ns
+   * - ``mbist``
+     - 888.8 ps
+     - 10 ns, asynchronous to ``clk``
+     - ``test_mode`` 0, ``mbist_mode`` 1, ``scan_en`` 0
+     - as in ``func``
+   * - ``shift``
+     - 10 ns
+     - 10 ns, reaching only the clock multiplexer
+     - ``test_mode`` 1, ``mbist_mode`` 0
+     - 5 ns on the scan, key, result, APB and ``irq`` ports
+
+Key and result delays are referred to the edge at the ``clk`` pin, and APB and ``irq`` delays to ``pclk``. The
+block itself allows for the clock's travel to the result flops at the east edge, which are clocked from an early
+tap of its clock trunk. Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. Setup is checked with
+27 ps of uncertainty and hold with 8 ps, both with 5% OCV.
+
+In ``shift``, ``scan_en`` has no constant, because capture runs with ``scan_en`` low on the same 10 ns ``clk``. The
+shift constraints therefore time the shift and the capture paths together. The APB registers run from ``clk`` in
+this mode, and the paths between them and the core are timed as ordinary paths. In ``func`` and ``mbist``,
+``clk`` and ``pclk`` are asynchronous clock groups, and the crossings between them go through the block's
+synchronizers.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through synchronizers inside the block. Their
+minimum lengths and what each one does alone are given in *Tannate-ACL interface*, section "Resets". At power-up
+the sequence is as follows.
+
+1. Start both clocks and hold ``rst_n`` and ``presetn`` low for at least their minimum length.
+2. Set ``test_mode`` and ``mbist_mode`` while both resets are still low.
+3. Release the resets, in either order.
+4. Wait for ``READY`` in ``STATUS`` before the first command.
+5. Run ``CLEAR`` and load the tables, because the memories power up holding arbitrary words.
+
+Neither reset changes the tables, and a later reset alone needs no reload.
+
+Test modes
+----------
+
+``test_mode`` and ``mbist_mode`` are static. They change only while both resets are asserted, and the clock period
+is changed at the same time. To enter scan, assert both resets, set ``test_mode`` to 1 and run ``clk`` at 10 ns. In
+this mode the reset synchronizers are bypassed, the APB registers run from ``clk``, and ``scan_en`` is free (1 to
+shift, 0 to capture). To leave, assert both resets, set ``test_mode`` to 0, return ``clk`` to 888.8 ps, hold the resets
+for their minimum length, release them and load the tables again.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+
+   * - Ports
+     - Chains of
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - ``acl_top``
+   * - ``scan_in[12 + 8s]`` to ``scan_in[19 + 8s]``, and the same ``scan_out`` bits
+     - slice s, for s from 0 to 3
+
+Scan shifts at 100 MHz, and each chain inverts at every flop (*Tannate-ACL interface*, section "Modes"). The
+flops of the reset synchronizers are not on any chain.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs March C- on all 40 macros at once at the functional clock.
+
+1. Assert both resets, set ``mbist_mode`` to 1 with ``test_mode`` at 0, release the resets and wait for ``READY``.
+2. Write ``CMD`` with ``OP`` set to ``BIST_START``.
+3. Poll ``STATUS`` until ``BIST_DONE`` is 1. ``BIST_FAIL`` then tells whether any macro failed.
+4. For each macro, write ``CMD`` with ``OP`` set to ``BIST_RESULT`` and the macro's ``KIND``, ``FIELD``, ``SLICE``
+   and ``WORD``, wait for ``BUSY`` to fall, and read ``RDATA0``. Bit 8 is set if the macro failed, and bits 7 to 0
+   give its first failing address.
+5. Assert both resets, set ``mbist_mode`` to 0, release the resets, wait for ``READY``, and load the tables again.
+
+.. list-table:: Macros named by ``BIST_RESULT``
+   :header-rows: 1
+
+   * - Macros
+     - ``KIND``
+     - ``FIELD``
+     - ``SLICE``
+     - ``WORD``
+     - Count
+   * - bitmap
+     - 0
+     - 0 to 3
+     - 0 to 3
+     - 0 or 1
+     - 32
+   * - level 3
+     - 1
+     - 0 to 3
+     - not used
+     - not used
+     - 4
+   * - level 4
+     - 2
+     - 0 to 3
+     - not used
+     - not used
+     - 4
+
+Keys are ignored in ``mbist_mode`` and give no result.
+
+Power
+-----
+
+The top carries a mesh on M8 and M9 and takes its supply at bump sites on M9. The block's static IR drop, at most
+2% per rail, is computed on the assumption that chip integration provides bumps for each rail at a 50 um pitch
+over the whole block, about 15 by 4 sites a rail, and that each bump feeds the mesh at points spread under a 16 um
+pad. Each SRAM macro is taken at 3 mW. With a single feed point per bump the top's drop reads 1.5 to 2.2% against
+its share of 1.5%. A chip that feeds the block differently must check the drop again.
+
+Software
+--------
+
+Software owns the contents of the tables and keeps a copy of them. Its duties are these.
+
+* Load the tables after power-up, after scan and after BIST. Boundaries are written sorted, unused ones at the
+  field's largest value, and memory boundaries of fields 2 and 3 with their upper bits zero.
+* Keep each summary bit at 1 whenever the bitmap word it stands for has any rule bit set in that interval. A
+  summary bit of 0 over such a word hides its rules.
+* Give the rules of highest priority the lowest numbers, since the lowest matching number wins.
+* Order table writes so that each step leaves a valid table. A lookup sees each word whole, but a change that spans
+  several words is not atomic. A new rule gets its summary bits first and then its bitmap bits. A rule is removed by
+  clearing its bitmap bits in one field first, and summary bits over words that have become empty are cleared last.
+* Issue one command at a time. A ``CMD`` write while ``BUSY`` is high or ``READY`` is low is refused with
+  ``apb_pslverr``, as is a ``WDATA`` write while ``BUSY`` is high.
+* Set ``SCRUB_EN`` and enable the ``UE`` and ``CE`` interrupts. On ``UE``, read the first uncorrectable location
+  with ``ERROR_READ``, write that word again from the copy, and clear the counters and the log with the ``CLR``
+  bit of ``ERROR_READ``.
