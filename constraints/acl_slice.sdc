@@ -1,0 +1,90 @@
+# acl_slice constraints, in ps and fF
+
+# The flow or the sign-off configuration sets the global mode: func, shift or mbist.
+if {![info exists ::mode]} {
+  set ::mode func
+}
+set acl_mode $::mode
+if {$acl_mode ni {func shift mbist}} {
+  error "mode is $acl_mode: func, shift or mbist"
+}
+
+# port_drivers = 0 leaves out the input drivers, for writing timing views
+if {![info exists ::port_drivers]} {
+  set ::port_drivers 1
+}
+
+# clk
+set clk_period [dict get {func 888.8 mbist 888.8 shift 10000.0} $acl_mode]
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The bitmap macro has a typical view only, so its arcs carry 10% on top of the 5% OCV
+# and its setup and hold checks grow by 10%.
+set bitmap_macro [get_lib_cells */fakeram_256x128]
+set_timing_derate -early -cell_delay 0.855 $bitmap_macro
+set_timing_derate -late -cell_delay 1.155 $bitmap_macro
+set_timing_derate -early -cell_check 1.10 $bitmap_macro
+set_timing_derate -late -cell_check 1.10 $bitmap_macro
+
+# mode pins
+if {$acl_mode eq "func"} {
+  # Function: no test, and scan_en low so that every flop takes its D input.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports mbist_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$acl_mode eq "mbist"} {
+  # Memory BIST runs on the functional clock with scan off.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 1 [get_ports mbist_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Scan test: scan_en stays free so that both shift and capture paths are timed at 10 ns.
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports mbist_mode]
+}
+
+# port drivers and loads
+if {$::port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the slice's registers.
+source /opt/signoff/sdc.tcl
+set clk_at [at_mean_arrival clk]
+
+# Spine ports. Every input is registered at the pins (T11) from a T10 spine flop of the top,
+# and every output leaves a T16 flop for a T17 spine flop. The top takes 600 ps for its flop
+# and the spine wire, and the slice keeps the rest of the cycle for its pin buffer, wire and
+# setup (inputs) or its flop and pin buffer (outputs).
+set spine_budget 600
+set spine_inputs [get_ports -filter "direction == input" {rst_n lk_* mt_*}]
+set spine_outputs [get_ports -filter "direction == output" {rs_* mt_*}]
+set_input_delay {*}$clk_at -max $spine_budget $spine_inputs
+set_input_delay {*}$clk_at -min 0 $spine_inputs
+set_output_delay {*}$clk_at -max $spine_budget $spine_outputs
+set_output_delay {*}$clk_at -min 0 $spine_outputs
+
+# Scan ports, in every mode. The chains run through the spine straight to the west-edge
+# ports, whose budget is 5 ns, and the spine wire may take 1 ns more.
+set scan_budget 6000
+set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$clk_at -min 0 [get_ports scan_in*]
+set_output_delay {*}$clk_at -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$clk_at -min 0 [get_ports scan_out*]
+if {$acl_mode eq "shift"} {
+  set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
+} elseif {[llength [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]]} {
+  # With scan_en held low no flop takes scan_in, and scan_out only repeats a functional flop
+  # that nothing reads outside shift mode. Until the flow stitches the chains these ports
+  # meet no register, and there is nothing to cut.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to [get_ports scan_out*]
+}

@@ -1,0 +1,31 @@
+# Floorplan and scan targets of the placed levels, and the check's own failing case.
+# The top Makefile includes this file.
+
+FLOORPLAN_CHECK = flow/checks/floorplan_targets.tcl
+FLOORPLAN_BAD_CASE = tests/cases/floorplan_bad_slice.def
+
+.PHONY: check-floorplan check-floorplan-acl_slice check-floorplan-acl_top check-floorplan-fails
+
+check-floorplan: check-floorplan-acl_slice check-floorplan-acl_top
+
+# PLACED=... names another database of the level
+check-floorplan-acl_slice check-floorplan-acl_top: check-floorplan-%:
+	mkdir -p build/checks
+	LEVEL=$* PLACED=$(or $(PLACED),build/$*/place.odb) openroad -exit -no_init $(FLOORPLAN_CHECK) \
+	  > build/checks/floorplan_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|floorplan targets)' build/checks/floorplan_$*.log; exit $$status
+
+# The bad slice has a cell in a keep-out, a pin on the north edge, a turned macro, pins and
+# supply wires above M6, a flop off the chains and unequal chains. The check must fail on
+# each of these and on the whole.
+check-floorplan-fails:
+	mkdir -p build/checks
+	if LEVEL=acl_slice PLACED=$(FLOORPLAN_BAD_CASE) START=$(FLOORPLAN_BAD_CASE) \
+	  openroad -exit -no_init $(FLOORPLAN_CHECK) > build/checks/floorplan_bad_slice.log 2>&1; then \
+	  echo "check-floorplan-fails: the check passed a bad slice"; exit 1; fi
+	for item in utilization/start keepout pins orientation layers/pins layers/supply chains/flops \
+	  chains/stitched chains/balance; do \
+	  grep -q "^FAIL $$item:" build/checks/floorplan_bad_slice.log \
+	    || { echo "check-floorplan-fails: no failure of $$item"; exit 1; }; done
+	grep -q "^floorplan targets: 9 failed" build/checks/floorplan_bad_slice.log
+	echo "check-floorplan-fails: the bad slice fails as expected"
