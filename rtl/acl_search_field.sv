@@ -1,0 +1,223 @@
+// Four-level search of one key field, T1 to T9.
+// Levels 1 and 2 compare the key with the flop boundaries at T1 and give the level-3 node. The
+// level-3 and level-4 macros are read at T2 and T6, captured straight from their pins at T3 and T7
+// and corrected at T4 and T8, and their three boundaries give the next child number at T5 and T9.
+// Maintenance reaches both macros through multiplexers in front of their pins.
+module acl_search_field
+  import acl_pkg::*;
+#(
+  parameter int FIELD = 0,
+  parameter int WIDTH = field_width(FIELD),
+  parameter int BOUNDARY_CODE_BITS = WIDTH + check_bits(WIDTH)
+) (
+  input  logic                          clk,
+  input  logic                          scan_en,
+  input  logic [WIDTH-1:0]              value_t0,
+  input  logic                          valid_t1,
+  input  logic                          valid_t5,
+
+  // boundary registers
+  input  logic                          boundary_write_valid,
+  input  logic [7:0]                    boundary_write_index,
+  input  logic                          boundary_write_raw,
+  input  logic                          boundary_write_zero,
+  input  logic [BOUNDARY_CODE_BITS-1:0] boundary_staging,
+  input  logic [3:0]                    boundary_read_index,
+  output logic [BOUNDARY_CODE_BITS-1:0] boundary_read_code,
+  input  logic                          boundary_repair,
+  input  logic [3:0]                    boundary_repair_index,
+  input  logic [BOUNDARY_CODE_BITS-1:0] boundary_repair_code,
+  output logic                          boundary_error,
+
+  // level-3 macro, maintenance at T1, word at T3
+  input  logic                          level3_ce,
+  input  logic                          level3_we,
+  input  logic [5:0]                    level3_address,
+  input  logic [L3_CODE_BITS-1:0]       level3_write_data,
+  output logic [L3_CODE_BITS-1:0]       level3_word_t3,
+  output logic [L3_CODE_BITS-1:0]       level3_fixed,
+  output logic                          level3_corrected,
+  output logic                          level3_uncorrectable,
+
+  // level-4 macro, maintenance at T5, word at T7
+  input  logic                          level4_ce,
+  input  logic                          level4_we,
+  input  logic [5:0]                    level4_address,
+  input  logic [L4_CODE_BITS-1:0]       level4_write_data,
+  output logic [L4_CODE_BITS-1:0]       level4_word_t7,
+  output logic [L4_CODE_BITS-1:0]       level4_fixed,
+  output logic                          level4_corrected,
+  output logic                          level4_uncorrectable,
+
+  // interval and its summary bits, for the T9 flops
+  output logic [INTERVAL_BITS-1:0]      interval,
+  output logic [SUMMARY_BITS-1:0]       summary
+);
+
+  function automatic logic [1:0] child(input logic [2:0] less_equal);
+    return 2'(less_equal[0]) + 2'(less_equal[1]) + 2'(less_equal[2]);
+  endfunction
+
+  // field value T1 to T8
+  logic [WIDTH-1:0] value [1:8];
+
+  always_ff @(posedge clk) begin
+    value[1] <= value_t0;
+    for (int t = 2; t <= 8; t++) begin
+      value[t] <= value[t-1];
+    end
+  end
+
+  // T1 levels 1 and 2
+  logic [FLOP_BOUNDARIES-1:0] less_equal;
+  logic [1:0]                 child1;
+  logic [1:0]                 node_child [4];
+
+  acl_boundary_bank #(
+    .WIDTH (WIDTH)
+  ) u_boundary (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .value              (value_t0),
+    .write_valid        (boundary_write_valid),
+    .write_index        (boundary_write_index),
+    .write_raw          (boundary_write_raw),
+    .write_zero         (boundary_write_zero),
+    .staging_code       (boundary_staging),
+    .read_index         (boundary_read_index),
+    .read_code          (boundary_read_code),
+    .repair             (boundary_repair),
+    .repair_index       (boundary_repair_index),
+    .repair_code        (boundary_repair_code),
+    .less_equal         (less_equal),
+    .error              (boundary_error)
+  );
+
+  assign child1 = child(less_equal[2:0]);
+
+  for (genvar m = 0; m < 4; m++) begin : g_level2
+    assign node_child[m] = child(less_equal[3 + 3*m +: 3]);
+  end
+
+  // level-3 node {c1, c2}, T1 to T4
+  logic [L3_ADDR_BITS-1:0] path [1:4];
+
+  always_ff @(posedge clk) begin
+    path[1] <= {child1, node_child[child1]};
+    for (int t = 2; t <= 4; t++) begin
+      path[t] <= path[t-1];
+    end
+  end
+
+  // T2 level-3 macro
+  logic [L3_CODE_BITS-1:0] level3_read;
+
+  acl_sram_64x256 #(
+    .USED_BITS (L3_CODE_BITS)
+  ) u_level3 (
+    .clk   (clk),
+    .ce    (level3_ce | valid_t1),
+    .we    (level3_we),
+    .addr  (level3_ce ? level3_address : 6'(path[1])),
+    .wdata (level3_write_data),
+    .rdata (level3_read)
+  );
+
+  // T3 capture
+  always_ff @(posedge clk) begin
+    level3_word_t3 <= level3_read;
+  end
+
+  // T4 correction, narrow fields keep the low bits of each boundary
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [L3_DATA_BITS-1:0] level3_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WIDTH-1:0]        level3_boundary_t4 [3];
+
+  acl_secded_dec #(
+    .DATA_BITS (L3_DATA_BITS)
+  ) u_level3_decoder (
+    .code          (level3_word_t3),
+    .data          (level3_data),
+    .code_fixed    (level3_fixed),
+    .corrected     (level3_corrected),
+    .uncorrectable (level3_uncorrectable)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      level3_boundary_t4[k] <= level3_data[BOUNDARY_BITS*k +: WIDTH];
+    end
+  end
+
+  // T5 level 3, level-4 node {c1, c2, c3}, T5 to T8
+  logic [2:0] level3_less_equal;
+  logic [L4_ADDR_BITS-1:0] node [5:8];
+
+  for (genvar k = 0; k < 3; k++) begin : g_level3
+    assign level3_less_equal[k] = level3_boundary_t4[k] <= value[4];
+  end
+
+  always_ff @(posedge clk) begin
+    node[5] <= {path[4], child(level3_less_equal)};
+    for (int t = 6; t <= 8; t++) begin
+      node[t] <= node[t-1];
+    end
+  end
+
+  // T6 level-4 macro
+  logic [L4_CODE_BITS-1:0] level4_read;
+
+  acl_sram_64x256 #(
+    .USED_BITS (L4_CODE_BITS)
+  ) u_level4 (
+    .clk   (clk),
+    .ce    (level4_ce | valid_t5),
+    .we    (level4_we),
+    .addr  (level4_ce ? level4_address : node[5]),
+    .wdata (level4_write_data),
+    .rdata (level4_read)
+  );
+
+  // T7 capture
+  always_ff @(posedge clk) begin
+    level4_word_t7 <= level4_read;
+  end
+
+  // T8 correction, narrow fields keep the low bits of each boundary
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [L4_DATA_BITS-1:0]   level4_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WIDTH-1:0]          level4_boundary_t8 [3];
+  logic [4*SUMMARY_BITS-1:0] level4_summary_t8;
+
+  acl_secded_dec #(
+    .DATA_BITS (L4_DATA_BITS)
+  ) u_level4_decoder (
+    .code          (level4_word_t7),
+    .data          (level4_data),
+    .code_fixed    (level4_fixed),
+    .corrected     (level4_corrected),
+    .uncorrectable (level4_uncorrectable)
+  );
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      level4_boundary_t8[k] <= level4_data[BOUNDARY_BITS*k +: WIDTH];
+    end
+    level4_summary_t8 <= level4_data[3*BOUNDARY_BITS +: 4*SUMMARY_BITS];
+  end
+
+  // level 4 and the interval's summary bits
+  logic [2:0] level4_less_equal;
+  logic [1:0] child4;
+
+  for (genvar k = 0; k < 3; k++) begin : g_level4
+    assign level4_less_equal[k] = level4_boundary_t8[k] <= value[8];
+  end
+
+  assign child4 = child(level4_less_equal);
+  assign interval = {node[8], child4};
+  assign summary = level4_summary_t8[SUMMARY_BITS*child4 +: SUMMARY_BITS];
+
+endmodule
