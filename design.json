@@ -86,7 +86,8 @@
   "model": "model/acl_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "acl_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -579,8 +579,15 @@ lookup 11 edges after taking it, and the slice's result for it leaves the slice 
      - 8
      - scan chains
 
+``rst_n`` is registered at the pin like every other input, so it acts one edge after it is sampled low, and a
+lookup or operation sampled at the first edge after it is sampled high is ignored. A lookup that arrives together
+with an operation that needs a slot loses the macros to the operation and returns ``rs_valid`` with ``rs_error``
+set and no hit. The top never sends the two together.
+
 The operations on ``mt_op`` are those of the ``mt_op_e`` type in the RTL package. Each addresses the slice only
-with ``mt_select`` high, and every returned beat leaves the slice pins 5 edges after its operation entered them.
+with ``mt_select`` high, and every returned beat leaves the slice pins 5 edges after its operation entered them. The
+staging register is shared by loads, reads and scrubs, so the top starts a ``LOAD`` or ``SCRUB_WRITE`` only after
+the return of an earlier ``READ``, ``SCRUB_READ`` or ``UNLOAD``.
 
 .. list-table:: Slice maintenance operations
    :header-rows: 1

@@ -26,8 +26,10 @@ module acl_secded_enc #(
 
   function automatic logic [DATA_BITS-1:0] check_mask(input int check_index);
     logic [DATA_BITS-1:0] mask;
+    int place;
     for (int j = 0; j < DATA_BITS; j++) begin
-      mask[j] = position(j)[check_index];
+      place = position(j);
+      mask[j] = place[check_index];
     end
     return mask;
   endfunction

@@ -160,13 +160,14 @@ module acl_slice
     endcase
   end
 
-  logic [MACROS-1:0]                 macro_ce;
-  logic [MACROS-1:0]                 macro_we;
-  logic [FIELDS-1:0][7:0]            macro_address;
-  logic [MACROS-1:0][CODE_BITS-1:0]  macro_read;
+  logic [MACROS-1:0]                macro_ce;
+  logic [MACROS-1:0]                macro_we;
+  logic [FIELDS-1:0][7:0]           macro_address;
+  logic [MACROS-1:0][CODE_BITS-1:0] macro_read;
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_field
-    assign macro_address[f] = slot_op ? op_address_t11 : interval_t11[INTERVAL_BITS*f +: INTERVAL_BITS];
+    assign macro_address[f] = slot_op ? op_address_t11
+                                      : interval_t11[INTERVAL_BITS*f +: INTERVAL_BITS];
 
     for (genvar w = 0; w < W; w++) begin : g_word
       localparam int M = f * W + w;
@@ -180,7 +181,8 @@ module acl_slice
       assign single_read = targeted & (is_read | is_scrub_read);
 
       assign macro_we[M] = single_write | is_clear | is_bist_write;
-      assign macro_ce[M] = macro_we[M] | single_read | is_bist_read | (lookup_read & word_enable_t11[w]);
+      assign macro_ce[M] = macro_we[M] | single_read | is_bist_read
+                         | (lookup_read & word_enable_t11[w]);
 
       acl_sram_256x128 u_bitmap (
         .clk   (clk),
@@ -243,19 +245,19 @@ module acl_slice
   // T13 capture, straight from the macro pins
 
   logic [MACROS-1:0][CODE_BITS-1:0] read_word_t13;
-  logic                      lookup_valid_t13;
-  logic                      collision_t13;
-  logic [W-1:0]              word_read_t13;
-  logic                      status_t13;
-  logic                      scrub_t13;
-  logic                      unload_t13;
-  logic                      bist_unload_t13;
-  logic                      bist_read_t13;
-  logic                      bist_reset_t13;
-  logic [MACRO_SEL_BITS-1:0] op_macro_t13;
-  logic [7:0]                op_address_t13;
-  logic [1:0]                op_beat_t13;
-  logic                      expected_t13;
+  logic                             lookup_valid_t13;
+  logic                             collision_t13;
+  logic [W-1:0]                     word_read_t13;
+  logic                             status_t13;
+  logic                             scrub_t13;
+  logic                             unload_t13;
+  logic                             bist_unload_t13;
+  logic                             bist_read_t13;
+  logic                             bist_reset_t13;
+  logic [MACRO_SEL_BITS-1:0]        op_macro_t13;
+  logic [7:0]                       op_address_t13;
+  logic [1:0]                       op_beat_t13;
+  logic                             expected_t13;
 
   always_ff @(posedge clk) begin
     read_word_t13 <= macro_read;
@@ -297,7 +299,7 @@ module acl_slice
   // Words that were not read hold undefined macro data, so each is forced to zero here by
   // its registered word enable before it can reach a result.
   logic [MACROS-1:0][RULE_BITS-1:0] rule_word;
-  logic [MACROS-1:0]                 word_uncorrectable;
+  logic [MACROS-1:0]                word_uncorrectable;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_decode
     logic [RULE_BITS-1:0] data;
@@ -318,17 +320,18 @@ module acl_slice
   end
 
   // T14 flops
+
   logic [MACROS-1:0][RULE_BITS-1:0] rule_word_t14;
-  logic                              uncorrectable_t14;
-  logic                      lookup_valid_t14;
-  logic                      collision_t14;
-  logic                      return_valid_t14;
-  logic                      status_t14;
-  logic                      scrub_t14;
-  logic                      unload_t14;
-  logic                      bist_unload_t14;
-  logic [MACRO_SEL_BITS-1:0] op_macro_t14;
-  logic [1:0]                op_beat_t14;
+  logic                             uncorrectable_t14;
+  logic                             lookup_valid_t14;
+  logic                             collision_t14;
+  logic                             return_valid_t14;
+  logic                             status_t14;
+  logic                             scrub_t14;
+  logic                             unload_t14;
+  logic                             bist_unload_t14;
+  logic [MACRO_SEL_BITS-1:0]        op_macro_t14;
+  logic [1:0]                       op_beat_t14;
 
   always_ff @(posedge clk) begin
     rule_word_t14 <= rule_word;
