@@ -37,6 +37,8 @@ module acl_apb
   input  logic                 ce_toggle
 );
 
+  localparam int BEAT_INDEX_BITS = $clog2(STAGING_BEATS);
+
   localparam logic [31:0] IDENTIFICATION = 32'h41434C01;
   localparam logic [31:0] CONFIGURATION = {5'd0, 11'(SLICES * RULES_PER_SLICE), 8'(RULE_BITS), 4'(SLICES),
                                            4'(WORDS_PER_SLICE)};
@@ -131,10 +133,10 @@ module acl_apb
       REG_IRQ_ENABLE: read_value = {29'd0, irq_enable};
       default: begin
         if (is_write_data) begin
-          read_value = write_word[register_index[2:0]];
+          read_value = write_word[register_index[BEAT_INDEX_BITS-1:0]];
         end
         if (is_read_data) begin
-          read_value = read_word[register_index[2:0]];
+          read_value = read_word[register_index[BEAT_INDEX_BITS-1:0]];
         end
       end
     endcase
@@ -203,7 +205,8 @@ module acl_apb
     assign write_data[32*w +: 32] = word;
   end
 
-  // command word, held from launch until the next launch
+  // The command word has no reset, because a command that outlives an APB reset still reads it in the
+  // core. It is written again only after READY has returned, when that command is over.
   logic command_clk;
 
   acl_clock_gate u_command_gate (

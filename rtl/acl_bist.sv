@@ -134,7 +134,10 @@ module acl_bist
       BIST_MARCH: begin
         request.valid = 1'b1;
         request.slot = 1'b1;
-        request.code = is_read ? MT_BIST_READ : MT_BIST_WRITE;
+        request.code = MT_BIST_WRITE;
+        if (is_read) begin
+          request.code = MT_BIST_READ;
+        end
         request.slice_select = '1;
         request.addr = descending ? ~address : address;
         request.data = {31'd0, value};
@@ -147,7 +150,10 @@ module acl_bist
           request.slice_select = SLICES'(1) << (unloaded / UNLOAD_BITS'(BITMAP_MACROS));
           request.macro = MACRO_SEL_BITS'(unloaded % UNLOAD_BITS'(BITMAP_MACROS));
         end else begin
-          request.kind = (unloaded >= UNLOAD_BITS'(BITMAP_UNLOADS + FIELDS)) ? KIND_LEVEL4 : KIND_LEVEL3;
+          request.kind = KIND_LEVEL3;
+          if (unloaded >= UNLOAD_BITS'(BITMAP_UNLOADS + FIELDS)) begin
+            request.kind = KIND_LEVEL4;
+          end
           request.field = 2'(unloaded % UNLOAD_BITS'(FIELDS));
         end
         if (!request.valid) begin

@@ -72,7 +72,8 @@ module acl_control
   logic                      bist_fail;
   op_request_t               bist_request;
   logic                      cancel;
-  logic                      fire;
+  logic                      scrub_fire;
+  logic                      bist_fire;
   logic                      pipeline_empty;
   logic [15:0]               ce_count;
   logic [15:0]               ue_count;
@@ -148,7 +149,8 @@ module acl_control
     .ue_count           (ue_count),
     .error_log          (error_log),
     .error_clear        (error_clear),
-    .fire               (fire),
+    .scrub_fire         (scrub_fire),
+    .bist_fire          (bist_fire),
     .pipeline_empty     (pipeline_empty),
     .slot_free          (slot_free),
     .ret_status_valid   (ret_status_valid),
@@ -171,7 +173,7 @@ module acl_control
     .clk              (clk),
     .rst_n            (rst_core_n),
     .start            (scrub_start),
-    .fire             (fire),
+    .fire             (scrub_fire),
     .ret_status_valid (ret_status_valid),
     .ret_ce           (ret_ce),
     .busy             (scrub_busy),
@@ -186,7 +188,7 @@ module acl_control
     .rst_n          (rst_core_n),
     .start          (bist_start),
     .abort          (cancel),
-    .fire           (fire),
+    .fire           (bist_fire),
     .pipeline_empty (pipeline_empty),
     .ret_data_valid (ret_data_valid),
     .ret_failed     (ret_data[8]),

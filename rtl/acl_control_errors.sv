@@ -1,7 +1,8 @@
 // Corrected and uncorrectable error counters and the first uncorrectable location.
-// Scrub statuses and checker events are registered first, then counted with 16-bit saturation. A clear
-// by ERROR_READ zeroes the counters and the log in the same edge that the sequencer copies them, and
-// events registered in that cycle count towards the new totals, so none is lost or counted twice.
+// Scrub statuses and checker events are counted per cycle and registered, then added with 16-bit
+// saturation. A clear by ERROR_READ zeroes the counters and the log in the same edge that the
+// sequencer copies them, and events registered in that cycle count towards the new totals, so none
+// is lost or counted twice.
 module acl_control_errors
   import acl_pkg::*;
 (
@@ -27,33 +28,50 @@ module acl_control_errors
   output logic                      ue_event
 );
 
-  logic [SLICES:0]           ce_found;
+  logic [SLICES:0]           ce_valid;
+  logic [SLICES:0]           ue_valid;
+  logic [2:0]                ce_count_in;
+  logic [2:0]                ue_count_in;
+  logic [2:0]                ce_increment;
+  logic [2:0]                ue_increment;
+  logic                      ce_found;
   logic [SLICES:0]           ue_found;
   logic [MACRO_SEL_BITS-1:0] position;
   logic [7:0]                address;
-  logic                      checker_ce;
   logic                      checker_ue;
   logic [1:0]                checker_field;
   logic [3:0]                checker_index;
-  logic [2:0]                ce_increment;
-  logic [2:0]                ue_increment;
   logic [16:0]               ce_sum;
   logic [16:0]               ue_sum;
   logic                      ue_any;
   logic [31:0]               location;
   logic [31:0]               log_base;
 
-  // input stage
+  // input stage, counts per cycle
+  assign ce_valid = scrub_valid ? scrub_ce : '0;
+  assign ue_valid = scrub_valid ? scrub_ue : '0;
+
+  always_comb begin
+    ce_count_in = {2'd0, chk_ce};
+    ue_count_in = {2'd0, chk_ue};
+    for (int s = 0; s <= SLICES; s++) begin
+      ce_count_in = ce_count_in + {2'd0, ce_valid[s]};
+      ue_count_in = ue_count_in + {2'd0, ue_valid[s]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ce_found <= '0;
+      ce_increment <= '0;
+      ue_increment <= '0;
+      ce_found <= 1'b0;
       ue_found <= '0;
-      checker_ce <= 1'b0;
       checker_ue <= 1'b0;
     end else begin
-      ce_found <= scrub_valid ? scrub_ce : '0;
-      ue_found <= scrub_valid ? scrub_ue : '0;
-      checker_ce <= chk_ce;
+      ce_increment <= ce_count_in;
+      ue_increment <= ue_count_in;
+      ce_found <= (|ce_valid) | chk_ce;
+      ue_found <= ue_valid;
       checker_ue <= chk_ue;
     end
   end
@@ -66,15 +84,6 @@ module acl_control_errors
   end
 
   // counters
-  always_comb begin
-    ce_increment = {2'd0, checker_ce};
-    ue_increment = {2'd0, checker_ue};
-    for (int s = 0; s <= SLICES; s++) begin
-      ce_increment = ce_increment + {2'd0, ce_found[s]};
-      ue_increment = ue_increment + {2'd0, ue_found[s]};
-    end
-  end
-
   assign ce_sum = {1'b0, clear ? 16'd0 : ce_count} + {14'd0, ce_increment};
   assign ue_sum = {1'b0, clear ? 16'd0 : ue_count} + {14'd0, ue_increment};
 
@@ -128,7 +137,7 @@ module acl_control_errors
   end
 
   // interrupt events
-  assign ce_event = (|ce_found) | checker_ce;
+  assign ce_event = ce_found;
   assign ue_event = ue_any;
 
 endmodule

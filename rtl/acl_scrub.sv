@@ -51,8 +51,10 @@ module acl_scrub
           end
         end
         SCRUB_WAIT: begin
-          if (ret_status_valid) begin
-            state <= (|ret_ce) ? SCRUB_WRITE_BACK : SCRUB_IDLE;
+          if (ret_status_valid & (|ret_ce)) begin
+            state <= SCRUB_WRITE_BACK;
+          end else if (ret_status_valid) begin
+            state <= SCRUB_IDLE;
           end
         end
         default: begin
@@ -86,7 +88,10 @@ module acl_scrub
     request = '0;
     request.valid = (state == SCRUB_READ) | (state == SCRUB_WRITE_BACK);
     request.slot = 1'b1;
-    request.code = (state == SCRUB_WRITE_BACK) ? MT_SCRUB_WRITE : MT_SCRUB_READ;
+    request.code = MT_SCRUB_READ;
+    if (state == SCRUB_WRITE_BACK) begin
+      request.code = MT_SCRUB_WRITE;
+    end
     request.kind = KIND_BITMAP;
     request.slice_select = '1;
     request.macro = position;

@@ -38,7 +38,8 @@ module acl_sequencer
   input  logic [31:0]               error_log,
   output logic                      error_clear,
 
-  output logic                      fire,
+  output logic                      scrub_fire,
+  output logic                      bist_fire,
   output logic                      pipeline_empty,
 
   input  logic                      slot_free,
@@ -115,6 +116,10 @@ module acl_sequencer
   logic           last_clear;
   logic           last_return;
   logic           commits;
+  logic           command_fire;
+  logic           fire;
+  logic           unused_request_valid;
+  logic           clear_pending;
   op_request_t    command_request;
   op_request_t    request;
   mem_kind_e      clear_kind;
@@ -200,7 +205,7 @@ module acl_sequencer
           endcase
         end
         COMMAND_LOAD: begin
-          if (fire) begin
+          if (command_fire) begin
             count <= count + 1'b1;
             if (last_beat) begin
               count <= '0;
@@ -209,9 +214,11 @@ module acl_sequencer
           end
         end
         COMMAND_SLOT: begin
-          if (fire) begin
-            if (!is_clear) begin
-              state <= (command.op == CMD_READ) ? COMMAND_STATUS : COMMAND_FINISH;
+          if (command_fire) begin
+            if (!is_clear && (command.op == CMD_READ)) begin
+              state <= COMMAND_STATUS;
+            end else if (!is_clear) begin
+              state <= COMMAND_FINISH;
             end else if (!last_clear) begin
               count <= count + 1'b1;
             end else if (clear_phase == CLEAR_BITMAP) begin
@@ -229,7 +236,7 @@ module acl_sequencer
           end
         end
         COMMAND_UNLOAD: begin
-          if (fire) begin
+          if (command_fire) begin
             count <= count + 1'b1;
           end
           if (ret_data_valid) begin
@@ -256,15 +263,26 @@ module acl_sequencer
 
   // Once a command has put an operation with a memory effect or a return into the pipeline, it must
   // finish as a whole so that no return is left behind for the next command.
-  assign commits = fire & ((state == COMMAND_SLOT) | (state == COMMAND_UNLOAD) |
-                           ((state == COMMAND_BIST) & request.slot));
+  assign commits = (command_fire & ((state == COMMAND_SLOT) | (state == COMMAND_UNLOAD))) |
+                   (bist_fire & bist_request.slot);
   assign cancel = (state != COMMAND_IDLE) & ~committed & ~rst_apb_in_core_n;
 
   assign bist_start = (state == COMMAND_START) & (command.op == CMD_BIST_START);
-  assign error_clear = (state == COMMAND_START) & (command.op == CMD_ERROR_READ) & command.clear & ~cancel;
+
+  // The clear is decoded a cycle ahead so that only a flop and the APB reset reach the counters.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      clear_pending <= 1'b0;
+    end else begin
+      clear_pending <= (state == COMMAND_IDLE) & request_pending & ~scrub_busy & (command.op == CMD_ERROR_READ) &
+                       command.clear;
+    end
+  end
+
+  assign error_clear = clear_pending & rst_apb_in_core_n;
   assign scrub_start = (state == COMMAND_IDLE) & ~request_pending & ~scrub_busy & scrub_enable;
 
-  // pclk end of the handshake
+  // clk end of the handshake
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       request_seen <= 1'b0;
@@ -315,7 +333,11 @@ module acl_sequencer
       end
       COMMAND_UNLOAD: begin
         command_request.valid = count[2:0] < unload_beats;
-        command_request.code = is_bist_result ? MT_BIST_UNLOAD : MT_UNLOAD;
+        if (is_bist_result) begin
+          command_request.code = MT_BIST_UNLOAD;
+        end else begin
+          command_request.code = MT_UNLOAD;
+        end
       end
       default: begin
         command_request.valid = 1'b0;
@@ -328,10 +350,18 @@ module acl_sequencer
 
   // operation flops, fields zero between operations
   assign request = op_request_t'(command_request | scrub_request | bist_request);
-  assign fire = request.valid & ~cancel & (slot_free | ~request.slot);
+  // Only one engine offers an operation at a time, so each takes its own acceptance and the
+  // long request multiplexer stays off the engines' state paths.
+  assign command_fire = command_request.valid & ~cancel & (slot_free | ~command_request.slot);
+  assign scrub_fire = scrub_request.valid & (slot_free | ~scrub_request.slot);
+  assign bist_fire = bist_request.valid & ~cancel & (slot_free | ~bist_request.slot);
+  assign fire = command_fire | scrub_fire | bist_fire;
+
+  // the merged valid is not needed, because each engine's acceptance is taken above
+  assign unused_request_valid = request.valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n || !fire) begin
       op_valid <= 1'b0;
       op_code <= MT_NOP;
       op_kind <= KIND_BITMAP;
@@ -342,15 +372,15 @@ module acl_sequencer
       op_data <= '0;
       op_beat <= '0;
     end else begin
-      op_valid <= fire;
-      op_code <= fire ? request.code : MT_NOP;
-      op_kind <= fire ? request.kind : KIND_BITMAP;
-      op_field <= fire ? request.field : '0;
-      op_slice_sel <= fire ? request.slice_select : '0;
-      op_macro <= fire ? request.macro : '0;
-      op_addr <= fire ? request.addr : '0;
-      op_data <= fire ? request.data : '0;
-      op_beat <= fire ? request.beat : '0;
+      op_valid <= 1'b1;
+      op_code <= request.code;
+      op_kind <= request.kind;
+      op_field <= request.field;
+      op_slice_sel <= request.slice_select;
+      op_macro <= request.macro;
+      op_addr <= request.addr;
+      op_data <= request.data;
+      op_beat <= request.beat;
     end
   end
 
