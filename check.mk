@@ -1,0 +1,27 @@
+# Landing checks: the test command of the README
+SIGNOFF_OUT := $(BUILD)/check
+
+.PHONY: check check-floorplan-ci check-model check-function check-slice-function check-top-function check-early
+
+check: check-model check-function ci-place check-floorplan-ci check-floorplan-fails check-early
+
+check-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model
+
+# lock, design, bench and mutants; the slice is tested where it stands, by the top's bench
+check-function: check-slice-function check-top-function
+
+check-slice-function:
+	signoff run signoff/acl_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/acl_slice
+
+check-top-function:
+	signoff run signoff/acl_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/acl_top
+
+# constraints and taps of the placed slice, and the top's constraints on its netlist
+check-early: ci-place $(BUILD)/acl_top/synth.v
+	signoff run signoff/acl_slice.toml --early $(BUILD)/acl_slice/gplace.odb --out $(SIGNOFF_OUT)/acl_slice.early
+	signoff run signoff/acl_top.toml --early $(BUILD)/acl_top/synth.v --out $(SIGNOFF_OUT)/acl_top.early
+
+# floorplan and scan targets on the globally placed slice
+check-floorplan-ci: ci-place
+	$(MAKE) check-floorplan-acl_slice PLACED=$(BUILD)/acl_slice/gplace.odb

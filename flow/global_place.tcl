@@ -1,0 +1,21 @@
+# Stage global placement: timing-driven, with the checks that CI holds the floorplan to
+source flow/open.tcl
+source flow/checks.tcl
+source flow/report.tcl
+source flow/settings/place.tcl
+
+open_stage $out/pdn.odb
+
+check_constraints_match
+check_macros $flush_edge($level)
+check_supplies
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_stage gplace
+check_constrained_endpoints
+check_constrained_ports
+finish_checks gplace
+
+write_db $out/gplace.odb

@@ -1,0 +1,17 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+001,2026-12-24,fc08933,acl_slice,synth,-,-,-,-,-,1910.1,"12705 cells, 2492 flops, 12 clock gates; SS Liberty, LVT logic, RVT flops"
+001,2026-12-24,fc08933,acl_top,synth,-,-,-,-,-,5423.5,"37083 cells, 7051 flops, 86 clock gates; over the 34000-cell limit"
+002,2026-12-24,fc08933,acl_slice,place,-116.5,-13095.3,-,-,-,2325.9,"scratch SDC; repair_design only; maintenance decoder path T13 to staging"
+002,2026-12-24,fc08933,acl_slice,place,0.0,0.0,-,0,-,2327.6,"scratch SDC; repair_timing added: +5.7 ps, 188 SLVT cells (1.3%)"
+003,2026-12-24,fc08933,acl_slice,place,-39.9,-2742.0,-,-,-,2321.3,"committed SDC; repair_design only; same path"
+003,2026-12-24,fc08933,acl_slice,place,-0.3,-0.3,-,0,-,2321.9,"committed SDC; with repair_timing; 42 SLVT cells (0.3%); utilization 54.9%"
+004,2026-12-24,fc08933,acl_slice,place_repair_design,-150.6,-17773.4,-,-,-,2327.7,"RTL of 04:42; repair_design only; same path"
+004,2026-12-24,fc08933,acl_slice,place,-1.1,-1.4,-,0,-,2336.5,"RTL of 04:42; with repair_timing"
+005,2026-12-24,a24a600,acl_top,place_repair_design,-288.6,-456163.2,-,-,-,6569.9,"slice views from placed slice; repair_design only; boundary register writes"
+005,2026-12-24,a24a600,acl_top,place,-69.1,-79862.0,-,0,-,6590.8,"with repair_timing; 2130 failing endpoints; 1443 SLVT cells (3.3%)"
+006,2026-12-24,a24a600,acl_slice,place_repair_design,0.0,0.0,-,-,-,2197.2,"RTL of 05:11: staging takes the raw word at T14 and is decoded a cycle later; worst slack +60.7"
+006,2026-12-24,a24a600,acl_slice,place,0.0,0.0,-,0,-,2197.2,"worst slack +58.7; 13963 cells, 1 SLVT cell; utilization 54.5%"
+008,2026-12-24,aa98efa,acl_top,place_repair_design,-190.9,-9847.4,-,-,-,6278.7,"RTL of 06:00 (34779 cells); result flops fixed at the east edge; level-4 decode to error and returns"
+008,2026-12-24,aa98efa,acl_top,place,-8.0,-10.4,-,0,-,6289.3,"repair_timing with 10 ps margin"
+009,2026-12-24,aa98efa,acl_top,place_repair_design,-73.3,-307.5,-,-,-,6265.6,"RTL of 07:20 (34896 cells, 7376 flops)"
+009,2026-12-24,aa98efa,acl_top,place,0.0,0.0,-,0,-,6265.6,"worst slack +9.0; 60 SLVT cells"
