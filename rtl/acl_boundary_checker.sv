@@ -1,8 +1,10 @@
 // Boundary checker and boundary READ path.
 // The checker visits the 60 flop boundaries in turn, one a cycle, and a boundary READ at T1 takes
-// the same path. The selected register arrives in the layout of a 32-bit field, where a narrow
-// codeword is still a codeword, and is registered and decoded in the next cycle by one shared
-// decoder. A single error is then written back, unless a boundary write is at T1 in that cycle.
+// the same path in its place. The selected field and index are registered, the register is read in
+// the next cycle in the layout of a 32-bit field, where a narrow codeword is still a codeword, and
+// one shared decoder checks it a cycle later. A single error is written back from flops one cycle
+// after that, unless a maintenance write to the same register lands in between or a write to the
+// same field lands in that cycle, so that a write always wins.
 module acl_boundary_checker
   import acl_pkg::*;
 #(
@@ -11,11 +13,15 @@ module acl_boundary_checker
   input  logic                             clk,
   input  logic                             rst_n,
 
-  // boundary operation at T1
+  // boundary READ at T1
   input  logic                             read_valid,
   input  logic [1:0]                       read_field,
   input  logic [3:0]                       read_index,
-  input  logic                             write_valid,
+
+  // boundary writes: decoded at T1, and from the T2 flops landing at the end of T2
+  input  logic [FIELDS-1:0]                write_field_t1,
+  input  logic [FIELDS-1:0]                write_field_t2,
+  input  logic [3:0]                       write_index_t2,
 
   // bank selection, codewords in the 32-bit layout
   output logic [3:0]                       select_index,
@@ -26,7 +32,7 @@ module acl_boundary_checker
   output logic [3:0]                       repair_index,
   output logic [CODE_BITS-1:0]             repair_code,
 
-  // READ result at T2, for the T3 flops
+  // READ result at T3, for the T4 flops
   output logic                             read_result_valid,
   output logic [1:0]                       read_result_field,
   output logic [CODE_BITS-1:0]             read_result_code,
@@ -43,15 +49,12 @@ module acl_boundary_checker
   // visit order: index, then field
   logic [1:0] field;
   logic [3:0] index;
-  logic       visit;
-
-  assign visit = ~read_valid & ~write_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       field <= '0;
       index <= '0;
-    end else if (visit) begin
+    end else if (!read_valid) begin
       if (index == 4'(FLOP_BOUNDARIES - 1)) begin
         index <= '0;
         field <= field + 2'd1;
@@ -61,9 +64,52 @@ module acl_boundary_checker
     end
   end
 
-  assign select_index = read_valid ? read_index : index;
+  // selection flops
+  logic       select_visit;
+  logic       select_read;
+  logic [1:0] select_field;
 
-  // first cycle: the selected register in the 32-bit layout
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_visit <= 1'b0;
+      select_read <= 1'b0;
+    end else begin
+      select_visit <= ~read_valid;
+      select_read <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_field <= read_valid ? read_field : field;
+    select_index <= read_valid ? read_index : index;
+  end
+
+  // read cycle: the selected register in the 32-bit layout
+  logic                 visit_q;
+  logic                 read_q;
+  logic                 overwritten_q;
+  logic [1:0]           field_q;
+  logic [3:0]           index_q;
+  logic [CODE_BITS-1:0] code_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      visit_q <= 1'b0;
+      read_q <= 1'b0;
+    end else begin
+      visit_q <= select_visit;
+      read_q <= select_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    field_q <= select_field;
+    index_q <= select_index;
+    code_q <= selected_code[select_field];
+    overwritten_q <= write_field_t2[select_field] & (write_index_t2 == select_index);
+  end
+
+  // decode cycle
   // bits of the 32-bit layout that a narrow field does not have
   function automatic logic [CODE_BITS-1:0] padding_mask(input int width);
     logic [CODE_BITS-1:0] mask;
@@ -77,43 +123,18 @@ module acl_boundary_checker
     return mask;
   endfunction
 
-  logic [1:0]           select_field;
   logic [CODE_BITS-1:0] padding [FIELDS];
-
-  assign select_field = read_valid ? read_field : field;
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_padding
     assign padding[f] = padding_mask(field_width(f));
   end
 
-  logic                 visit_q;
-  logic                 read_q;
-  logic [1:0]           field_q;
-  logic [3:0]           index_q;
-  logic [CODE_BITS-1:0] code_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      visit_q <= 1'b0;
-      read_q <= 1'b0;
-    end else begin
-      visit_q <= visit;
-      read_q <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    field_q <= select_field;
-    index_q <= select_index;
-    code_q <= selected_code[select_field];
-  end
-
-  // second cycle: decode and repair
   logic [CODE_BITS-1:0] fixed;
   logic                 corrected;
   logic                 uncorrectable;
   logic                 single;
   logic                 double;
+  logic                 overwritten;
 
   /* verilator lint_off PINCONNECTEMPTY */
   acl_secded_dec #(
@@ -131,12 +152,11 @@ module acl_boundary_checker
   assign single = corrected & ~(|((fixed ^ code_q) & padding[field_q]));
   assign double = uncorrectable | (corrected & ~single);
 
-  for (genvar f = 0; f < FIELDS; f++) begin : g_repair
-    assign repair[f] = visit_q & single & ~write_valid & (field_q == 2'(f));
-  end
-
-  assign repair_index = index_q;
-  assign repair_code = fixed;
+  // The repair is dropped when a write to this register lands at the end of the read or decode
+  // cycle, or when a write to any register of the field lands with it, since both share one input.
+  assign overwritten = overwritten_q
+                     | (write_field_t2[field_q] & (write_index_t2 == index_q))
+                     | write_field_t1[field_q];
 
   assign read_result_valid = read_q;
   assign read_result_field = field_q;
@@ -144,20 +164,32 @@ module acl_boundary_checker
   assign read_result_corrected = single;
   assign read_result_uncorrectable = double;
 
-  // events
+  // repair flops
+  logic       repair_valid;
+  logic [1:0] repair_field;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chk_ce <= 1'b0;
+      repair_valid <= 1'b0;
       chk_ue <= 1'b0;
     end else begin
-      chk_ce <= visit_q & single & ~write_valid;
+      repair_valid <= visit_q & single & ~overwritten;
       chk_ue <= visit_q & double;
     end
   end
 
   always_ff @(posedge clk) begin
-    chk_field <= field_q;
-    chk_index <= index_q;
+    repair_field <= field_q;
+    repair_index <= index_q;
+    repair_code <= fixed;
   end
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_repair
+    assign repair[f] = repair_valid & (repair_field == 2'(f));
+  end
+
+  assign chk_ce = repair_valid;
+  assign chk_field = repair_field;
+  assign chk_index = repair_index;
 
 endmodule

@@ -1,7 +1,7 @@
 // Search unit: key flops at the west edge, the four field searches and the word enables.
 // A key taken at T0 leaves at T9 with its four intervals and with the summary bits of those
 // intervals ANDed across fields into one enable per slice and word. Its error bit collects the
-// boundary check at T1 and the uncorrectable level-3 and level-4 words at T4 and T8.
+// boundary check at T1 and the uncorrectable level-3 and level-4 words flagged at T4 and T8.
 module acl_search
   import acl_pkg::*;
 #(
@@ -18,17 +18,24 @@ module acl_search
   input  logic [TAG_BITS-1:0]                         key_tag,
   output logic                                        slot_free,
 
-  // boundary operation at T1
-  input  logic                                        boundary_write_valid,
-  input  logic [FIELDS-1:0]                           boundary_write_field,
-  input  logic                                        boundary_write_raw,
-  input  logic                                        boundary_write_zero,
+  // boundary operation decoded at T1
+  input  logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]      boundary_hit_t1,
+  input  logic [FIELDS-1:0]                           boundary_write_t1,
+  input  logic                                        boundary_raw_t1,
+  input  logic                                        boundary_zero_t1,
   input  logic                                        boundary_read_valid,
   input  logic [1:0]                                  boundary_read_field,
-  input  logic [7:0]                                  boundary_index,
+  input  logic [3:0]                                  boundary_read_index,
+
+  // boundary write from the T2 flops
+  input  logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]      boundary_strobe,
+  input  logic [FIELDS-1:0]                           boundary_write,
+  input  logic                                        boundary_raw,
+  input  logic                                        boundary_zero,
+  input  logic [3:0]                                  boundary_index,
   input  logic [BOUNDARY_CODE_BITS-1:0]               boundary_staging,
 
-  // boundary READ result at T2
+  // boundary READ result at T3
   output logic                                        boundary_result_valid,
   output logic [BOUNDARY_CODE_BITS-1:0]               boundary_result_code,
   output logic                                        boundary_result_corrected,
@@ -40,9 +47,9 @@ module acl_search
   input  logic [5:0]                                  level3_address,
   input  logic [L3_CODE_BITS-1:0]                     level3_write_data,
   output logic [FIELDS-1:0][L3_CODE_BITS-1:0]         level3_word_t3,
-  output logic [FIELDS-1:0][L3_CODE_BITS-1:0]         level3_fixed,
-  output logic [FIELDS-1:0]                           level3_corrected,
-  output logic [FIELDS-1:0]                           level3_uncorrectable,
+  output logic [FIELDS-1:0][L3_DATA_BITS-1:0]         level3_data_t4,
+  output logic [FIELDS-1:0]                           level3_corrected_t4,
+  output logic [FIELDS-1:0]                           level3_uncorrectable_t4,
 
   // level-4 macros, maintenance at T5
   input  logic [FIELDS-1:0]                           level4_ce,
@@ -50,9 +57,9 @@ module acl_search
   input  logic [5:0]                                  level4_address,
   input  logic [L4_CODE_BITS-1:0]                     level4_write_data,
   output logic [FIELDS-1:0][L4_CODE_BITS-1:0]         level4_word_t7,
-  output logic [FIELDS-1:0][L4_CODE_BITS-1:0]         level4_fixed,
-  output logic [FIELDS-1:0]                           level4_corrected,
-  output logic [FIELDS-1:0]                           level4_uncorrectable,
+  output logic [FIELDS-1:0][L4_DATA_BITS-1:0]         level4_data_t8,
+  output logic [FIELDS-1:0]                           level4_corrected_t8,
+  output logic [FIELDS-1:0]                           level4_uncorrectable_t8,
 
   // lookup at T9
   output logic                                        valid_t9,
@@ -103,8 +110,10 @@ module acl_search
     .rst_n                     (rst_n),
     .read_valid                (boundary_read_valid),
     .read_field                (boundary_read_field),
-    .read_index                (boundary_index[3:0]),
-    .write_valid               (boundary_write_valid),
+    .read_index                (boundary_read_index),
+    .write_field_t1            (boundary_write_t1),
+    .write_field_t2            (boundary_write),
+    .write_index_t2            (boundary_index),
     .select_index              (select_index),
     .selected_code             (selected_code),
     .repair                    (repair),
@@ -146,41 +155,44 @@ module acl_search
     acl_search_field #(
       .FIELD (f)
     ) u_field (
-      .clk                         (clk),
-      .scan_en                     (scan_en),
-      .value_t0                    (key_t0[field_lsb(f) +: WIDTH]),
-      .valid_t1                    (valid[1]),
-      .valid_t5                    (valid[5]),
-      .boundary_write_valid        (boundary_write_valid & boundary_write_field[f]),
-      .boundary_write_index        (boundary_index),
-      .boundary_write_raw          (boundary_write_raw),
-      .boundary_write_zero         (boundary_write_zero),
-      .boundary_staging            (boundary_staging[CODE_BITS-1:0]),
-      .boundary_read_index         (select_index),
-      .boundary_read_code          (read_code),
-      .boundary_repair             (repair[f]),
-      .boundary_repair_index       (repair_index),
-      .boundary_repair_code        ({repair_code[BOUNDARY_CODE_BITS-1], repair_code[BOUNDARY_BITS +: CHECK],
-                                    repair_code[WIDTH-1:0]}),
-      .boundary_error              (boundary_error[f]),
-      .level3_ce                   (level3_ce[f]),
-      .level3_we                   (level3_we[f]),
-      .level3_address              (level3_address),
-      .level3_write_data           (level3_write_data),
-      .level3_word_t3              (level3_word_t3[f]),
-      .level3_fixed                (level3_fixed[f]),
-      .level3_corrected            (level3_corrected[f]),
-      .level3_uncorrectable        (level3_uncorrectable[f]),
-      .level4_ce                   (level4_ce[f]),
-      .level4_we                   (level4_we[f]),
-      .level4_address              (level4_address),
-      .level4_write_data           (level4_write_data),
-      .level4_word_t7              (level4_word_t7[f]),
-      .level4_fixed                (level4_fixed[f]),
-      .level4_corrected            (level4_corrected[f]),
-      .level4_uncorrectable        (level4_uncorrectable[f]),
-      .interval                    (interval[f]),
-      .summary                     (summary[f])
+      .clk                     (clk),
+      .scan_en                 (scan_en),
+      .value_t0                (key_t0[field_lsb(f) +: WIDTH]),
+      .valid_t1                (valid[1]),
+      .valid_t5                (valid[5]),
+      .boundary_hit_t1         (boundary_hit_t1[f]),
+      .boundary_raw_t1         (boundary_raw_t1),
+      .boundary_zero_t1        (boundary_zero_t1),
+      .boundary_strobe         (boundary_strobe[f]),
+      .boundary_write          (boundary_write[f]),
+      .boundary_raw            (boundary_raw),
+      .boundary_zero           (boundary_zero),
+      .boundary_staging        (boundary_staging[CODE_BITS-1:0]),
+      .boundary_read_index     (select_index),
+      .boundary_read_code      (read_code),
+      .boundary_repair         (repair[f]),
+      .boundary_repair_index   (repair_index),
+      .boundary_repair_code    ({repair_code[BOUNDARY_CODE_BITS-1], repair_code[BOUNDARY_BITS +: CHECK],
+                                 repair_code[WIDTH-1:0]}),
+      .boundary_error          (boundary_error[f]),
+      .level3_ce               (level3_ce[f]),
+      .level3_we               (level3_we[f]),
+      .level3_address          (level3_address),
+      .level3_write_data       (level3_write_data),
+      .level3_word_t3          (level3_word_t3[f]),
+      .level3_data_t4          (level3_data_t4[f]),
+      .level3_corrected_t4     (level3_corrected_t4[f]),
+      .level3_uncorrectable_t4 (level3_uncorrectable_t4[f]),
+      .level4_ce               (level4_ce[f]),
+      .level4_we               (level4_we[f]),
+      .level4_address          (level4_address),
+      .level4_write_data       (level4_write_data),
+      .level4_word_t7          (level4_word_t7[f]),
+      .level4_data_t8          (level4_data_t8[f]),
+      .level4_corrected_t8     (level4_corrected_t8[f]),
+      .level4_uncorrectable_t8 (level4_uncorrectable_t8[f]),
+      .interval                (interval[f]),
+      .summary                 (summary[f])
     );
 
     // A narrow codeword is a codeword of the 32-bit layout with zero padding.
@@ -215,12 +227,12 @@ module acl_search
     error_t1 <= |boundary_error;
     error[2] <= error_t1;
     error[3] <= error[2];
-    error[4] <= error[3] | (|level3_uncorrectable);
-    for (int t = 5; t <= 7; t++) begin
+    error[4] <= error[3];
+    error[5] <= error[4] | (|level3_uncorrectable_t4);
+    for (int t = 6; t <= 8; t++) begin
       error[t] <= error[t-1];
     end
-    error[8] <= error[7] | (|level4_uncorrectable);
-    error_t9 <= error[8];
+    error_t9 <= error[8] | (|level4_uncorrectable_t8);
   end
 
   always_ff @(posedge clk) begin

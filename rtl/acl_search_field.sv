@@ -2,7 +2,8 @@
 // Levels 1 and 2 compare the key with the flop boundaries at T1 and give the level-3 node. The
 // level-3 and level-4 macros are read at T2 and T6, captured straight from their pins at T3 and T7
 // and corrected at T4 and T8, and their three boundaries give the next child number at T5 and T9.
-// Maintenance reaches both macros through multiplexers in front of their pins.
+// Maintenance reaches both macros through multiplexers in front of their pins, and takes the raw
+// words at T3 and T7 and the corrected data with its error flags at T4 and T8.
 module acl_search_field
   import acl_pkg::*;
 #(
@@ -17,10 +18,13 @@ module acl_search_field
   input  logic                          valid_t5,
 
   // boundary registers
-  input  logic                          boundary_write_valid,
-  input  logic [7:0]                    boundary_write_index,
-  input  logic                          boundary_write_raw,
-  input  logic                          boundary_write_zero,
+  input  logic [FLOP_BOUNDARIES-1:0]    boundary_hit_t1,
+  input  logic                          boundary_raw_t1,
+  input  logic                          boundary_zero_t1,
+  input  logic [FLOP_BOUNDARIES-1:0]    boundary_strobe,
+  input  logic                          boundary_write,
+  input  logic                          boundary_raw,
+  input  logic                          boundary_zero,
   input  logic [BOUNDARY_CODE_BITS-1:0] boundary_staging,
   input  logic [3:0]                    boundary_read_index,
   output logic [BOUNDARY_CODE_BITS-1:0] boundary_read_code,
@@ -29,25 +33,25 @@ module acl_search_field
   input  logic [BOUNDARY_CODE_BITS-1:0] boundary_repair_code,
   output logic                          boundary_error,
 
-  // level-3 macro, maintenance at T1, word at T3
+  // level-3 macro, maintenance at T1, raw word at T3, corrected data at T4
   input  logic                          level3_ce,
   input  logic                          level3_we,
   input  logic [5:0]                    level3_address,
   input  logic [L3_CODE_BITS-1:0]       level3_write_data,
   output logic [L3_CODE_BITS-1:0]       level3_word_t3,
-  output logic [L3_CODE_BITS-1:0]       level3_fixed,
-  output logic                          level3_corrected,
-  output logic                          level3_uncorrectable,
+  output logic [L3_DATA_BITS-1:0]       level3_data_t4,
+  output logic                          level3_corrected_t4,
+  output logic                          level3_uncorrectable_t4,
 
-  // level-4 macro, maintenance at T5, word at T7
+  // level-4 macro, maintenance at T5, raw word at T7, corrected data at T8
   input  logic                          level4_ce,
   input  logic                          level4_we,
   input  logic [5:0]                    level4_address,
   input  logic [L4_CODE_BITS-1:0]       level4_write_data,
   output logic [L4_CODE_BITS-1:0]       level4_word_t7,
-  output logic [L4_CODE_BITS-1:0]       level4_fixed,
-  output logic                          level4_corrected,
-  output logic                          level4_uncorrectable,
+  output logic [L4_DATA_BITS-1:0]       level4_data_t8,
+  output logic                          level4_corrected_t8,
+  output logic                          level4_uncorrectable_t8,
 
   // interval and its summary bits, for the T9 flops
   output logic [INTERVAL_BITS-1:0]      interval,
@@ -76,21 +80,24 @@ module acl_search_field
   acl_boundary_bank #(
     .WIDTH (WIDTH)
   ) u_boundary (
-    .clk                (clk),
-    .scan_en            (scan_en),
-    .value              (value_t0),
-    .write_valid        (boundary_write_valid),
-    .write_index        (boundary_write_index),
-    .write_raw          (boundary_write_raw),
-    .write_zero         (boundary_write_zero),
-    .staging_code       (boundary_staging),
-    .read_index         (boundary_read_index),
-    .read_code          (boundary_read_code),
-    .repair             (boundary_repair),
-    .repair_index       (boundary_repair_index),
-    .repair_code        (boundary_repair_code),
-    .less_equal         (less_equal),
-    .error              (boundary_error)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .value         (value_t0),
+    .write_hit_t1  (boundary_hit_t1),
+    .write_raw_t1  (boundary_raw_t1),
+    .write_zero_t1 (boundary_zero_t1),
+    .write_strobe  (boundary_strobe),
+    .write_valid   (boundary_write),
+    .write_raw     (boundary_raw),
+    .write_zero    (boundary_zero),
+    .staging_code  (boundary_staging),
+    .read_index    (boundary_read_index),
+    .read_code     (boundary_read_code),
+    .repair        (boundary_repair),
+    .repair_index  (boundary_repair_index),
+    .repair_code   (boundary_repair_code),
+    .less_equal    (less_equal),
+    .error         (boundary_error)
   );
 
   assign child1 = child(less_equal[2:0]);
@@ -128,26 +135,27 @@ module acl_search_field
     level3_word_t3 <= level3_read;
   end
 
-  // T4 correction, narrow fields keep the low bits of each boundary
-  /* verilator lint_off UNUSEDSIGNAL */
+  // T4 correction
   logic [L3_DATA_BITS-1:0] level3_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [WIDTH-1:0]        level3_boundary_t4 [3];
+  logic                    level3_corrected;
+  logic                    level3_uncorrectable;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   acl_secded_dec #(
     .DATA_BITS (L3_DATA_BITS)
   ) u_level3_decoder (
     .code          (level3_word_t3),
     .data          (level3_data),
-    .code_fixed    (level3_fixed),
+    .code_fixed    (),
     .corrected     (level3_corrected),
     .uncorrectable (level3_uncorrectable)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      level3_boundary_t4[k] <= level3_data[BOUNDARY_BITS*k +: WIDTH];
-    end
+    level3_data_t4 <= level3_data;
+    level3_corrected_t4 <= level3_corrected;
+    level3_uncorrectable_t4 <= level3_uncorrectable;
   end
 
   // T5 level 3, level-4 node {c1, c2, c3}, T5 to T8
@@ -155,7 +163,7 @@ module acl_search_field
   logic [L4_ADDR_BITS-1:0] node [5:8];
 
   for (genvar k = 0; k < 3; k++) begin : g_level3
-    assign level3_less_equal[k] = level3_boundary_t4[k] <= value[4];
+    assign level3_less_equal[k] = level3_data_t4[BOUNDARY_BITS*k +: WIDTH] <= value[4];
   end
 
   always_ff @(posedge clk) begin
@@ -184,28 +192,27 @@ module acl_search_field
     level4_word_t7 <= level4_read;
   end
 
-  // T8 correction, narrow fields keep the low bits of each boundary
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [L4_DATA_BITS-1:0]   level4_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [WIDTH-1:0]          level4_boundary_t8 [3];
-  logic [4*SUMMARY_BITS-1:0] level4_summary_t8;
+  // T8 correction
+  logic [L4_DATA_BITS-1:0] level4_data;
+  logic                    level4_corrected;
+  logic                    level4_uncorrectable;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   acl_secded_dec #(
     .DATA_BITS (L4_DATA_BITS)
   ) u_level4_decoder (
     .code          (level4_word_t7),
     .data          (level4_data),
-    .code_fixed    (level4_fixed),
+    .code_fixed    (),
     .corrected     (level4_corrected),
     .uncorrectable (level4_uncorrectable)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 3; k++) begin
-      level4_boundary_t8[k] <= level4_data[BOUNDARY_BITS*k +: WIDTH];
-    end
-    level4_summary_t8 <= level4_data[3*BOUNDARY_BITS +: 4*SUMMARY_BITS];
+    level4_data_t8 <= level4_data;
+    level4_corrected_t8 <= level4_corrected;
+    level4_uncorrectable_t8 <= level4_uncorrectable;
   end
 
   // level 4 and the interval's summary bits
@@ -213,11 +220,11 @@ module acl_search_field
   logic [1:0] child4;
 
   for (genvar k = 0; k < 3; k++) begin : g_level4
-    assign level4_less_equal[k] = level4_boundary_t8[k] <= value[8];
+    assign level4_less_equal[k] = level4_data_t8[BOUNDARY_BITS*k +: WIDTH] <= value[8];
   end
 
   assign child4 = child(level4_less_equal);
   assign interval = {node[8], child4};
-  assign summary = level4_summary_t8[SUMMARY_BITS*child4 +: SUMMARY_BITS];
+  assign summary = level4_data_t8[3*BOUNDARY_BITS + SUMMARY_BITS*child4 +: SUMMARY_BITS];
 
 endmodule

@@ -147,14 +147,19 @@ module acl_top
   );
 
   // search
-  logic                                      boundary_write_valid;
-  logic [FIELDS-1:0]                         boundary_write_field;
-  logic                                      boundary_write_raw;
-  logic                                      boundary_write_zero;
+  logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]    boundary_hit_t1;
+  logic [FIELDS-1:0]                         boundary_write_t1;
+  logic                                      boundary_raw_t1;
+  logic                                      boundary_zero_t1;
   logic                                      boundary_read_valid;
-  logic [7:0]                                boundary_index;
-  logic [BOUNDARY_CODE_BITS-1:0]             boundary_staging;
   logic [1:0]                                boundary_read_field;
+  logic [3:0]                                boundary_read_index;
+  logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]    boundary_strobe;
+  logic [FIELDS-1:0]                         boundary_write;
+  logic                                      boundary_raw;
+  logic                                      boundary_zero;
+  logic [3:0]                                boundary_index;
+  logic [BOUNDARY_CODE_BITS-1:0]             boundary_staging;
   logic                                      boundary_result_valid;
   logic [BOUNDARY_CODE_BITS-1:0]             boundary_result_code;
   logic                                      boundary_result_corrected;
@@ -164,17 +169,17 @@ module acl_top
   logic [5:0]                                level3_address;
   logic [L3_CODE_BITS-1:0]                   level3_write_data;
   logic [FIELDS-1:0][L3_CODE_BITS-1:0]       level3_word_t3;
-  logic [FIELDS-1:0][L3_CODE_BITS-1:0]       level3_fixed;
-  logic [FIELDS-1:0]                         level3_corrected;
-  logic [FIELDS-1:0]                         level3_uncorrectable;
+  logic [FIELDS-1:0][L3_DATA_BITS-1:0]       level3_data_t4;
+  logic [FIELDS-1:0]                         level3_corrected_t4;
+  logic [FIELDS-1:0]                         level3_uncorrectable_t4;
   logic [FIELDS-1:0]                         level4_ce;
   logic [FIELDS-1:0]                         level4_we;
   logic [5:0]                                level4_address;
   logic [L4_CODE_BITS-1:0]                   level4_write_data;
   logic [FIELDS-1:0][L4_CODE_BITS-1:0]       level4_word_t7;
-  logic [FIELDS-1:0][L4_CODE_BITS-1:0]       level4_fixed;
-  logic [FIELDS-1:0]                         level4_corrected;
-  logic [FIELDS-1:0]                         level4_uncorrectable;
+  logic [FIELDS-1:0][L4_DATA_BITS-1:0]       level4_data_t8;
+  logic [FIELDS-1:0]                         level4_corrected_t8;
+  logic [FIELDS-1:0]                         level4_uncorrectable_t8;
   logic                                      valid_t9;
   logic                                      error_t9;
   logic [TAG_BITS-1:0]                       tag_t9;
@@ -190,12 +195,17 @@ module acl_top
     .key_data                      (key_data),
     .key_tag                       (key_tag),
     .slot_free                     (slot_free),
-    .boundary_write_valid          (boundary_write_valid),
-    .boundary_write_field          (boundary_write_field),
-    .boundary_write_raw            (boundary_write_raw),
-    .boundary_write_zero           (boundary_write_zero),
+    .boundary_hit_t1               (boundary_hit_t1),
+    .boundary_write_t1             (boundary_write_t1),
+    .boundary_raw_t1               (boundary_raw_t1),
+    .boundary_zero_t1              (boundary_zero_t1),
     .boundary_read_valid           (boundary_read_valid),
     .boundary_read_field           (boundary_read_field),
+    .boundary_read_index           (boundary_read_index),
+    .boundary_strobe               (boundary_strobe),
+    .boundary_write                (boundary_write),
+    .boundary_raw                  (boundary_raw),
+    .boundary_zero                 (boundary_zero),
     .boundary_index                (boundary_index),
     .boundary_staging              (boundary_staging),
     .boundary_result_valid         (boundary_result_valid),
@@ -207,17 +217,17 @@ module acl_top
     .level3_address                (level3_address),
     .level3_write_data             (level3_write_data),
     .level3_word_t3                (level3_word_t3),
-    .level3_fixed                  (level3_fixed),
-    .level3_corrected              (level3_corrected),
-    .level3_uncorrectable          (level3_uncorrectable),
+    .level3_data_t4                (level3_data_t4),
+    .level3_corrected_t4           (level3_corrected_t4),
+    .level3_uncorrectable_t4       (level3_uncorrectable_t4),
     .level4_ce                     (level4_ce),
     .level4_we                     (level4_we),
     .level4_address                (level4_address),
     .level4_write_data             (level4_write_data),
     .level4_word_t7                (level4_word_t7),
-    .level4_fixed                  (level4_fixed),
-    .level4_corrected              (level4_corrected),
-    .level4_uncorrectable          (level4_uncorrectable),
+    .level4_data_t8                (level4_data_t8),
+    .level4_corrected_t8           (level4_corrected_t8),
+    .level4_uncorrectable_t8       (level4_uncorrectable_t8),
     .valid_t9                      (valid_t9),
     .error_t9                      (error_t9),
     .tag_t9                        (tag_t9),
@@ -254,12 +264,17 @@ module acl_top
     .op_addr                       (op_addr),
     .op_data                       (op_data),
     .op_beat                       (op_beat),
-    .boundary_write_valid          (boundary_write_valid),
-    .boundary_write_field          (boundary_write_field),
-    .boundary_write_raw            (boundary_write_raw),
-    .boundary_write_zero           (boundary_write_zero),
+    .boundary_hit_t1               (boundary_hit_t1),
+    .boundary_write_t1             (boundary_write_t1),
+    .boundary_raw_t1               (boundary_raw_t1),
+    .boundary_zero_t1              (boundary_zero_t1),
     .boundary_read_valid           (boundary_read_valid),
     .boundary_read_field           (boundary_read_field),
+    .boundary_read_index           (boundary_read_index),
+    .boundary_strobe               (boundary_strobe),
+    .boundary_write                (boundary_write),
+    .boundary_raw                  (boundary_raw),
+    .boundary_zero                 (boundary_zero),
     .boundary_index                (boundary_index),
     .boundary_staging              (boundary_staging),
     .boundary_result_valid         (boundary_result_valid),
@@ -271,17 +286,17 @@ module acl_top
     .level3_address                (level3_address),
     .level3_write_data             (level3_write_data),
     .level3_word_t3                (level3_word_t3),
-    .level3_fixed                  (level3_fixed),
-    .level3_corrected              (level3_corrected),
-    .level3_uncorrectable          (level3_uncorrectable),
+    .level3_data_t4                (level3_data_t4),
+    .level3_corrected_t4           (level3_corrected_t4),
+    .level3_uncorrectable_t4       (level3_uncorrectable_t4),
     .level4_ce                     (level4_ce),
     .level4_we                     (level4_we),
     .level4_address                (level4_address),
     .level4_write_data             (level4_write_data),
     .level4_word_t7                (level4_word_t7),
-    .level4_fixed                  (level4_fixed),
-    .level4_corrected              (level4_corrected),
-    .level4_uncorrectable          (level4_uncorrectable),
+    .level4_data_t8                (level4_data_t8),
+    .level4_corrected_t8           (level4_corrected_t8),
+    .level4_uncorrectable_t8       (level4_uncorrectable_t8),
     .bus_valid_t9                  (bus_valid_t9),
     .bus_op_t9                     (bus_op_t9),
     .bus_select_t9                 (bus_select_t9),

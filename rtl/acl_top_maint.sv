@@ -1,8 +1,10 @@
 // Maintenance operations in the top datapath.
 // An operation on the op flops of acl_control stands at T1 and moves down the pipeline in place
-// of the missing key. It reaches the boundary registers and the level-3 macros at T1 and the
-// level-4 macros at T5, and it leaves for the slices at T9. The top's own read status and return
-// data are delayed to T17 and merged there with the slices' returns into the T18 return flops.
+// of the missing key. It reaches the level-3 macros at T1, the boundary registers from decodes
+// registered at T2 and the level-4 macros at T5, and it leaves for the slices at T9. READ takes the
+// raw words at T3 and T7 and SCRUB_READ the corrected data at T4 and T8, and the top's own read
+// status and return data are delayed to T17 and merged there with the slices' returns into the
+// T18 return flops.
 module acl_top_maint
   import acl_pkg::*;
 #(
@@ -23,41 +25,48 @@ module acl_top_maint
   input  logic [31:0]                               op_data,
   input  logic [2:0]                                op_beat,
 
-  // boundary registers at T1
-  output logic                                      boundary_write_valid,
-  output logic [FIELDS-1:0]                         boundary_write_field,
-  output logic                                      boundary_write_raw,
-  output logic                                      boundary_write_zero,
+  // boundary operation decoded at T1
+  output logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]    boundary_hit_t1,
+  output logic [FIELDS-1:0]                         boundary_write_t1,
+  output logic                                      boundary_raw_t1,
+  output logic                                      boundary_zero_t1,
   output logic                                      boundary_read_valid,
   output logic [1:0]                                boundary_read_field,
-  output logic [7:0]                                boundary_index,
+  output logic [3:0]                                boundary_read_index,
+
+  // boundary write from the T2 flops
+  output logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]    boundary_strobe,
+  output logic [FIELDS-1:0]                         boundary_write,
+  output logic                                      boundary_raw,
+  output logic                                      boundary_zero,
+  output logic [3:0]                                boundary_index,
   output logic [BOUNDARY_CODE_BITS-1:0]             boundary_staging,
 
-  // boundary READ result at T2
+  // boundary READ result at T3
   input  logic                                      boundary_result_valid,
   input  logic [BOUNDARY_CODE_BITS-1:0]             boundary_result_code,
   input  logic                                      boundary_result_corrected,
   input  logic                                      boundary_result_uncorrectable,
 
-  // level-3 macros at T1, words at T3
+  // level-3 macros at T1, raw words at T3, corrected data at T4
   output logic [FIELDS-1:0]                         level3_ce,
   output logic [FIELDS-1:0]                         level3_we,
   output logic [5:0]                                level3_address,
   output logic [L3_CODE_BITS-1:0]                   level3_write_data,
   input  logic [FIELDS-1:0][L3_CODE_BITS-1:0]       level3_word_t3,
-  input  logic [FIELDS-1:0][L3_CODE_BITS-1:0]       level3_fixed,
-  input  logic [FIELDS-1:0]                         level3_corrected,
-  input  logic [FIELDS-1:0]                         level3_uncorrectable,
+  input  logic [FIELDS-1:0][L3_DATA_BITS-1:0]       level3_data_t4,
+  input  logic [FIELDS-1:0]                         level3_corrected_t4,
+  input  logic [FIELDS-1:0]                         level3_uncorrectable_t4,
 
-  // level-4 macros at T5, words at T7
+  // level-4 macros at T5, raw words at T7, corrected data at T8
   output logic [FIELDS-1:0]                         level4_ce,
   output logic [FIELDS-1:0]                         level4_we,
   output logic [5:0]                                level4_address,
   output logic [L4_CODE_BITS-1:0]                   level4_write_data,
   input  logic [FIELDS-1:0][L4_CODE_BITS-1:0]       level4_word_t7,
-  input  logic [FIELDS-1:0][L4_CODE_BITS-1:0]       level4_fixed,
-  input  logic [FIELDS-1:0]                         level4_corrected,
-  input  logic [FIELDS-1:0]                         level4_uncorrectable,
+  input  logic [FIELDS-1:0][L4_DATA_BITS-1:0]       level4_data_t8,
+  input  logic [FIELDS-1:0]                         level4_corrected_t8,
+  input  logic [FIELDS-1:0]                         level4_uncorrectable_t8,
 
   // slice bus at T9
   output logic                                      bus_valid_t9,
@@ -157,18 +166,39 @@ module acl_top_maint
     .held         (held)
   );
 
-  // boundary registers
-  assign boundary_write_valid = kind_boundary & (is_write | is_write_raw | is_clear);
-  assign boundary_write_field = is_clear ? '1 : FIELDS'(1) << op_field;
-  assign boundary_write_raw = is_write_raw;
-  assign boundary_write_zero = is_clear;
+  // boundary registers, decoded at T1
+  logic boundary_write_any;
+
+  assign boundary_write_any = kind_boundary & (is_write | is_write_raw | is_clear) & (op_addr < 8'(FLOP_BOUNDARIES));
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_boundary
+    assign boundary_write_t1[f] = boundary_write_any & (is_clear | (op_field == 2'(f)));
+    for (genvar i = 0; i < FLOP_BOUNDARIES; i++) begin : g_index
+      assign boundary_hit_t1[f][i] = boundary_write_t1[f] & (op_addr[3:0] == 4'(i));
+    end
+  end
+
+  assign boundary_raw_t1 = is_write_raw;
+  assign boundary_zero_t1 = is_clear;
   assign boundary_read_valid = kind_boundary & is_read;
   assign boundary_read_field = op_field;
-  assign boundary_index = op_addr;
+  assign boundary_read_index = op_addr[3:0];
   assign boundary_staging = staging[BOUNDARY_CODE_BITS-1:0];
 
-  // level-3 macros
+  // A boundary write lands from these flops at the end of T2, one cycle after its slot, and the
+  // banks give the written value to the two keys compared before then. Staging holds through that
+  // cycle, because write data is loaded only into an empty pipeline and no capture is then due.
+  always_ff @(posedge clk) begin
+    boundary_strobe <= boundary_hit_t1;
+    boundary_write <= boundary_write_t1;
+    boundary_raw <= is_write_raw;
+    boundary_zero <= is_clear;
+    boundary_index <= op_addr[3:0];
+  end
+
+  // write codewords
   logic [L3_CODE_BITS-1:0] level3_encoded;
+  logic [L4_CODE_BITS-1:0] level4_encoded;
 
   acl_secded_enc #(
     .DATA_BITS (L3_DATA_BITS)
@@ -177,6 +207,14 @@ module acl_top_maint
     .code (level3_encoded)
   );
 
+  acl_secded_enc #(
+    .DATA_BITS (L4_DATA_BITS)
+  ) u_level4_encoder (
+    .data (staging[L4_DATA_BITS-1:0]),
+    .code (level4_encoded)
+  );
+
+  // level-3 macros
   for (genvar f = 0; f < FIELDS; f++) begin : g_level3
     logic target;
     logic scrub_here;
@@ -196,10 +234,11 @@ module acl_top_maint
 
   assign level3_address = op_addr[5:0];
 
+  // A scrub write-back encodes the corrected data that its read left in staging.
   always_comb begin
-    if (is_write) begin
+    if (is_write || is_scrub_write) begin
       level3_write_data = level3_encoded;
-    end else if (is_write_raw || is_scrub_write) begin
+    end else if (is_write_raw) begin
       level3_write_data = staging[L3_CODE_BITS-1:0];
     end else if (is_bist_write) begin
       level3_write_data = {L3_CODE_BITS{op_data[0]}};
@@ -209,16 +248,8 @@ module acl_top_maint
   end
 
   // level-4 macros, decided at T1 and applied at T5
-  logic [L4_CODE_BITS-1:0] level4_encoded;
-  logic [FIELDS-1:0]       level4_ce_t1;
-  logic [FIELDS-1:0]       level4_we_t1;
-
-  acl_secded_enc #(
-    .DATA_BITS (L4_DATA_BITS)
-  ) u_level4_encoder (
-    .data (staging[L4_DATA_BITS-1:0]),
-    .code (level4_encoded)
-  );
+  logic [FIELDS-1:0] level4_ce_t1;
+  logic [FIELDS-1:0] level4_we_t1;
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_level4
     logic target;
@@ -240,7 +271,7 @@ module acl_top_maint
   // The level-4 word is taken from staging at T1, because the next command's data or the
   // next scrub read may change staging before the write reaches the macro at T5.
   assign hold = (kind_level4 & (is_write | is_write_raw)) | (scrub_level4 & is_scrub_write & armed);
-  assign hold_word = is_write ? level4_encoded : staging[L4_CODE_BITS-1:0];
+  assign hold_word = is_write_raw ? staging[L4_CODE_BITS-1:0] : level4_encoded;
 
   // slice bus
   logic              slice_op;
@@ -334,27 +365,30 @@ module acl_top_maint
     end
   end
 
-  // read captures: boundary at T2, level 3 at T3, level 4 at T7
-  logic       level3_capture [2:3];
-  logic       level3_scrub [2:3];
-  logic [1:0] level3_field [2:3];
-  logic       level4_capture [2:7];
-  logic       level4_scrub [2:7];
-  logic [1:0] level4_field [2:7];
+  // read captures: READ takes the raw word at T3 or T7 and SCRUB_READ the corrected data at T4
+  // or T8, each with its field select from flops of the same stage; the boundary result is at T3
+  logic       level3_capture [2:4];
+  logic       level3_scrub [2:4];
+  logic [1:0] level3_field [2:4];
+  logic       level4_capture [2:8];
+  logic       level4_scrub [2:8];
+  logic [1:0] level4_field [2:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int t = 2; t <= 3; t++) begin
+      for (int t = 2; t <= 4; t++) begin
         level3_capture[t] <= 1'b0;
       end
-      for (int t = 2; t <= 7; t++) begin
+      for (int t = 2; t <= 8; t++) begin
         level4_capture[t] <= 1'b0;
       end
     end else begin
       level3_capture[2] <= (kind_level3 & is_read) | (scrub_level3 & is_scrub_read);
-      level3_capture[3] <= level3_capture[2];
+      for (int t = 3; t <= 4; t++) begin
+        level3_capture[t] <= level3_capture[t-1];
+      end
       level4_capture[2] <= (kind_level4 & is_read) | (scrub_level4 & is_scrub_read);
-      for (int t = 3; t <= 7; t++) begin
+      for (int t = 3; t <= 8; t++) begin
         level4_capture[t] <= level4_capture[t-1];
       end
     end
@@ -363,45 +397,47 @@ module acl_top_maint
   always_ff @(posedge clk) begin
     level3_scrub[2] <= is_scrub_read;
     level3_field[2] <= is_scrub_read ? scrub_field : op_field;
-    level3_scrub[3] <= level3_scrub[2];
-    level3_field[3] <= level3_field[2];
+    for (int t = 3; t <= 4; t++) begin
+      level3_scrub[t] <= level3_scrub[t-1];
+      level3_field[t] <= level3_field[t-1];
+    end
     level4_scrub[2] <= is_scrub_read;
     level4_field[2] <= is_scrub_read ? scrub_field : op_field;
-    for (int t = 3; t <= 7; t++) begin
+    for (int t = 3; t <= 8; t++) begin
       level4_scrub[t] <= level4_scrub[t-1];
       level4_field[t] <= level4_field[t-1];
     end
   end
 
-  logic [1:0] field3;
-  logic [1:0] field7;
-
-  assign field3 = level3_field[3];
-  assign field7 = level4_field[7];
-
   // one-hot source selection, so that the capture is a plain AND-OR
   logic [FIELDS-1:0] take_level3_raw;
-  logic [FIELDS-1:0] take_level3_fixed;
+  logic [FIELDS-1:0] take_level3_data;
   logic [FIELDS-1:0] take_level4_raw;
-  logic [FIELDS-1:0] take_level4_fixed;
+  logic [FIELDS-1:0] take_level4_data;
+  logic [FIELDS-1:0] level3_status;
+  logic [FIELDS-1:0] level4_status;
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_take
-    assign take_level3_raw[f] = level3_capture[3] & ~level3_scrub[3] & (field3 == 2'(f));
-    assign take_level3_fixed[f] = level3_capture[3] & level3_scrub[3] & (field3 == 2'(f));
-    assign take_level4_raw[f] = level4_capture[7] & ~level4_scrub[7] & (field7 == 2'(f));
-    assign take_level4_fixed[f] = level4_capture[7] & level4_scrub[7] & (field7 == 2'(f));
+    assign take_level3_raw[f] = level3_capture[3] & ~level3_scrub[3] & (level3_field[3] == 2'(f));
+    assign take_level3_data[f] = level3_capture[4] & level3_scrub[4] & (level3_field[4] == 2'(f));
+    assign take_level4_raw[f] = level4_capture[7] & ~level4_scrub[7] & (level4_field[7] == 2'(f));
+    assign take_level4_data[f] = level4_capture[8] & level4_scrub[8] & (level4_field[8] == 2'(f));
+    assign level3_status[f] = level3_capture[4] & (level3_field[4] == 2'(f));
+    assign level4_status[f] = level4_capture[8] & (level4_field[8] == 2'(f));
   end
 
-  assign capture = level3_capture[3] | level4_capture[7] | boundary_result_valid;
+  assign capture = boundary_result_valid | (|take_level3_raw) | (|take_level3_data) | (|take_level4_raw)
+                 | (|take_level4_data);
 
+  // A scrub leaves only the corrected data in staging; its write-back encodes it again.
   always_comb begin
     capture_word = (32*STAGING_BEATS)'(boundary_result_code) & {32*STAGING_BEATS{boundary_result_valid}};
     for (int f = 0; f < FIELDS; f++) begin
       capture_word = capture_word
                    | ((32*STAGING_BEATS)'(level3_word_t3[f]) & {32*STAGING_BEATS{take_level3_raw[f]}})
-                   | ((32*STAGING_BEATS)'(level3_fixed[f]) & {32*STAGING_BEATS{take_level3_fixed[f]}})
+                   | ((32*STAGING_BEATS)'(level3_data_t4[f]) & {32*STAGING_BEATS{take_level3_data[f]}})
                    | ((32*STAGING_BEATS)'(level4_word_t7[f]) & {32*STAGING_BEATS{take_level4_raw[f]}})
-                   | ((32*STAGING_BEATS)'(level4_fixed[f]) & {32*STAGING_BEATS{take_level4_fixed[f]}});
+                   | ((32*STAGING_BEATS)'(level4_data_t8[f]) & {32*STAGING_BEATS{take_level4_data[f]}});
     end
   end
 
@@ -409,10 +445,10 @@ module acl_top_maint
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (level3_capture[3]) begin
-      armed <= level3_scrub[3] & level3_corrected[field3];
-    end else if (level4_capture[7]) begin
-      armed <= level4_scrub[7] & level4_corrected[field7];
+    end else if (level3_capture[4]) begin
+      armed <= level3_scrub[4] & (|(level3_status & level3_corrected_t4));
+    end else if (level4_capture[8]) begin
+      armed <= level4_scrub[8] & (|(level4_status & level4_corrected_t8));
     end else if (is_scrub_read || is_scrub_write || top_load || boundary_read_valid) begin
       armed <= 1'b0;
     end
@@ -443,8 +479,8 @@ module acl_top_maint
   logic return_data [2:17];
   logic return_unload [2:17];
   logic return_bist [2:17];
-  logic return_ce [3:17];
-  logic return_ue [3:17];
+  logic return_ce [4:17];
+  logic return_ue [4:17];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -475,25 +511,25 @@ module acl_top_maint
     end
   end
 
-  // read status joins at the stage that decodes the word
-  logic return_ce_in [4:17];
-  logic return_ue_in [4:17];
+  // read status joins one stage after the word is decoded: boundary at T4, level 3 at T5, level 4 at T9
+  logic return_ce_in [5:17];
+  logic return_ue_in [5:17];
 
   always_comb begin
-    for (int t = 4; t <= 17; t++) begin
+    for (int t = 5; t <= 17; t++) begin
       return_ce_in[t] = 1'b0;
       return_ue_in[t] = 1'b0;
     end
-    return_ce_in[4] = level3_capture[3] & level3_corrected[field3];
-    return_ue_in[4] = level3_capture[3] & level3_uncorrectable[field3];
-    return_ce_in[8] = level4_capture[7] & level4_corrected[field7];
-    return_ue_in[8] = level4_capture[7] & level4_uncorrectable[field7];
+    return_ce_in[5] = |(level3_status & level3_corrected_t4);
+    return_ue_in[5] = |(level3_status & level3_uncorrectable_t4);
+    return_ce_in[9] = |(level4_status & level4_corrected_t8);
+    return_ue_in[9] = |(level4_status & level4_uncorrectable_t8);
   end
 
   always_ff @(posedge clk) begin
-    return_ce[3] <= boundary_result_valid & boundary_result_corrected;
-    return_ue[3] <= boundary_result_valid & boundary_result_uncorrectable;
-    for (int t = 4; t <= 17; t++) begin
+    return_ce[4] <= boundary_result_valid & boundary_result_corrected;
+    return_ue[4] <= boundary_result_valid & boundary_result_uncorrectable;
+    for (int t = 5; t <= 17; t++) begin
       return_ce[t] <= return_ce[t-1] | return_ce_in[t];
       return_ue[t] <= return_ue[t-1] | return_ue_in[t];
     end
