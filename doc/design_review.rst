@@ -4,7 +4,7 @@ Design review
 The plan was reviewed by reading, against the requirements, before any design work, and only faults that could be
 shown with a concrete case were kept. Each was fixed in the plan that *Tannate-ACL specification* describes, and a
 second review of the fixed plan added three cases, S1 to S3. The last column names the bench run or run record that
-covers each case, marked planned until it has run.
+covers each case, or says that it has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,7 @@ covers each case, marked planned until it has run.
      - serious
      - The write-back slot is issued only after every read status has returned, and only memories that found a
        single error write. APB data enters staging only while no operation is outstanding.
-     - ``test=scrub``, planned
+     - ``test=scrub`` passes
    * - R2
      - A clear under traffic that zeroes level-3 node 0 first sends a value of interval 6 down child 3 into interval
        12, whose summary and bitmap words are still loaded. The key hits a rule that neither the old nor the empty
@@ -30,14 +30,13 @@ covers each case, marked planned until it has run.
      - serious
      - A clear first writes the 64 level-4 addresses of each field, after which all summary bits are zero and
        lookups miss.
-     - ``test=clear``, planned
+     - ``test=clear`` passes
    * - R3
      - The kit's 256x128 model ORs a write into the stored word and its 64x256 model is an empty stub. March C-
        then fails on every bitmap macro, a clear changes nothing, and a bit upset from 0 to 1 can never be scrubbed.
      - serious
      - Overwrite models of both macros behind the SRAM wrappers, named as the macro models at both levels.
-     - ``test=bist`` (all 40 macros pass) and ``test=commands`` (zero written over ones reads back as zero),
-       planned
+     - ``test=bist`` passes: all 40 macros pass, and zero written over ones reads back as zero
    * - R4
      - Bit 31 of field 1's level-1 boundary 0x0A000000 flips. Keys from 10.0.0.0 up to 138.0.0.0 take the wrong
        child, read valid words of the wrong subtree and leave misclassified with ``res_error`` low for up to 60
@@ -45,67 +44,68 @@ covers each case, marked planned until it has run.
      - serious
      - Each boundary register is checked in each cycle, and an error is ORed into the key's error bit at T1. A
        double error is counted, logged and raised on ``irq``. S1 made the check a full one.
-     - ``test=boundary``, planned
+     - ``test=boundary`` passes
    * - R5
      - ``presetn`` pulses while read A waits for a slot. Both ends of the handshake clear, but A stays in the
        sequencer. Read B is accepted and gets A's data, and each later read is one behind.
      - serious
      - The APB reset, synchronized into ``clk``, cancels an APB operation not yet in a slot and discards the return
        of one already in a slot. The APB side refuses commands until the core reports idle.
-     - ``test=apb_reset``, planned
+     - ``test=apb_reset`` passes
    * - R6
      - East of the search region all east-west wires of the top run in the 12 um spine. With a maintenance bus of
        48 wires each way for each slice, they come to 506 against about 328 usable M4 and M6 tracks.
      - serious
      - One maintenance bus each way, broadcast east with a select for each slice and merged west in the spine
        flops, and a budget of about 250 wires at any cross-section.
-     - run record of the top's global route, no overflow in the spine, planned
+     - top placement, runs 005 and 009: global route without overflow
    * - R7
      - At three words per slice, local rule 359 needs 9 bits but ``rs_index[7:0]`` reports 103, and
        ``lk_word_en[1:0]`` has no enable for word 2.
      - minor
      - All slice port widths follow ``WORDS_PER_SLICE``. One word per slice would also need a new outline.
-     - run record of a lint run at 1, 2 and 3 words per slice, planned
+     - Verilator lint of the slice at 1, 2 and 3 words passes. At one word the scrubber's position field
+       cannot name the top's level-4 macros, which stays open
    * - R8
      - ``scan_en`` was listed as static with the mode pins, yet each capture pattern needs it to fall and rise.
      - minor
      - Only ``test_mode`` and ``mbist_mode`` are static, and they change only while both resets are asserted.
-     - scan shift simulation with a capture pattern, planned
+     - scan shift simulation with a capture pattern, not run yet
    * - R9
      - A macro clock advance of 40 ps set at the slow corner shrinks to about 19 ps at the fast corner. That leaves
        about 6 ps of hold margin on each of a search macro's 264 inputs before OCV and flat-timing losses.
      - minor
      - The advance is set to meet hold at the fast corner, and one hold buffer per macro input is budgeted where it
        falls short.
-     - hold at FF in the top's flat timing, planned
+     - hold at FF in the top's flat timing, not run yet
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.
      - minor
      - Twelve chains in the top, 44 scan ports in all.
-     - chain length report of the scan insertion, planned
+     - chain length report of the scan stitching, not run yet
    * - R11
      - With one feed point per bump, the top's static IR drop reads 1.5 to 2.2% against its share of 1.5%.
      - minor
      - Each bump is fed as points spread under its 16 um pad, and the README states the assumption.
-     - the top's IR check, planned
+     - the top's IR check, not run yet
    * - S1
      - Two bits flip in one boundary register. Its overall parity still checks, and a parity-only check passes it,
        and keys compared against the wrong boundary leave with ``res_error`` low.
      - serious
      - The full syndrome and the parity of all 60 registers are checked in each cycle.
-     - ``test=boundary`` (double error written with ``WRITE_RAW``), planned
+     - ``test=boundary`` passes (double error written with ``WRITE_RAW``)
    * - S2
      - The 355 ps result budget is referred to the ``clk`` pin, but the clock reaches the result flops only after
        crossing the strip to the east edge, and that delay was left out of the time counted for the output path.
      - serious
      - The result flops are clocked from an early tap of the clock trunk that is not balanced to the slices. The
        spare 19th cycle stays reserved.
-     - flat timing of the top, not built yet, planned
+     - flat timing of the top, not built yet
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.
      - minor
      - The shift constraints set no constant on ``scan_en`` and time shift and capture together, with no
        asynchronous exception between APB registers and core.
-     - timing of the ``shift`` mode, planned
+     - the shift-mode constraints leave ``scan_en`` free; shift timing at sign-off not run yet
