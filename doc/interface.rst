@@ -464,7 +464,8 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - every key in flight is dropped, with no result, and keys are ignored while it is low. The sequencer,
+     - every key in flight is dropped, with no result: ``res_valid`` is low from the first rising edge of ``clk``
+       after ``rst_n`` falls. Keys are ignored while it is low. The sequencer,
        scrubber, checker, BIST controller, counters and log return to idle and zero, and both ends of every
        crossing are cleared, so a command in flight is dropped: ``BUSY`` falls with ``RDATA`` unchanged and
        ``DONE`` is not set. APB registers keep their values, and ``READY`` is low until the core is idle again

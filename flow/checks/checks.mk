@@ -29,3 +29,20 @@ check-floorplan-fails:
 	    || { echo "check-floorplan-fails: no failure of $$item"; exit 1; }; done
 	grep -q "^floorplan targets: 9 failed" build/checks/floorplan_bad_slice.log
 	echo "check-floorplan-fails: the bad slice fails as expected"
+
+# Scan capture paths between APB registers and the core are timed in shift mode, and the check
+# fails once the constraints cut them.
+.PHONY: check-shift-capture check-shift-capture-fails
+check-shift-capture:
+	mkdir -p build/checks
+	LEVEL=acl_top OUT=build/checks BUILD=build THREADS=2 SDC=constraints/acl_top.sdc \
+	  PLACED=$(or $(PLACED),build/acl_top/place.odb) openroad -no_init -exit flow/checks/shift_capture.tcl \
+	  > build/checks/shift_capture.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|shift capture)' build/checks/shift_capture.log; exit $$status
+
+check-shift-capture-fails:
+	mkdir -p build/checks
+	if LEVEL=acl_top OUT=build/checks BUILD=build THREADS=2 SDC=tests/cases/shift_capture_cut.sdc \
+	  PLACED=$(or $(PLACED),build/acl_top/place.odb) openroad -no_init -exit flow/checks/shift_capture.tcl \
+	  > build/checks/shift_capture_cut.log 2>&1; then echo "check-shift-capture-fails: the check passed cut paths"; exit 1; fi
+	grep -q "^FAIL apb_to_core/max: no timed path" build/checks/shift_capture_cut.log
+	echo "check-shift-capture-fails: the cut paths fail as expected"
