@@ -34,7 +34,7 @@ SCAN_SCRIPTS := flow/scan.tcl flow/scan_swap.tcl
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/settings/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl \
   flow/pin_groups.tcl $(wildcard flow/$(1)/fixed_cells.tcl)
 PDN_SCRIPTS = flow/pdn.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/$(1)/pdn.tcl
-GPLACE_SCRIPTS := flow/global_place.tcl flow/checks.tcl flow/report.tcl flow/settings/place.tcl
+GPLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl flow/settings/place.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report.tcl flow/picture.tcl flow/picture.py flow/settings/place.tcl
 ABSTRACT_SCRIPTS := flow/abstract.tcl
 
@@ -146,4 +146,5 @@ clean:
 FORCE:
 
 include flow/checks/checks.mk
+include flow/checks/scan.mk
 include check.mk

@@ -3,7 +3,8 @@ SIGNOFF_OUT := $(BUILD)/check
 
 .PHONY: check check-floorplan-ci check-model check-function check-slice-function check-top-function check-early
 
-check: check-model check-function ci-place check-floorplan-ci check-floorplan-fails check-early
+check: check-model check-function ci-place check-floorplan-ci check-floorplan-fails check-scan-acl_slice \
+  check-scan-fails check-early
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
@@ -22,6 +23,7 @@ check-early: ci-place $(BUILD)/acl_top/synth.v
 	signoff run signoff/acl_slice.toml --early $(BUILD)/acl_slice/gplace.odb --out $(SIGNOFF_OUT)/acl_slice.early
 	signoff run signoff/acl_top.toml --early $(BUILD)/acl_top/synth.v --out $(SIGNOFF_OUT)/acl_top.early
 
-# floorplan and scan targets on the globally placed slice
-check-floorplan-ci: ci-place
-	$(MAKE) check-floorplan-acl_slice PLACED=$(BUILD)/acl_slice/gplace.odb
+# floorplan and scan targets on the placed slice: global placement alone leaves cells in the
+# macro halos, which detailed placement clears
+check-floorplan-ci: slice-place
+	$(MAKE) check-floorplan-acl_slice PLACED=$(BUILD)/acl_slice/place.odb

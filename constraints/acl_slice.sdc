@@ -38,11 +38,15 @@ if {$acl_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports mbist_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # scan_in is held low outside scan test, so no chain's first flop has a path from it
+  set_case_analysis 0 [get_ports scan_in*]
 } elseif {$acl_mode eq "mbist"} {
   # Memory BIST runs on the functional clock with scan off.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 1 [get_ports mbist_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # scan_in is held low outside scan test, so no chain's first flop has a path from it
+  set_case_analysis 0 [get_ports scan_in*]
 } else {
   # Scan test: scan_en stays free so that both shift and capture paths are timed at 10 ns.
   set_case_analysis 1 [get_ports test_mode]
@@ -81,10 +85,7 @@ set_output_delay {*}$clk_at -min 0 [get_ports scan_out*]
 if {$acl_mode eq "shift"} {
   set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_en]
   set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
-} elseif {[llength [get_fanout -from [get_ports scan_in*] -flat -endpoints_only]]} {
-  # With scan_en held low no flop takes scan_in, and scan_out only repeats a functional flop
-  # that nothing reads outside shift mode. Until the flow stitches the chains these ports
-  # meet no register, and there is nothing to cut.
-  set_false_path -from [get_ports scan_in*]
+} else {
+  # scan_out only repeats a functional flop that nothing reads outside scan test
   set_false_path -to [get_ports scan_out*]
 }

@@ -48,11 +48,15 @@ if {$acl_mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports mbist_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # scan_in is held low outside scan test, so no chain's first flop has a path from it
+  set_case_analysis 0 [get_ports scan_in*]
 } elseif {$acl_mode eq "mbist"} {
   # Memory BIST runs on the functional clocks with scan off.
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 1 [get_ports mbist_mode]
   set_case_analysis 0 [get_ports scan_en]
+  # scan_in is held low outside scan test, so no chain's first flop has a path from it
+  set_case_analysis 0 [get_ports scan_in*]
 } else {
   # Scan test: the clock mux runs the APB registers on clk and the reset synchronizers are
   # bypassed. scan_en stays free so that both shift and capture paths are timed at 10 ns.
@@ -105,9 +109,7 @@ if {$acl_mode eq "shift"} {
   set_input_delay {*}$clk_at -max 5000 [get_ports scan_en]
   set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
 } else {
-  # With scan_en held low no flop takes scan_in, and scan_out only repeats a functional flop
-  # that nothing reads outside scan test.
-  set_false_path -from [get_ports scan_in*]
+  # scan_out only repeats a functional flop that nothing reads outside scan test
   set_false_path -to [get_ports scan_out*]
 }
 

@@ -6,11 +6,15 @@ source flow/settings/place.tcl
 
 open_stage $out/pdn.odb
 
-check_constraints_match
 check_macros $flush_edge($level)
 check_supplies
 
 global_placement -timing_driven -density $place_density
+
+# The SDC is read again once the chains exist, since its scan exceptions depend on them.
+source flow/scan_stitch.tcl
+read_constraints
+check_constraints_match
 
 estimate_parasitics -placement
 report_stage gplace

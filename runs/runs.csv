@@ -11,7 +11,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 005,2026-12-24,a24a600,acl_top,place,-69.1,-79862.0,-,0,-,6590.8,"with repair_timing; 2130 failing endpoints; 1443 SLVT cells (3.3%)"
 006,2026-12-24,a24a600,acl_slice,place_repair_design,0.0,0.0,-,-,-,2197.2,"RTL of 05:11: staging takes the raw word at T14 and is decoded a cycle later; worst slack +60.7"
 006,2026-12-24,a24a600,acl_slice,place,0.0,0.0,-,0,-,2197.2,"worst slack +58.7; 13963 cells, 1 SLVT cell; utilization 54.5%"
-008,2026-12-24,aa98efa,acl_top,place_repair_design,-190.9,-9847.4,-,-,-,6278.7,"RTL of 06:00 (34779 cells); result flops fixed at the east edge; level-4 decode to error and returns"
+008,2026-12-24,aa98efa,acl_top,place_repair_design,-190.9,-9847.4,-,-,-,6278.7,"RTL of aa98efa (34779 cells); result flops fixed at the east edge; level-4 decode to error and returns"
 008,2026-12-24,aa98efa,acl_top,place,-8.0,-10.4,-,0,-,6289.3,"repair_timing with 10 ps margin"
-009,2026-12-24,aa98efa,acl_top,place_repair_design,-73.3,-307.5,-,-,-,6265.6,"RTL of 07:20 (34896 cells, 7376 flops)"
-009,2026-12-24,aa98efa,acl_top,place,0.0,0.0,-,0,-,6265.6,"worst slack +9.0; 60 SLVT cells"
+009,2026-12-24,e7380e4,acl_top,place_repair_design,-73.3,-307.5,-,-,-,6265.6,"RTL of e7380e4 (34896 cells, 7376 flops)"
+009,2026-12-24,e7380e4,acl_top,place,0.0,0.0,-,0,-,6265.6,"worst slack +9.0; 60 SLVT cells"
+030,2026-12-24,e7380e4,acl_slice,gplace,0.0,0.0,-,-,-,2199.8,"scan chains stitched: 8 of 311 to 312 flops; SDC copy with scan_in held low outside shift"
+030,2026-12-24,e7380e4,acl_slice,place,0.0,0.0,-,0,-,2199.8,"worst slack +36.2 (+44.8 with the chains taken off); floorplan targets all met"
+030,2026-12-24,e7380e4,acl_top,gplace,-87.9,-701.6,-,-,-,6253.9,"scan chains stitched: 12 of 614 flops, over the 600 limit; SDC copy as the slice"
+030,2026-12-24,e7380e4,acl_top,place,0.0,0.0,-,0,-,6258.7,"worst slack +7.3 (+8.0 with the chains taken off); 65 SLVT cells"

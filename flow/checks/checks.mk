@@ -12,8 +12,8 @@ check-floorplan: check-floorplan-acl_slice check-floorplan-acl_top
 check-floorplan-acl_slice check-floorplan-acl_top: check-floorplan-%:
 	mkdir -p build/checks
 	LEVEL=$* PLACED=$(or $(PLACED),build/$*/place.odb) openroad -exit -no_init $(FLOORPLAN_CHECK) \
-	  > build/checks/floorplan_$*.log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|floorplan targets)' build/checks/floorplan_$*.log; exit $$status
+	  > build/checks/floorplan_$*.log 2>&1 || status=$$?; \
+	  grep -E '^(PASS|FAIL|floorplan targets)' build/checks/floorplan_$*.log; exit $${status:-0}
 
 # The bad slice has a cell in a keep-out, a pin on the north edge, a turned macro, pins and
 # supply wires above M6, a flop off the chains and unequal chains. The check must fail on
@@ -37,7 +37,7 @@ check-shift-capture:
 	mkdir -p build/checks
 	LEVEL=acl_top OUT=build/checks BUILD=build THREADS=2 SDC=constraints/acl_top.sdc \
 	  PLACED=$(or $(PLACED),build/acl_top/place.odb) openroad -no_init -exit flow/checks/shift_capture.tcl \
-	  > build/checks/shift_capture.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|shift capture)' build/checks/shift_capture.log; exit $$status
+	  > build/checks/shift_capture.log 2>&1 || status=$$?; grep -E '^(PASS|FAIL|shift capture)' build/checks/shift_capture.log; exit $${status:-0}
 
 check-shift-capture-fails:
 	mkdir -p build/checks
