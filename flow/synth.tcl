@@ -14,8 +14,9 @@ foreach lib [concat [list $flop_lib] $logic_libs $macro_libs] {
   read_liberty -lib $lib
 }
 
-# RTL, the package first; other modules are found by file name
-set slang_args [list -j 6 --top $level $rtl_package rtl/$level.sv -y rtl --libext .sv]
+# RTL, the package first; other modules are found by file name. Assertions are for simulation:
+# Yosys would keep them as cells that the mapped netlist cannot hold.
+set slang_args [list -j 6 --ignore-assertions --top $level $rtl_package rtl/$level.sv -y rtl --libext .sv]
 foreach module $black_boxes($level) {
   lappend slang_args --blackboxed-module $module
 }

@@ -1,8 +1,8 @@
 // Flop boundaries of one search field, levels 1 and 2.
 // Fifteen SEC-DED codewords, each behind its own clock gate, are compared with the key's field
 // value and checked for a non-zero syndrome or parity error in every cycle. A maintenance write
-// is decoded at T1 and lands from registered strobes at the end of T2, and the two keys compared
-// before it lands take the written value instead. One register, picked by the checker's
+// is decoded at T1 and lands from the T2 operation flops at the end of T2, and the two keys
+// compared before it lands take the written value instead. One register, picked by the checker's
 // registered index, goes to the checker, whose repair comes back from its own flops.
 module acl_boundary_bank
   import acl_pkg::*;
@@ -22,8 +22,8 @@ module acl_boundary_bank
   input  logic                       write_zero_t1,
 
   // maintenance write from the T2 flops, landing at the end of T2
-  input  logic [FLOP_BOUNDARIES-1:0] write_strobe,
   input  logic                       write_valid,
+  input  logic [3:0]                 write_index,
   input  logic                       write_raw,
   input  logic                       write_zero,
 
@@ -81,6 +81,7 @@ module acl_boundary_bank
   logic [FLOP_BOUNDARIES-1:0] register_error;
 
   for (genvar i = 0; i < FLOP_BOUNDARIES; i++) begin : g_register
+    logic                 write_strobe;
     logic                 enable;
     logic                 gated_clk;
     logic [CODE_BITS-1:0] code;
@@ -89,7 +90,8 @@ module acl_boundary_bank
     logic                 bypass_zero;
     logic                 bypass_raw;
 
-    assign enable = write_strobe[i] | (repair & (repair_index == 4'(i)));
+    assign write_strobe = write_valid & (write_index == 4'(i));
+    assign enable = write_strobe | (repair & (repair_index == 4'(i)));
 
     acl_clock_gate u_gate (
       .clk         (clk),
@@ -112,7 +114,7 @@ module acl_boundary_bank
     );
 
     // written value, for the keys compared in the slot's T1 and T2 cycles
-    assign bypass = write_hit_t1[i] | write_strobe[i];
+    assign bypass = write_hit_t1[i] | write_strobe;
     assign bypass_zero = write_hit_t1[i] ? write_zero_t1 : write_zero;
     assign bypass_raw = write_hit_t1[i] ? write_raw_t1 : write_raw;
 

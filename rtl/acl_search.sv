@@ -28,7 +28,6 @@ module acl_search
   input  logic [3:0]                                  boundary_read_index,
 
   // boundary write from the T2 flops
-  input  logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]      boundary_strobe,
   input  logic [FIELDS-1:0]                           boundary_write,
   input  logic                                        boundary_raw,
   input  logic                                        boundary_zero,
@@ -163,8 +162,8 @@ module acl_search
       .boundary_hit_t1         (boundary_hit_t1[f]),
       .boundary_raw_t1         (boundary_raw_t1),
       .boundary_zero_t1        (boundary_zero_t1),
-      .boundary_strobe         (boundary_strobe[f]),
       .boundary_write          (boundary_write[f]),
+      .boundary_index          (boundary_index),
       .boundary_raw            (boundary_raw),
       .boundary_zero           (boundary_zero),
       .boundary_staging        (boundary_staging[CODE_BITS-1:0]),

@@ -1,7 +1,8 @@
 // Spine transport between the search region and the slices.
 // The T10 stage sends the lookup, the maintenance bus and the pipelined core reset east to the
-// slice pins. Tag, valid and the top's error bit travel beside the slices in the top's own flops,
-// and the T17 stage registers the slice results and the return bus merged across slices.
+// slice pins, and a slice LOAD beat joins the bus there straight from the op flops. Tag, valid
+// and the top's error bit travel beside the slices in the top's own flops, and the T17 stage
+// registers the slice results and the return bus merged across slices.
 module acl_spine
   import acl_pkg::*;
 (
@@ -21,8 +22,14 @@ module acl_spine
   input  logic [SLICES-1:0]                          bus_select_t9,
   input  logic [MACRO_SEL_BITS-1:0]                  bus_macro_t9,
   input  logic [7:0]                                 bus_address_t9,
-  input  logic [31:0]                                bus_data_t9,
+  input  logic                                       bus_bist_value_t9,
   input  logic [1:0]                                 bus_beat_t9,
+
+  // slice LOAD beat from the op flops
+  input  logic                                       load_valid,
+  input  logic [SLICES-1:0]                          load_select,
+  input  logic [31:0]                                load_data,
+  input  logic [1:0]                                 load_beat,
 
   // slice pins, T10 out and T16 in
   output logic                                       slice_rst_n,
@@ -70,26 +77,37 @@ module acl_spine
 
   assign slice_rst_n = reset_east_n;
 
-  // T10 east stage
+  // T10 east stage; an operation from the pipeline wins over a LOAD beat
+  logic load_only;
+
+  assign load_only = load_valid & ~bus_valid_t9;
+
   always_ff @(posedge clk) begin
     if (!reset_east_n) begin
       lk_valid <= 1'b0;
       mt_valid <= 1'b0;
     end else begin
       lk_valid <= valid_t9;
-      mt_valid <= bus_valid_t9;
+      mt_valid <= bus_valid_t9 | load_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     lk_interval <= interval_t9;
     lk_word_en <= word_enable_t9;
-    mt_op <= bus_op_t9;
-    mt_select <= bus_select_t9;
+    mt_op <= load_only ? MT_LOAD : bus_op_t9;
+    mt_select <= load_only ? load_select : bus_select_t9;
     mt_macro <= bus_macro_t9;
     mt_addr <= bus_address_t9;
-    mt_data <= bus_data_t9;
-    mt_beat <= bus_beat_t9;
+    mt_data <= load_only ? load_data : 32'(bus_bist_value_t9);
+    mt_beat <= load_only ? load_beat : bus_beat_t9;
+  end
+
+  // The sequencer sends a LOAD only into an empty pipeline, so the two never meet here.
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_east_n) begin
+      assert (!(load_valid && bus_valid_t9));
+    end
   end
 
   // tag, valid and error beside the slices, T10 to T17

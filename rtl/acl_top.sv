@@ -154,7 +154,6 @@ module acl_top
   logic                                      boundary_read_valid;
   logic [1:0]                                boundary_read_field;
   logic [3:0]                                boundary_read_index;
-  logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]    boundary_strobe;
   logic [FIELDS-1:0]                         boundary_write;
   logic                                      boundary_raw;
   logic                                      boundary_zero;
@@ -202,7 +201,6 @@ module acl_top
     .boundary_read_valid           (boundary_read_valid),
     .boundary_read_field           (boundary_read_field),
     .boundary_read_index           (boundary_read_index),
-    .boundary_strobe               (boundary_strobe),
     .boundary_write                (boundary_write),
     .boundary_raw                  (boundary_raw),
     .boundary_zero                 (boundary_zero),
@@ -240,12 +238,16 @@ module acl_top
   );
 
   // top maintenance
+  logic                      load_valid;
+  logic [SLICES-1:0]         load_select;
+  logic [31:0]               load_data;
+  logic [1:0]                load_beat;
   logic                      bus_valid_t9;
   logic [3:0]                bus_op_t9;
   logic [SLICES-1:0]         bus_select_t9;
   logic [MACRO_SEL_BITS-1:0] bus_macro_t9;
   logic [7:0]                bus_address_t9;
-  logic [31:0]               bus_data_t9;
+  logic                      bus_bist_value_t9;
   logic [1:0]                bus_beat_t9;
   logic [31:0]               return_data_t17;
   logic [SLICES-1:0]         return_ce_t17;
@@ -271,7 +273,6 @@ module acl_top
     .boundary_read_valid           (boundary_read_valid),
     .boundary_read_field           (boundary_read_field),
     .boundary_read_index           (boundary_read_index),
-    .boundary_strobe               (boundary_strobe),
     .boundary_write                (boundary_write),
     .boundary_raw                  (boundary_raw),
     .boundary_zero                 (boundary_zero),
@@ -297,12 +298,16 @@ module acl_top
     .level4_data_t8                (level4_data_t8),
     .level4_corrected_t8           (level4_corrected_t8),
     .level4_uncorrectable_t8       (level4_uncorrectable_t8),
+    .load_valid                    (load_valid),
+    .load_select                   (load_select),
+    .load_data                     (load_data),
+    .load_beat                     (load_beat),
     .bus_valid_t9                  (bus_valid_t9),
     .bus_op_t9                     (bus_op_t9),
     .bus_select_t9                 (bus_select_t9),
     .bus_macro_t9                  (bus_macro_t9),
     .bus_address_t9                (bus_address_t9),
-    .bus_data_t9                   (bus_data_t9),
+    .bus_bist_value_t9             (bus_bist_value_t9),
     .bus_beat_t9                   (bus_beat_t9),
     .return_data_t17               (return_data_t17),
     .return_ce_t17                 (return_ce_t17),
@@ -342,48 +347,52 @@ module acl_top
   logic [SLICES-1:0]                       slice_error_t17;
 
   acl_spine u_spine (
-    .clk             (clk),
-    .rst_n           (rst_core_n),
-    .valid_t9        (valid_t9),
-    .error_t9        (error_t9),
-    .tag_t9          (tag_t9),
-    .interval_t9     (interval_t9),
-    .word_enable_t9  (word_enable_t9),
-    .bus_valid_t9    (bus_valid_t9),
-    .bus_op_t9       (bus_op_t9),
-    .bus_select_t9   (bus_select_t9),
-    .bus_macro_t9    (bus_macro_t9),
-    .bus_address_t9  (bus_address_t9),
-    .bus_data_t9     (bus_data_t9),
-    .bus_beat_t9     (bus_beat_t9),
-    .slice_rst_n     (slice_rst_n),
-    .lk_valid        (lk_valid),
-    .lk_interval     (lk_interval),
-    .lk_word_en      (lk_word_en),
-    .mt_valid        (mt_valid),
-    .mt_op           (mt_op),
-    .mt_select       (mt_select),
-    .mt_macro        (mt_macro),
-    .mt_addr         (mt_addr),
-    .mt_data         (mt_data),
-    .mt_beat         (mt_beat),
-    .rs_valid        (rs_valid),
-    .rs_hit          (rs_hit),
-    .rs_index        (rs_index),
-    .rs_error        (rs_error),
-    .mt_rvalid       (mt_rvalid),
-    .mt_rdata        (mt_rdata),
-    .mt_rce          (mt_rce),
-    .mt_rue          (mt_rue),
-    .valid_t17       (valid_t17),
-    .error_t17       (error_t17),
-    .tag_t17         (tag_t17),
-    .hit_t17         (hit_t17),
-    .index_t17       (index_t17),
-    .slice_error_t17 (slice_error_t17),
-    .return_data_t17 (return_data_t17),
-    .return_ce_t17   (return_ce_t17),
-    .return_ue_t17   (return_ue_t17)
+    .clk               (clk),
+    .rst_n             (rst_core_n),
+    .valid_t9          (valid_t9),
+    .error_t9          (error_t9),
+    .tag_t9            (tag_t9),
+    .interval_t9       (interval_t9),
+    .word_enable_t9    (word_enable_t9),
+    .bus_valid_t9      (bus_valid_t9),
+    .bus_op_t9         (bus_op_t9),
+    .bus_select_t9     (bus_select_t9),
+    .bus_macro_t9      (bus_macro_t9),
+    .bus_address_t9    (bus_address_t9),
+    .bus_bist_value_t9 (bus_bist_value_t9),
+    .bus_beat_t9       (bus_beat_t9),
+    .load_valid        (load_valid),
+    .load_select       (load_select),
+    .load_data         (load_data),
+    .load_beat         (load_beat),
+    .slice_rst_n       (slice_rst_n),
+    .lk_valid          (lk_valid),
+    .lk_interval       (lk_interval),
+    .lk_word_en        (lk_word_en),
+    .mt_valid          (mt_valid),
+    .mt_op             (mt_op),
+    .mt_select         (mt_select),
+    .mt_macro          (mt_macro),
+    .mt_addr           (mt_addr),
+    .mt_data           (mt_data),
+    .mt_beat           (mt_beat),
+    .rs_valid          (rs_valid),
+    .rs_hit            (rs_hit),
+    .rs_index          (rs_index),
+    .rs_error          (rs_error),
+    .mt_rvalid         (mt_rvalid),
+    .mt_rdata          (mt_rdata),
+    .mt_rce            (mt_rce),
+    .mt_rue            (mt_rue),
+    .valid_t17         (valid_t17),
+    .error_t17         (error_t17),
+    .tag_t17           (tag_t17),
+    .hit_t17           (hit_t17),
+    .index_t17         (index_t17),
+    .slice_error_t17   (slice_error_t17),
+    .return_data_t17   (return_data_t17),
+    .return_ce_t17     (return_ce_t17),
+    .return_ue_t17     (return_ue_t17)
   );
 
   // slices

@@ -1,10 +1,11 @@
 // Maintenance operations in the top datapath.
 // An operation on the op flops of acl_control stands at T1 and moves down the pipeline in place
-// of the missing key. It reaches the level-3 macros at T1, the boundary registers from decodes
-// registered at T2 and the level-4 macros at T5, and it leaves for the slices at T9. READ takes the
-// raw words at T3 and T7 and SCRUB_READ the corrected data at T4 and T8, and the top's own read
-// status and return data are delayed to T17 and merged there with the slices' returns into the
-// T18 return flops.
+// of the missing key. It reaches the level-3 macros at T1, the boundary registers from the T2
+// operation flops and the level-4 macros at T5, and it leaves for the slices at T9. A slice LOAD
+// touches no memory and goes from the op flops straight to the spine. READ takes the raw words at
+// T3 and T7 and SCRUB_READ the corrected data at T4 and T8, and the top's own read status and
+// return data are delayed to T17 and merged there with the slices' returns into the T18 return
+// flops.
 module acl_top_maint
   import acl_pkg::*;
 #(
@@ -35,7 +36,6 @@ module acl_top_maint
   output logic [3:0]                                boundary_read_index,
 
   // boundary write from the T2 flops
-  output logic [FIELDS-1:0][FLOP_BOUNDARIES-1:0]    boundary_strobe,
   output logic [FIELDS-1:0]                         boundary_write,
   output logic                                      boundary_raw,
   output logic                                      boundary_zero,
@@ -68,13 +68,19 @@ module acl_top_maint
   input  logic [FIELDS-1:0]                         level4_corrected_t8,
   input  logic [FIELDS-1:0]                         level4_uncorrectable_t8,
 
+  // slice LOAD beat at T1
+  output logic                                      load_valid,
+  output logic [SLICES-1:0]                         load_select,
+  output logic [31:0]                               load_data,
+  output logic [1:0]                                load_beat,
+
   // slice bus at T9
   output logic                                      bus_valid_t9,
   output logic [3:0]                                bus_op_t9,
   output logic [SLICES-1:0]                         bus_select_t9,
   output logic [MACRO_SEL_BITS-1:0]                 bus_macro_t9,
   output logic [7:0]                                bus_address_t9,
-  output logic [31:0]                               bus_data_t9,
+  output logic                                      bus_bist_value_t9,
   output logic [1:0]                                bus_beat_t9,
 
   // slice returns at T17
@@ -185,15 +191,11 @@ module acl_top_maint
   assign boundary_read_index = op_addr[3:0];
   assign boundary_staging = staging[BOUNDARY_CODE_BITS-1:0];
 
-  // A boundary write lands from these flops at the end of T2, one cycle after its slot, and the
+  // A boundary write lands from the T2 flops at the end of T2, one cycle after its slot, and the
   // banks give the written value to the two keys compared before then. Staging holds through that
   // cycle, because write data is loaded only into an empty pipeline and no capture is then due.
   always_ff @(posedge clk) begin
-    boundary_strobe <= boundary_hit_t1;
     boundary_write <= boundary_write_t1;
-    boundary_raw <= is_write_raw;
-    boundary_zero <= is_clear;
-    boundary_index <= op_addr[3:0];
   end
 
   // write codewords
@@ -248,50 +250,69 @@ module acl_top_maint
   end
 
   // level-4 macros, decided at T1 and applied at T5
-  logic [FIELDS-1:0] level4_ce_t1;
-  logic [FIELDS-1:0] level4_we_t1;
+  logic level4_access_t1;
+  logic level4_write_t1;
 
-  for (genvar f = 0; f < FIELDS; f++) begin : g_level4
-    logic target;
-    logic scrub_here;
-
-    assign target = kind_level4 & (op_field == 2'(f));
-    assign scrub_here = scrub_level4 & (scrub_field == 2'(f));
-
-    assign level4_we_t1[f] = (target & (is_write | is_write_raw))
-                           | (kind_level4 & is_clear)
-                           | (scrub_here & is_scrub_write & armed)
-                           | (bist_in_range & is_bist_write);
-    assign level4_ce_t1[f] = level4_we_t1[f]
-                           | (target & is_read)
-                           | (scrub_here & is_scrub_read)
-                           | (bist_in_range & is_bist_read);
-  end
+  assign level4_write_t1 = (kind_level4 & (is_write | is_write_raw | is_clear))
+                         | (scrub_level4 & is_scrub_write & armed)
+                         | (bist_in_range & is_bist_write);
+  assign level4_access_t1 = level4_write_t1
+                          | (kind_level4 & is_read)
+                          | (scrub_level4 & is_scrub_read)
+                          | (bist_in_range & is_bist_read);
 
   // The level-4 word is taken from staging at T1, because the next command's data or the
   // next scrub read may change staging before the write reaches the macro at T5.
   assign hold = (kind_level4 & (is_write | is_write_raw)) | (scrub_level4 & is_scrub_write & armed);
   assign hold_word = is_write_raw ? staging[L4_CODE_BITS-1:0] : level4_encoded;
 
+  // A slice LOAD goes from the op flops straight to the spine's east stage. The sequencer sends
+  // one only after every earlier slot operation has left the pipeline and every return is in, so
+  // the beat cannot overtake an operation that is still on its way to the slices.
+  assign load_valid = is_load & kind_bitmap;
+  assign load_select = op_slice_sel;
+  assign load_data = op_data;
+  assign load_beat = op_beat[1:0];
+
   // slice bus
   logic              slice_op;
   logic              all_macros;
   logic [SLICES-1:0] select_t1;
 
-  assign slice_op = (kind_bitmap & (is_load | is_write | is_write_raw | is_read | is_unload | is_clear
-                                    | is_bist_unload))
+  assign slice_op = (kind_bitmap & (is_write | is_write_raw | is_read | is_unload | is_clear | is_bist_unload))
                   | is_scrub_read | is_scrub_write;
   assign all_macros = is_bist_reset | is_bist_write | is_bist_read;
   assign select_t1 = (op_slice_sel & {SLICES{slice_op}}) | {SLICES{all_macros}};
 
-  // operation pipeline, T2 to T9
-  logic                      bus_valid [2:9];
-  logic [3:0]                bus_op [2:9];
-  logic [SLICES-1:0]         bus_select [2:9];
-  logic [MACRO_SEL_BITS-1:0] bus_macro [2:9];
-  logic [7:0]                bus_address [2:9];
-  logic [31:0]               bus_data [2:9];
-  logic [1:0]                bus_beat [2:9];
+  // The target field names the bitmap macro or scrub position. UNLOAD carries its beat there
+  // instead, since no UNLOAD uses a macro, and an operation on a top memory carries
+  // {level 4, field}, which the top's captures, level-4 enables and returns read further down.
+  localparam int TARGET_BITS = (MACRO_SEL_BITS > 3) ? MACRO_SEL_BITS : 3;
+
+  logic [TARGET_BITS-1:0] target_t1;
+  logic                   top_data_t1;
+
+  always_comb begin
+    if (is_unload) begin
+      target_t1 = TARGET_BITS'(op_beat);
+    end else if (kind_bitmap || is_scrub_read || is_scrub_write) begin
+      target_t1 = TARGET_BITS'(op_macro);
+    end else begin
+      target_t1 = TARGET_BITS'({kind_level4, op_field});
+    end
+  end
+
+  // the top answers this UNLOAD or BIST_UNLOAD
+  assign top_data_t1 = (is_unload & ~kind_bitmap) | (is_bist_unload & (kind_level3 | kind_level4));
+
+  // operation pipeline, T2 to T9; LOAD beats have left it
+  logic                   bus_valid [2:9];
+  logic [3:0]             bus_op [2:9];
+  logic [SLICES-1:0]      bus_select [2:9];
+  logic [TARGET_BITS-1:0] bus_target [2:9];
+  logic [7:0]             bus_address [2:9];
+  logic                   bus_bist_value [2:9];
+  logic                   bus_top_data [2:9];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -299,7 +320,7 @@ module acl_top_maint
         bus_valid[t] <= 1'b0;
       end
     end else begin
-      bus_valid[2] <= op_valid;
+      bus_valid[2] <= op_valid & ~is_load;
       for (int t = 3; t <= 9; t++) begin
         bus_valid[t] <= bus_valid[t-1];
       end
@@ -309,55 +330,70 @@ module acl_top_maint
   always_ff @(posedge clk) begin
     bus_op[2] <= op_code;
     bus_select[2] <= select_t1;
-    bus_macro[2] <= op_macro;
+    bus_target[2] <= target_t1;
     bus_address[2] <= op_addr;
-    bus_data[2] <= op_data;
-    bus_beat[2] <= op_beat[1:0];
+    bus_bist_value[2] <= op_data[0];
+    bus_top_data[2] <= top_data_t1;
     for (int t = 3; t <= 9; t++) begin
       bus_op[t] <= bus_op[t-1];
       bus_select[t] <= bus_select[t-1];
-      bus_macro[t] <= bus_macro[t-1];
+      bus_target[t] <= bus_target[t-1];
       bus_address[t] <= bus_address[t-1];
-      bus_data[t] <= bus_data[t-1];
-      bus_beat[t] <= bus_beat[t-1];
+      bus_bist_value[t] <= bus_bist_value[t-1];
+      bus_top_data[t] <= bus_top_data[t-1];
     end
   end
 
   assign bus_valid_t9 = bus_valid[9];
   assign bus_op_t9 = bus_op[9];
   assign bus_select_t9 = bus_select[9];
-  assign bus_macro_t9 = bus_macro[9];
+  assign bus_macro_t9 = MACRO_SEL_BITS'(bus_target[9]);
   assign bus_address_t9 = bus_address[9];
-  assign bus_data_t9 = bus_data[9];
-  assign bus_beat_t9 = bus_beat[9];
+  assign bus_bist_value_t9 = bus_bist_value[9];
+  assign bus_beat_t9 = bus_target[9][1:0];
 
-  // level-4 access, T2 to T5
-  logic [FIELDS-1:0] level4_ce_stage [2:5];
-  logic [FIELDS-1:0] level4_we_stage [2:5];
+  // boundary write operation at T2
+  assign boundary_raw = bus_op[2] == MT_WRITE_RAW;
+  assign boundary_zero = bus_op[2] == MT_CLEAR;
+  assign boundary_index = bus_address[2][3:0];
+
+  // level-4 access, T2 to T5; clear and BIST take all four fields, other operations the field in
+  // the target
+  logic level4_access [2:5];
+  logic level4_write [2:5];
+  logic level4_all_fields;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int t = 2; t <= 5; t++) begin
-        level4_ce_stage[t] <= '0;
-        level4_we_stage[t] <= '0;
+        level4_access[t] <= 1'b0;
+        level4_write[t] <= 1'b0;
       end
     end else begin
-      level4_ce_stage[2] <= level4_ce_t1;
-      level4_we_stage[2] <= level4_we_t1;
+      level4_access[2] <= level4_access_t1;
+      level4_write[2] <= level4_write_t1;
       for (int t = 3; t <= 5; t++) begin
-        level4_ce_stage[t] <= level4_ce_stage[t-1];
-        level4_we_stage[t] <= level4_we_stage[t-1];
+        level4_access[t] <= level4_access[t-1];
+        level4_write[t] <= level4_write[t-1];
       end
     end
   end
 
-  assign level4_ce = level4_ce_stage[5];
-  assign level4_we = level4_we_stage[5];
+  assign level4_all_fields = (bus_op[5] == MT_CLEAR) | (bus_op[5] == MT_BIST_WRITE) | (bus_op[5] == MT_BIST_READ);
+
+  for (genvar f = 0; f < FIELDS; f++) begin : g_level4_enable
+    logic here;
+
+    assign here = level4_all_fields | (bus_target[5][1:0] == 2'(f));
+    assign level4_ce[f] = level4_access[5] & here;
+    assign level4_we[f] = level4_write[5] & here;
+  end
+
   assign level4_address = bus_address[5][5:0];
 
   always_comb begin
     if (bus_op[5] == MT_BIST_WRITE) begin
-      level4_write_data = {L4_CODE_BITS{bus_data[5][0]}};
+      level4_write_data = {L4_CODE_BITS{bus_bist_value[5]}};
     end else if (bus_op[5] == MT_CLEAR) begin
       level4_write_data = '0;
     end else begin
@@ -366,13 +402,9 @@ module acl_top_maint
   end
 
   // read captures: READ takes the raw word at T3 or T7 and SCRUB_READ the corrected data at T4
-  // or T8, each with its field select from flops of the same stage; the boundary result is at T3
-  logic       level3_capture [2:4];
-  logic       level3_scrub [2:4];
-  logic [1:0] level3_field [2:4];
-  logic       level4_capture [2:8];
-  logic       level4_scrub [2:8];
-  logic [1:0] level4_field [2:8];
+  // or T8, each with its field from the target of the same stage; the boundary result is at T3
+  logic level3_capture [2:4];
+  logic level4_capture [2:8];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -394,20 +426,23 @@ module acl_top_maint
     end
   end
 
-  always_ff @(posedge clk) begin
-    level3_scrub[2] <= is_scrub_read;
-    level3_field[2] <= is_scrub_read ? scrub_field : op_field;
-    for (int t = 3; t <= 4; t++) begin
-      level3_scrub[t] <= level3_scrub[t-1];
-      level3_field[t] <= level3_field[t-1];
-    end
-    level4_scrub[2] <= is_scrub_read;
-    level4_field[2] <= is_scrub_read ? scrub_field : op_field;
-    for (int t = 3; t <= 8; t++) begin
-      level4_scrub[t] <= level4_scrub[t-1];
-      level4_field[t] <= level4_field[t-1];
-    end
-  end
+  logic       level3_scrub_t3;
+  logic       level3_scrub_t4;
+  logic       level4_scrub_t7;
+  logic       level4_scrub_t8;
+  logic [1:0] level3_field_t3;
+  logic [1:0] level3_field_t4;
+  logic [1:0] level4_field_t7;
+  logic [1:0] level4_field_t8;
+
+  assign level3_scrub_t3 = bus_op[3] == MT_SCRUB_READ;
+  assign level3_scrub_t4 = bus_op[4] == MT_SCRUB_READ;
+  assign level4_scrub_t7 = bus_op[7] == MT_SCRUB_READ;
+  assign level4_scrub_t8 = bus_op[8] == MT_SCRUB_READ;
+  assign level3_field_t3 = bus_target[3][1:0];
+  assign level3_field_t4 = bus_target[4][1:0];
+  assign level4_field_t7 = bus_target[7][1:0];
+  assign level4_field_t8 = bus_target[8][1:0];
 
   // one-hot source selection, so that the capture is a plain AND-OR
   logic [FIELDS-1:0] take_level3_raw;
@@ -418,12 +453,12 @@ module acl_top_maint
   logic [FIELDS-1:0] level4_status;
 
   for (genvar f = 0; f < FIELDS; f++) begin : g_take
-    assign take_level3_raw[f] = level3_capture[3] & ~level3_scrub[3] & (level3_field[3] == 2'(f));
-    assign take_level3_data[f] = level3_capture[4] & level3_scrub[4] & (level3_field[4] == 2'(f));
-    assign take_level4_raw[f] = level4_capture[7] & ~level4_scrub[7] & (level4_field[7] == 2'(f));
-    assign take_level4_data[f] = level4_capture[8] & level4_scrub[8] & (level4_field[8] == 2'(f));
-    assign level3_status[f] = level3_capture[4] & (level3_field[4] == 2'(f));
-    assign level4_status[f] = level4_capture[8] & (level4_field[8] == 2'(f));
+    assign take_level3_raw[f] = level3_capture[3] & ~level3_scrub_t3 & (level3_field_t3 == 2'(f));
+    assign take_level3_data[f] = level3_capture[4] & level3_scrub_t4 & (level3_field_t4 == 2'(f));
+    assign take_level4_raw[f] = level4_capture[7] & ~level4_scrub_t7 & (level4_field_t7 == 2'(f));
+    assign take_level4_data[f] = level4_capture[8] & level4_scrub_t8 & (level4_field_t8 == 2'(f));
+    assign level3_status[f] = level3_capture[4] & (level3_field_t4 == 2'(f));
+    assign level4_status[f] = level4_capture[8] & (level4_field_t8 == 2'(f));
   end
 
   assign capture = boundary_result_valid | (|take_level3_raw) | (|take_level3_data) | (|take_level4_raw)
@@ -446,9 +481,9 @@ module acl_top_maint
     if (!rst_n) begin
       armed <= 1'b0;
     end else if (level3_capture[4]) begin
-      armed <= level3_scrub[4] & (|(level3_status & level3_corrected_t4));
+      armed <= level3_scrub_t4 & (|(level3_status & level3_corrected_t4));
     end else if (level4_capture[8]) begin
-      armed <= level4_scrub[8] & (|(level4_status & level4_corrected_t8));
+      armed <= level4_scrub_t8 & (|(level4_status & level4_corrected_t8));
     end else if (is_scrub_read || is_scrub_write || top_load || boundary_read_valid) begin
       armed <= 1'b0;
     end
@@ -456,46 +491,51 @@ module acl_top_maint
 
   // BIST compare, one cycle after capture
   logic [31:0] bist_result;
-  logic [2:0]  return_select [2:17];
+  logic [2:0]  return_select [10:17];
 
   acl_top_bist u_bist (
     .clk             (clk),
     .rst_n           (rst_n),
     .clear           (is_bist_reset),
     .level3_compare  (bus_valid[3] & (bus_op[3] == MT_BIST_READ) & (bus_address[3] < 8'd64)),
-    .level3_expected (bus_data[3][0]),
+    .level3_expected (bus_bist_value[3]),
     .level3_address  (bus_address[3][5:0]),
     .level3_word     (level3_word_t3),
     .level4_compare  (bus_valid[7] & (bus_op[7] == MT_BIST_READ) & (bus_address[7] < 8'd64)),
-    .level4_expected (bus_data[7][0]),
+    .level4_expected (bus_bist_value[7]),
     .level4_address  (bus_address[7][5:0]),
     .level4_word     (level4_word_t7),
     .select          (return_select[17]),
     .result          (bist_result)
   );
 
-  // return information, T2 to T17
-  logic return_status [2:17];
-  logic return_data [2:17];
-  logic return_unload [2:17];
-  logic return_bist [2:17];
+  // return information, taken from the operation pipeline at T9 and carried to T17
+  logic return_status [10:17];
+  logic return_data [10:17];
+  logic return_unload [10:17];
+  logic return_bist [10:17];
   logic return_ce [4:17];
   logic return_ue [4:17];
+  logic status_t9;
+  logic data_t9;
+
+  assign status_t9 = (bus_op[9] == MT_READ) | (bus_op[9] == MT_SCRUB_READ);
+  assign data_t9 = (bus_op[9] == MT_UNLOAD) | (bus_op[9] == MT_BIST_UNLOAD);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int t = 2; t <= 17; t++) begin
+      for (int t = 10; t <= 17; t++) begin
         return_status[t] <= 1'b0;
         return_data[t] <= 1'b0;
         return_unload[t] <= 1'b0;
         return_bist[t] <= 1'b0;
       end
     end else begin
-      return_status[2] <= is_read | is_scrub_read;
-      return_data[2] <= is_unload | is_bist_unload;
-      return_unload[2] <= is_unload & ~kind_bitmap;
-      return_bist[2] <= is_bist_unload & (kind_level3 | kind_level4);
-      for (int t = 3; t <= 17; t++) begin
+      return_status[10] <= bus_valid[9] & status_t9;
+      return_data[10] <= bus_valid[9] & data_t9;
+      return_unload[10] <= bus_valid[9] & bus_top_data[9] & (bus_op[9] == MT_UNLOAD);
+      return_bist[10] <= bus_valid[9] & bus_top_data[9] & (bus_op[9] == MT_BIST_UNLOAD);
+      for (int t = 11; t <= 17; t++) begin
         return_status[t] <= return_status[t-1];
         return_data[t] <= return_data[t-1];
         return_unload[t] <= return_unload[t-1];
@@ -505,8 +545,8 @@ module acl_top_maint
   end
 
   always_ff @(posedge clk) begin
-    return_select[2] <= is_unload ? op_beat : {kind_level4, op_field};
-    for (int t = 3; t <= 17; t++) begin
+    return_select[10] <= 3'(bus_target[9]);
+    for (int t = 11; t <= 17; t++) begin
       return_select[t] <= return_select[t-1];
     end
   end
