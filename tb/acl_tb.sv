@@ -82,8 +82,15 @@ module acl_tb;
   // WDATA bits above a raw codeword, which the design must ignore
   localparam logic [159:0] RAW_FILLER = {5{32'hA5C3_5A3C}};
 
+  // single errors injected into each bitmap word that lookups read, one in each eighth of the codeword
+  localparam int DECODER_POSITIONS = 8;
+
   // The checker visits each boundary register once in 60 cycles; 3 more cover its read-to-repair delay.
   localparam int REPAIR_WINDOW = 63;
+
+  // After rst_n the checker starts again at register 0 of field 0: keys from edge 4 on are classified, and a
+  // single error there is repaired within the read-to-repair delay after that.
+  localparam int FIRST_REPAIR_EDGE = 4 + REPAIR_WINDOW - 60;
 
   typedef struct {
     longint      due;
@@ -115,6 +122,9 @@ module acl_tb;
   int          traffic;
   int          traffic_percent;
   longint      slot_edge;
+  longint      forced_first;
+  longint      forced_last;
+  int          forced_key;
   int          tag_counter;
   longint      tag_edge [4096];
   longint      keys_sent;
@@ -125,6 +135,8 @@ module acl_tb;
   longint      max_latency;
   longint      core_ignore_until;
   longint      core_optional_edge;
+  longint      core_reset_edge;
+  longint      keys_dropped_at_reset;
   longint      window_start;
   longint      window_end;
   longint      window_results;
@@ -273,6 +285,9 @@ module acl_tb;
       return;
     end
     index = int'(model.random_word() % model.keys.size());
+    if (edge_number >= forced_first && edge_number <= forced_last) begin
+      index = forced_key;
+    end
     key = model.keys[index];
     tag_counter = tag_counter + 1;
     key_valid = 1'b1;
@@ -384,7 +399,13 @@ module acl_tb;
       end
       void'(expected.pop_front());
     end
-    if (res_valid) begin
+    if (res_valid && !rst_n && clk_edges > core_reset_edge) begin
+      fail($sformatf("res_valid high with tag %03h at rising edge %0d of clk after rst_n fell", res_tag,
+                     clk_edges - core_reset_edge));
+      if (expected.size() > 0 && expected[0].due == clk_edges) begin
+        void'(expected.pop_front());
+      end
+    end else if (res_valid) begin
       seen.err = res_error;
       seen.hit = res_hit;
       seen.index = res_index;
@@ -454,16 +475,16 @@ module acl_tb;
     end
   endtask
 
+  // From the first rising edge of clk after rst_n falls, res_valid is low: every key in flight is dropped.
   function automatic void core_reset_assert();
     expectation_t kept [$];
     rst_n = 1'b0;
+    core_reset_edge = clk_edges;
     foreach (expected[i]) begin
       if (expected[i].due == clk_edges + 1) begin
-        expectation_t entry;
-        entry = expected[i];
-        entry.optional = 1'b1;
-        kept.push_back(entry);
-      end else if (expected[i].due <= clk_edges) begin
+        keys_dropped_at_reset = keys_dropped_at_reset + 1;
+      end
+      if (expected[i].due <= clk_edges) begin
         kept.push_back(expected[i]);
       end
     end
@@ -1197,8 +1218,12 @@ module acl_tb;
     sync_table();
     wait_clk(40);
 
-    // The bitmap decoders: the word holds only local rule 119 and a single error elsewhere; a correction that
-    // touches any other bit gives a lower rule or a miss.
+    // The bitmap decoders: each word holds only local rule 119 and one single error at a time, at positions
+    // spread over the codeword and picked by the seed. A correction that misses the flipped bit or touches
+    // another gives a lower rule, a miss or res_error. Only keys that read interval 255 of field 0 are sent.
+    model.keys.delete();
+    model.keys.push_back(high_key);
+    model.keys.push_back(make_key(32'h8000_0000, model.random_word(), model.random_word(), model.random_word()));
     for (int s = 0; s < 4; s++) begin
       for (int w = 0; w < 2; w++) begin
         for (int f = 0; f < 4; f++) begin
@@ -1213,11 +1238,12 @@ module acl_tb;
             model.wanted_bitmap[s][g][w][255] = (g == f) ? (120'd1 << 119) : '1;
           end
           sync_table();
-          flip = int'(model.random_word() % 127);
-          flip = (flip >= 119) ? flip + 1 : flip;
+          expect_model(high_key, hit_at(240 * s + 120 * w + 119), "only rule bit 119");
           code = model.stored_code(KIND_BITMAP, f, s, w, 255);
-          write_word(KIND_BITMAP, f, s, w, 255, code ^ (160'd1 << flip), 1'b1, 1'b0);
-          expect_model(high_key, hit_at(240 * s + 120 * w + 119), "single error beside the only rule bit");
+          for (int k = 0; k < DECODER_POSITIONS; k++) begin
+            flip = k * (128 / DECODER_POSITIONS) + int'(model.random_word() % (128 / DECODER_POSITIONS));
+            write_word(KIND_BITMAP, f, s, w, 255, code ^ (160'd1 << flip), 1'b1, 1'b0);
+          end
         end
       end
     end
@@ -1646,7 +1672,122 @@ module acl_tb;
     expect_errors(0, 0, 1'b0);
     apb_write(REG_IRQ_STATUS, 32'h7);
     wait_clk(100);
+
+    // a single error that rst_n finds in a boundary register is repaired and counted once after it
+    error_across_core_reset();
+    apb_write(REG_IRQ_STATUS, 32'h7);
     traffic = TRAFFIC_OFF;
+  endtask
+
+  // A command with no key in one chosen slot and a key in every other cycle; returns the slot's edge
+  task automatic slotted_command(input logic [31:0] word, input int ahead, output longint slot);
+    logic [31:0] unused;
+    bit err;
+    traffic = TRAFFIC_FULL;
+    slot = clk_edges + ahead;
+    slot_edge = slot;
+    apb_access(1'b1, REG_CMD, word, unused, err);
+    if (err) begin
+      fail($sformatf("command %08h refused", word));
+    end
+  endtask
+
+  task automatic wait_not_busy(input int poll_limit);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls = polls + 1;
+      if (polls > poll_limit) begin
+        fail("command still busy");
+        return;
+      end
+    end while (status[ST_BUSY]);
+  endtask
+
+  // Waits until the result of every key taken up to the given edge is judged
+  task automatic wait_judged(input longint last_edge);
+    wait (clk_edges >= last_edge + LATENCY + 1);
+    @(negedge clk);
+  endtask
+
+  // A single error is injected into register 0 of field 0 just after the checker's visit, and rst_n follows before
+  // the next visit. The checker's schedule comes from the keys: with a key in every other cycle, the last key with
+  // res_error marks the repair of a first injection, and visits repeat every 60 cycles. After rst_n the checker
+  // starts again at that register, repairs it at once and counts one correction.
+  task automatic error_across_core_reset();
+    logic [103:0] saved_keys [$];
+    logic [159:0] original;
+    logic [159:0] faulty;
+    logic [15:0] ue;
+    logic [15:0] ce;
+    logic [31:0] location;
+    logic [31:0] unused;
+    bit err;
+    longint repair_edge;
+    longint slot;
+    longint release_edge;
+    int beats;
+    // Keys whose field 0 holds its largest value pass every boundary of the field, so only the error shows.
+    saved_keys = model.keys;
+    foreach (model.keys[k]) begin
+      model.keys[k] = with_field(model.keys[k], 0, field_mask(0));
+    end
+    original = model.stored_code(KIND_BOUNDARY, 0, 0, 0, 0);
+    faulty = original ^ (160'd1 << (model.random_word() % code_bits(KIND_BOUNDARY, 0)));
+    beats = (code_bits(KIND_BOUNDARY, 0) + 31) / 32;
+    for (int b = 0; b < beats; b++) begin
+      set_wdata(b, faulty[32 * b +: 32]);
+    end
+
+    // the checker's visit, from the repair of a first injection
+    transient = 1'b1;
+    transient_state = 0;
+    transient_count = 0;
+    model.set_pending(KIND_BOUNDARY, 0, 0, 0, 0, faulty);
+    slotted_command(command_word(OP_WRITE_RAW, KIND_BOUNDARY, 0, 0, 0, 0, 1'b0), 70, slot);
+    wait_not_busy(40);
+    wait_judged(slot + 70);
+    if (transient_count == 0 || transient_last - slot > REPAIR_WINDOW) begin
+      fail($sformatf("single error in boundary register 0 of field 0: %0d error results, the last %0d edges after the slot",
+                     transient_count, transient_last - slot));
+    end
+    repair_edge = transient_last;
+
+    // the second injection just after a visit, and rst_n well before the next
+    transient_state = 0;
+    transient_count = 0;
+    while (repair_edge - 57 < clk_edges + 70) begin
+      repair_edge = repair_edge + 60;
+    end
+    slot = repair_edge - 57;
+    slot_edge = slot;
+    apb_access(1'b1, REG_CMD, command_word(OP_WRITE_RAW, KIND_BOUNDARY, 0, 0, 0, 0, 1'b0), unused, err);
+    if (err) begin
+      fail("WRITE_RAW refused");
+    end
+    wait (clk_edges >= slot + 25);
+    @(negedge clk);
+    if (transient_count == 0) begin
+      fail("testbench: no key saw the injected error before rst_n");
+    end
+    pulse_resets(1'b1, 1'b0, 120.0);
+    release_edge = core_ignore_until - 2;
+    wait_judged(release_edge + 70);
+    $display("error across rst_n: last error key %0d edges after the release", transient_last - release_edge);
+    if (transient_last - release_edge > FIRST_REPAIR_EDGE) begin
+      fail($sformatf("single error in boundary register 0 of field 0 stood until edge %0d after rst_n rose",
+                     transient_last - release_edge));
+    end
+    transient = 1'b0;
+    model.pending_valid = 1'b0;
+    wait_ready(100);
+    expect_errors(0, 1, 1'b0);
+    traffic = TRAFFIC_31;
+    check_word(KIND_BOUNDARY, 0, 0, 0, 0, 1'b0);
+    error_read(1'b1, ue, ce, location);
+    model.keys = saved_keys;
   endtask
 
   // three flipped bits of a boundary codeword whose syndrome is no position: uncorrectable with a parity error
@@ -2086,6 +2227,7 @@ module acl_tb;
     logic [31:0] status;
     bit err;
     realtime asserted;
+    longint dropped;
     model.design_random_table(6, 1, 1, 12, 1'b0, 0);
     sync_table();
     // something for the counters, and known APB registers
@@ -2105,11 +2247,18 @@ module acl_tb;
     traffic = TRAFFIC_31;
     wait_clk(100);
 
-    // rst_n alone in mid-traffic, with keys offered throughout
+    // rst_n alone in mid-traffic, with a key in every cycle: none may leave from the first edge after the fall
+    traffic = TRAFFIC_FULL;
+    slot_edge = 0;
+    wait_clk(LATENCY + 4);
+    dropped = keys_dropped_at_reset;
     @(negedge clk);
     #0.1;
     core_reset_assert();
     asserted = $realtime;
+    if (keys_dropped_at_reset == dropped) begin
+      fail("testbench: no key was due at the first edge after rst_n fell");
+    end
     #60.0;
     apb_read(REG_STATUS, status);
     if (status[ST_READY]) begin
@@ -2126,6 +2275,7 @@ module acl_tb;
     #1.0;
     avoid_clk_edge();
     core_reset_release();
+    traffic = TRAFFIC_31;
     // a command with its setup phase at the first pclk edge after rst_n rises
     apb_access(1'b1, REG_CMD, command_word(OP_READ, KIND_LEVEL3, 0, 0, 0, 0, 1'b0), unused, err);
     if (!err) begin
@@ -2568,6 +2718,21 @@ module acl_tb;
     end
   endtask
 
+  // a key whose result the pending write changes
+  function automatic int changed_key();
+    int changed [$];
+    foreach (model.keys[i]) begin
+      if (model.lookup(model.keys[i], 1'b0) != model.lookup(model.keys[i], 1'b1)) begin
+        changed.push_back(i);
+      end
+    end
+    if (changed.size() == 0) begin
+      fail("testbench: the write changes no key's result");
+      return 0;
+    end
+    return changed[model.random_word() % changed.size()];
+  endfunction
+
   // A lookup and a write to the same word around a single slot, and a parser that leaves no slot
   task automatic test_slots();
     int f;
@@ -2617,9 +2782,13 @@ module acl_tb;
       for (int i = 0; i < 6; i++) begin
         expect_register(REG_STATUS, 32'h3, "STATUS while the parser leaves no slot");
       end
-      // one slot, at a known edge: keys before it see the old word, keys after it the new one
+      // One slot, at a known edge: keys before it see the old word, keys after it the new one. The edges next
+      // to the slot carry a key whose result the write changes, so the keys right before and after it decide.
       split_edge = clk_edges + 40;
       model.set_pending(kind, f, s, w, addr, code);
+      forced_key = changed_key();
+      forced_first = split_edge - 3;
+      forced_last = split_edge + 3;
       slot_edge = split_edge;
       polls = 0;
       do begin
@@ -2632,6 +2801,8 @@ module acl_tb;
       end while (value[ST_BUSY]);
       model.commit_pending();
       split_edge = 0;
+      forced_first = -1;
+      forced_last = -1;
       wait_clk(LATENCY + 2);
     end
     // a READ and a scrubber waiting for a slot a long while
@@ -2669,6 +2840,9 @@ module acl_tb;
     traffic = TRAFFIC_OFF;
     traffic_percent = 0;
     slot_edge = 0;
+    forced_first = -1;
+    forced_last = -1;
+    forced_key = 0;
     tag_counter = 0;
     keys_sent = 0;
     results_seen = 0;
@@ -2678,6 +2852,8 @@ module acl_tb;
     max_latency = 0;
     core_ignore_until = 0;
     core_optional_edge = 0;
+    core_reset_edge = -1;
+    keys_dropped_at_reset = 0;
     window_start = -1000;
     window_end = -1000;
     window_results = 0;

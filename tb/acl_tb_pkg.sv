@@ -83,6 +83,14 @@ package acl_tb_pkg;
     endcase
   endfunction
 
+  function automatic logic [103:0] with_field(input logic [103:0] key, input int field, input logic [31:0] value);
+    logic [31:0] values [4];
+    for (int f = 0; f < 4; f++) begin
+      values[f] = (f == field) ? value : field_value(key, f);
+    end
+    return {values[0], values[1], values[2][15:0], values[3][23:0]};
+  endfunction
+
   function automatic logic [103:0] make_key(input logic [31:0] v0, input logic [31:0] v1, input logic [31:0] v2,
                                            input logic [31:0] v3);
     return {v0, v1, v2[15:0], v3[23:0]};
