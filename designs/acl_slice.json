@@ -12,8 +12,18 @@
     "rtl/acl_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "acl_tb",
     "files": [
@@ -45,14 +55,40 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "plusargs": [
+      "+test=workload",
+      "+test=priority",
+      "+test=scrub",
+      "+test=clear",
+      "+test=bist",
+      "+test=boundary",
+      "+test=memory_errors",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=registers",
+      "+test=random +seed=3",
+      "+test=slots"
+    ],
     "instance": "dut.u_slice0"
   },
   "spec": "doc/interface.rst",
   "model": "model/acl_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/acl_slice.sdc"]},
-  "goal": {"figure": "bench_keys_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/acl_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_keys_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -19,3 +19,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-24,e7380e4,acl_slice,place,0.0,0.0,-,0,-,2199.8,"worst slack +36.2 (+44.8 with the chains taken off); floorplan targets all met"
 030,2026-12-24,e7380e4,acl_top,gplace,-87.9,-701.6,-,-,-,6253.9,"scan chains stitched: 12 of 614 flops, over the 600 limit; SDC copy as the slice"
 030,2026-12-24,e7380e4,acl_top,place,0.0,0.0,-,0,-,6258.7,"worst slack +7.3 (+8.0 with the chains taken off); 65 SLVT cells"
+031,2026-12-24,4ba2a3d,acl_slice,place,0.0,0.0,-,0,-,2199.8,"rebuilt from a clean build folder; worst slack +36.2; 14029 cells; chains 4 x 311 and 4 x 312"
+031,2026-12-24,4ba2a3d,acl_top,place,0.0,0.0,-,0,-,6102.7,"LOAD beats off the op pipeline: 6946 scan flops, 12 chains of 578 to 579; worst slack +10.1; 38380 cells; 162 SLVT (0.4%); floorplan targets all met"
