@@ -24,7 +24,7 @@ Both levels were then rebuilt from an empty build folder with ``make top-place``
      - 12 x 614
      - 10 x 579, 2 x 578
    * - Top cells placed
-     - 38,900 (about)
+     - not recorded
      - 38,380
    * - Top worst slack, SS, ideal clocks
      - +7.3 ps
