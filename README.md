@@ -9,33 +9,40 @@ APB3.
 
 ![Placed top level](runs/acl_top-place.png)
 
-The picture shows the placed top (run 009): the search region with its eight search macros at the
+The picture shows the placed top (run 031): the search region with its eight search macros at the
 west, the four slices (green) in two mirrored pairs on the spine, and the result flops at the east
 edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints and the flow
-through detailed placement exist for both levels, and both levels meet the placement timing mark
-(WNS no worse than -45 ps). Clock trees, routing, GDS and whole sign-off runs are the next work;
-every check that would fail today is listed in `signoff/pending`. Figures below come from commit
-FIGURES_COMMIT unless a run record says otherwise.
+The design is **not signed off**. The RTL, testbench, reference model, constraints, scan chains
+and the flow through detailed placement exist for both levels, and both levels meet the placement
+timing mark (WNS no worse than -45 ps). Clock trees, routing, GDS, flat timing and whole sign-off
+runs are the next work; every item that would fail a whole run today is listed in
+`signoff/pending`. The bench figures come from commit 067b53e and the layout figures from run 031
+(commit 4ba2a3d).
+
+Closed: function and bench (`signoff` design, bench, coverage at 99.5% of lines and 98.0% of
+branches, and the top's mutants at 28 of 30 and 18 of 20), the three locked bench goals, the
+floorplan and scan targets at placement, and the placement timing mark. Open: the slice's mutant
+score (22 of 30 against 26), and everything from the clock tree on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
 | Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
 | Memory BIST time | at most 4,000 cycles | 2,725 | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +58.7 ps, top +9.0 ps, placed with ideal clocks | runs 006, 009 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +36.2 ps, top +10.1 ps, placed with ideal clocks | run 031 |
 | Hold at SS and FF, 8 ps uncertainty | WNS 0 | not yet | |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | in the SDC, `sdc` check of `--early` passes | `make check-early` |
-| SLVT share | at most 32% of cells | slice 0.0%, top 0.2% | runs 006, 009 |
-| Starting utilization of a slice | 54% | 54.5% | run 006 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | run 009 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | in the SDC; the `sdc` check of `--early` passes | `make check-early` |
+| Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
+| SLVT share | at most 32% of cells | slice 0.0%, top 0.4% (placed) | run 031 |
+| Starting utilization of a slice | 54% | 54.5% | run 031 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | run 031 |
 | Static IR drop | 2% per rail (0.5% slice, 1.5% top) | not yet | |
-| Scan chains | at most 600 flops, balanced within 10% | not yet | |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift simulation passes on every chain | runs 030, 031 |
 | Flat timing across both levels in func, shift, mbist | no violation | not yet | |
-| Cells | about 113,000 placed | 95,127 placed (4 x 13,963 + 39,275) | runs 006, 009 |
+| Cells | about 113,000 placed | 94,496 placed (4 x 14,029 + 38,380) | run 031 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
