@@ -148,4 +148,4 @@ FORCE:
 include flow/checks/checks.mk
 include flow/checks/scan.mk
 include check.mk
-include flow/route.mk
+-include flow/route.mk
