@@ -82,8 +82,8 @@ module acl_tb;
   // WDATA bits above a raw codeword, which the design must ignore
   localparam logic [159:0] RAW_FILLER = {5{32'hA5C3_5A3C}};
 
-  // single errors injected into each bitmap word that lookups read, one in each eighth of the codeword
-  localparam int DECODER_POSITIONS = 8;
+  // single errors injected into each bitmap word that lookups read, one in each 4-bit group of the codeword
+  localparam int DECODER_POSITIONS = 32;
 
   // The checker visits each boundary register once in 60 cycles; 3 more cover its read-to-repair delay.
   localparam int REPAIR_WINDOW = 63;
@@ -1219,7 +1219,7 @@ module acl_tb;
     wait_clk(40);
 
     // The bitmap decoders: each word holds only local rule 119 and one single error at a time, at positions
-    // spread over the codeword and picked by the seed. A correction that misses the flipped bit or touches
+    // one in each 4-bit group of the codeword, picked by the seed. A correction that misses the flipped bit or touches
     // another gives a lower rule, a miss or res_error. Only keys that read interval 255 of field 0 are sent.
     model.keys.delete();
     model.keys.push_back(high_key);
@@ -1420,18 +1420,7 @@ module acl_tb;
     traffic = TRAFFIC_FULL;
     apb_write(REG_IRQ_ENABLE, 32'h4);
     apb_write(REG_IRQ_STATUS, 32'h7);
-    command_word_no_wait(command_word(OP_BIST_START, 0, 0, 0, 0, 0, 1'b0));
-    started = apb_edge;
-    polls = 0;
-    do begin
-      apb_read(REG_STATUS, status);
-      polls = polls + 1;
-      if (polls > 400) begin
-        fail("BIST_DONE did not rise");
-        break;
-      end
-    end while (!status[ST_BIST_DONE]);
-    mbist_cycles = apb_edge - started;
+    run_bist(status, mbist_cycles);
     $display("FIGURE mbist_cycles %0d", mbist_cycles);
     if (mbist_cycles > 2920) begin
       fail($sformatf("BIST took %0d clk cycles from the command write to BIST_DONE in STATUS", mbist_cycles));
@@ -1439,26 +1428,40 @@ module acl_tb;
     if (status[ST_BIST_FAIL]) begin
       fail("BIST_FAIL set");
     end
-    while (status[ST_BUSY] && polls < 420) begin
-      apb_read(REG_STATUS, status);
-      polls = polls + 1;
-    end
     if (status[3:0] != 4'b0110) begin
       fail($sformatf("STATUS %08h after BIST, expected BIST_DONE and READY", status));
     end
     check_irq(3'b100, 3'b100);
-    for (int kind = 0; kind < 3; kind++) begin
-      for (int f = 0; f < 4; f++) begin
-        for (int s = 0; s < (kind == KIND_BITMAP ? 4 : 1); s++) begin
-          for (int w = 0; w < (kind == KIND_BITMAP ? 2 : 1); w++) begin
-            command(command_word(OP_BIST_RESULT, kind, f, s, w, 0, 1'b0), 100);
-            apb_read(REG_RDATA0, value);
-            if (value != 0) begin
-              fail($sformatf("BIST_RESULT of macro kind %0d field %0d slice %0d word %0d: %08h", kind, f, s, w, value));
-            end
-          end
-        end
+    check_bist_results("clean BIST");
+
+    // stuck bits in every bitmap macro position and in two search macros
+    for (int s = 0; s < 4; s++) begin
+      for (int w = 0; w < 2; w++) begin
+        add_memory_fault(macro_instance(KIND_BITMAP, s, s, w), 3 + 31 * (2 * s + w), 16 * (2 * s + w) + s, w);
+        add_memory_fault(macro_instance(KIND_BITMAP, s, s, w), 8 + 31 * (2 * s + w), 5, w);
       end
+    end
+    add_memory_fault(macro_instance(KIND_LEVEL3, 1, 0, 0), 40, 103, 1'b1);
+    add_memory_fault(macro_instance(KIND_LEVEL4, 2, 0, 0), 63, 136, 1'b0);
+    run_bist(status, started);
+    if (status[3:0] != 4'b1110) begin
+      fail($sformatf("STATUS %08h after BIST with stuck bits, expected BIST_FAIL, BIST_DONE and READY", status));
+    end
+    check_bist_results("BIST with stuck bits");
+    // a core reset clears the fail flags, and so does the next BIST
+    pulse_mode(1'b1);
+    memory_fault_count = 0;
+    check_bist_results("core reset after BIST with stuck bits");
+    for (int i = 0; i < 2; i++) begin
+      if (i == 0) begin
+        add_memory_fault(macro_instance(KIND_BITMAP, 3, 1, 1), 200, 7, 1'b1);
+      end
+      run_bist(status, started);
+      if (status[3:0] != (i == 0 ? 4'b1110 : 4'b0110)) begin
+        fail($sformatf("STATUS %08h after BIST %0d of the fail flag pair", status, i));
+      end
+      check_bist_results($sformatf("BIST %0d of the fail flag pair", i));
+      memory_fault_count = 0;
     end
     // BIST left every memory at zero; in mbist every cycle is a slot, whatever key_valid does
     model.clear_memories();
@@ -1501,6 +1504,71 @@ module acl_tb;
     traffic = TRAFFIC_31;
     wait_clk(300);
     traffic = TRAFFIC_OFF;
+  endtask
+
+  // BIST_START, then STATUS once BUSY has fallen
+  task automatic run_bist(output logic [31:0] status, output longint cycles);
+    longint started;
+    int polls;
+    command_word_no_wait(command_word(OP_BIST_START, 0, 0, 0, 0, 0, 1'b0));
+    started = apb_edge;
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, status);
+      polls = polls + 1;
+      if (polls > 400) begin
+        fail("BIST_DONE did not rise");
+        break;
+      end
+    end while (!status[ST_BIST_DONE]);
+    cycles = apb_edge - started;
+    while (status[ST_BUSY] && polls < 420) begin
+      apb_read(REG_STATUS, status);
+      polls = polls + 1;
+    end
+  endtask
+
+  function automatic string macro_instance(input int kind, input int f, input int s, input int w);
+    if (kind == KIND_BITMAP) begin
+      return $sformatf("u_slice%0d.g_field[%0d].g_word[%0d].u_bitmap.u_macro", s, f, w);
+    end
+    return $sformatf("u_search.g_field[%0d].u_field.u_level%0d.u_macro", f, kind == KIND_LEVEL3 ? 3 : 4);
+  endfunction
+
+  function automatic void add_memory_fault(input string macro_name, input int address, input int bit_index, input bit value);
+    memory_fault_instance[memory_fault_count] = macro_name;
+    memory_fault_address[memory_fault_count] = address;
+    memory_fault_bit[memory_fault_count] = bit_index;
+    memory_fault_value[memory_fault_count] = value;
+    memory_fault_count = memory_fault_count + 1;
+  endfunction
+
+  // BIST_RESULT of all 40 macros against the lowest faulty address of each in the fault table
+  task automatic check_bist_results(input string when);
+    logic [31:0] value;
+    logic [31:0] expected;
+    string macro_name;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int f = 0; f < 4; f++) begin
+        for (int s = 0; s < (kind == KIND_BITMAP ? 4 : 1); s++) begin
+          for (int w = 0; w < (kind == KIND_BITMAP ? 2 : 1); w++) begin
+            macro_name = macro_instance(kind, f, s, w);
+            expected = 0;
+            for (int i = memory_fault_count - 1; i >= 0; i--) begin
+              if (memory_fault_instance[i] == macro_name && (expected == 0 || memory_fault_address[i] < int'(expected[7:0]))) begin
+                expected = 32'h100 | 32'(memory_fault_address[i]);
+              end
+            end
+            command(command_word(OP_BIST_RESULT, kind, f, s, w, 0, 1'b0), 100);
+            apb_read(REG_RDATA0, value);
+            if (value != expected) begin
+              fail($sformatf("%s: BIST_RESULT of macro kind %0d field %0d slice %0d word %0d: %08h, expected %08h",
+                             when, kind, f, s, w, value, expected));
+            end
+          end
+        end
+      end
+    end
   endtask
 
   task automatic command_word_no_wait(input logic [31:0] word);
@@ -2900,6 +2968,10 @@ module acl_tb;
     scan_in = '0;
     apb_idle_at = -1.0;
     watchdog_limit = 100000.0;
+    // the decoder sweep writes every codeword position of all 32 bitmap words
+    if (test_name == "priority") begin
+      watchdog_limit = 300000.0;
+    end
     $display("run %s, seed %0d, clk period %0.4f ns, pclk phase %0.3f ns", test_name, seed, period_ns, pclk_phase);
     start_run(test_name == "registers");
     case (test_name)

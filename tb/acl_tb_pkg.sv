@@ -925,4 +925,13 @@ package acl_tb_pkg;
 
   endclass
 
+  // Stuck-at faults that the memory models apply to their read data. A fault applies to the
+  // model whose hierarchical name ends in its instance text; the first memory_fault_count apply.
+  localparam int MEMORY_FAULTS = 40;
+  int    memory_fault_count = 0;
+  string memory_fault_instance [MEMORY_FAULTS];
+  int    memory_fault_address [MEMORY_FAULTS];
+  int    memory_fault_bit [MEMORY_FAULTS];
+  bit    memory_fault_value [MEMORY_FAULTS];
+
 endpackage

@@ -14,7 +14,8 @@ SCAN_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap
 
 SCAN_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j $(SCAN_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
-SCAN_MODELS := $(SCAN_OUT)/cells.v $(SCAN_TESTS)/ICGx1_ASAP7_75t_R.sv $(wildcard rtl/models/*.sv)
+SCAN_MODELS := $(SCAN_OUT)/cells.v $(SCAN_TESTS)/ICGx1_ASAP7_75t_R.sv $(SCAN_TESTS)/acl_tb_pkg.sv \
+  $(wildcard rtl/models/*.sv)
 SCAN_BENCH := $(SCAN_TESTS)/scan_shift_checker.sv
 
 # Broken copies of the slice netlist (see break_chain.py), each with the failure that it must

@@ -10,13 +10,31 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  string here;
+
+  initial here = $sformatf("%m");
+
+  // stuck-at faults of the bench's memory_fault tables
+  function automatic logic [127:0] with_faults(input logic [127:0] word, input logic [7:0] address);
+    logic [127:0] result;
+    string part;
+    result = word;
+    for (int i = 0; i < acl_tb_pkg::memory_fault_count; i++) begin
+      part = acl_tb_pkg::memory_fault_instance[i];
+      if (acl_tb_pkg::memory_fault_address[i] == int'(address) && here.len() >= part.len()
+          && here.substr(here.len() - part.len(), here.len() - 1) == part) begin
+        result[acl_tb_pkg::memory_fault_bit[i]] = acl_tb_pkg::memory_fault_value[i];
+      end
+    end
+    return result;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
       rd_out <= 'x;
     end else if (ce_in) begin
-      rd_out <= mem[addr_in];
+      rd_out <= with_faults(mem[addr_in], addr_in);
     end else begin
       rd_out <= 'x;
     end
