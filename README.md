@@ -19,13 +19,14 @@ The design is **not signed off**. The RTL, testbench, reference model, constrain
 and the flow through detailed placement exist for both levels, and both levels meet the placement
 timing mark (WNS no worse than -45 ps). Clock trees, routing, GDS, flat timing and whole sign-off
 runs are the next work; every item that would fail a whole run today is listed in
-`signoff/pending`. The bench figures come from commit 067b53e and the layout figures from run 031
+`signoff/pending`. The bench figures come from commit 174861a and the layout figures from run 031
 (commit 4ba2a3d).
 
 Closed: function and bench (`signoff` design, bench, coverage at 99.5% of lines and 98.0% of
-branches, and the top's mutants at 28 of 30 and 18 of 20), the three locked bench goals, the
-floorplan and scan targets at placement, and the placement timing mark. Open: the slice's mutant
-score (22 of 30 against 26), and everything from the clock tree on.
+branches, and mutants at 28 of 30 and 19 of 20 for the slice, 28 of 30 and 18 of 20 for the top),
+the three locked bench goals, the floorplan and scan targets at placement, and the placement timing
+mark. Open: everything from the clock tree on, the buffer tree of `scan_en` in shift mode, and the
+top's own logic at about twice its estimate of 17,000 cells (runs 001 and 004).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
