@@ -25,8 +25,8 @@ sdc = $(firstword $(wildcard constraints/$(1).sdc) $(BUILD)/$(1)/scratch.sdc)
 BLOCKS_acl_slice :=
 BLOCKS_acl_top := acl_slice
 CORNERS := SS TT FF
-block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/abstract/$(block).lef \
-  $(foreach corner,$(CORNERS),$(BUILD)/$(block)/abstract/$(block)_$(corner).lib))
+block_views = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block).lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(block)/views/$(block)_$(corner).lib))
 
 COMMON := flow/open.tcl flow/settings/platform.tcl flow/settings/levels.tcl
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc_delay.script flow/settings/platform.tcl flow/settings/synth.tcl
@@ -36,7 +36,6 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/settings/floorplan.tcl flow/$(1)/flo
 PDN_SCRIPTS = flow/pdn.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/$(1)/pdn.tcl
 GPLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl flow/settings/place.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report.tcl flow/picture.tcl flow/picture.py flow/settings/place.tcl
-ABSTRACT_SCRIPTS := flow/abstract.tcl
 
 # synthesis reads the files that its last run listed, or every RTL file before the first
 sources = $(if $(wildcard $(BUILD)/$(1)/synth.sources),$(shell cat $(BUILD)/$(1)/synth.sources),$(wildcard rtl/*.sv))
@@ -52,7 +51,7 @@ LEVEL=$(1) OUT=$(BUILD)/$(1) BUILD=$(BUILD) THREADS=$(THREADS) SDC=$(call sdc,$(
   || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: all synth scan floorplan pdn gplace place abstract ci-place clean FORCE
+.PHONY: all synth scan floorplan pdn gplace place ci-place clean FORCE
 all: place
 
 define level_rules
@@ -111,41 +110,23 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level),$(SHORT_$(level)))))
 
-# Slice views for the top, from its placed database for now: one session a corner
-ABSTRACT_SOURCE := place
-$(BUILD)/acl_slice/abstract.stamp: $(BUILD)/acl_slice/$(ABSTRACT_SOURCE).odb FORCE
-	+@flow/stamp.sh $@ "$(TOOLS) $(THREADS)" $(filter-out FORCE,$^) $(COMMON) $(ABSTRACT_SCRIPTS) \
-	  $(call sdc,acl_slice)
-
-define abstract_corner
-$(call run_openroad,acl_slice,abstract_$(1),flow/abstract.tcl,CORNER=$(1) SOURCE=$(ABSTRACT_SOURCE))
-
-endef
-
-$(call block_views,acl_top) &: $(BUILD)/acl_slice/abstract.stamp
-	$(foreach corner,$(CORNERS),$(call abstract_corner,$(corner)))
-
-.PHONY: slice-abstract
-slice-abstract: $(call block_views,acl_top)
-
 synth: slice-synth top-synth
 scan: slice-scan top-scan
 floorplan: slice-floorplan top-floorplan
 pdn: slice-pdn top-pdn
 gplace: slice-gplace top-gplace
 place: slice-place top-place
-abstract: slice-abstract
 
 # CI: the slice through global placement, whose checks fail the run
 ci-place: slice-gplace
 	@cat $(BUILD)/acl_slice/reports/gplace.metrics
 
 clean:
-	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.odb $(BUILD)/$(level)/*.stamp $(BUILD)/$(level)/abstract)
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level)/*.odb $(BUILD)/$(level)/*.stamp $(BUILD)/$(level)/views)
 
 FORCE:
 
 include flow/checks/checks.mk
 include flow/checks/scan.mk
 include check.mk
--include flow/route.mk
+include flow/route.mk

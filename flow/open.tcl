@@ -8,10 +8,10 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 file mkdir $out/reports
 set_thread_count $::env(THREADS)
 
-# Blocks hardened below this level, seen by their abstract and timing models
+# Blocks hardened below this level, seen by the views of their final layout
 set block_lefs {}
 foreach block $blocks($level) {
-  lappend block_lefs $build/$block/abstract/$block.lef
+  lappend block_lefs $build/$block/views/$block.lef
 }
 
 proc read_physical_views {} {
@@ -28,7 +28,7 @@ proc read_timing_views {{corner SS}} {
   source $platform_dir/liberty_suppressions.tcl
   set libs [concat [corner_libs $corner] $macro_libs]
   foreach block $blocks($level) {
-    lappend libs $build/$block/abstract/${block}_$corner.lib
+    lappend libs $build/$block/views/${block}_$corner.lib
   }
   foreach lib $libs {
     read_liberty $lib

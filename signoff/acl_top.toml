@@ -39,9 +39,9 @@ load_ff = 5.0
 # the hardened slice, by its own build's views
 [[macro]]
 name = "acl_slice"
-lef = "build/acl_slice/abstract/acl_slice.lef"
+lef = "build/acl_slice/views/acl_slice.lef"
 gds = "build/acl_slice/final.gds"
-lib = { slow = "build/acl_slice/abstract/acl_slice_SS.lib", typical = "build/acl_slice/abstract/acl_slice_TT.lib", fast = "build/acl_slice/abstract/acl_slice_FF.lib" }
+lib = { slow = "build/acl_slice/views/acl_slice_SS.lib", typical = "build/acl_slice/views/acl_slice_TT.lib", fast = "build/acl_slice/views/acl_slice_FF.lib" }
 
 # our own models, in which a write replaces the word
 [[macro]]

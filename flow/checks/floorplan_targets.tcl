@@ -50,7 +50,7 @@ proc open_design {path} {
       $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
       $lef_dir/fakeram_256x128.lef $lef_dir/fakeram7_64x256.lef]
     foreach block $::blocks($::level) {
-      lappend lefs build/$block/abstract/$block.lef
+      lappend lefs build/$block/views/$block.lef
     }
     foreach lef $lefs {
       if {![file exists $lef]} {

@@ -1,0 +1,109 @@
+# Sessions from the clock tree on: one mode, timed at several corners at once.
+
+# The kit holds a second FF view of the simple gates (dated 250407) beside the one that
+# sign-off reads, and corner_libs finds both. Keep sign-off's.
+proc corner_views {corner} {
+  global macro_libs blocks level build
+  set libs [lsearch -all -inline -not [corner_libs $corner] *_250407*]
+  lappend libs {*}$macro_libs
+  foreach block $blocks($level) {
+    lappend libs $build/$block/views/${block}_$corner.lib
+  }
+  return $libs
+}
+
+proc read_mode_constraints {mode tree_built} {
+  set ::mode $mode
+  set ::clock_tree_built $tree_built
+  tee -quiet -variable ::sdc_messages [list read_sdc $::env(SDC)]
+  puts $::sdc_messages
+}
+
+# With the tree built, the port budgets follow the mean clock arrival, which needs parasitics,
+# and the parasitics of clock nets need the clocks: the SDC is read before and after them.
+proc open_corners {odb mode corners tree_built} {
+  global platform_dir clock_wire_layer
+  read_db $odb
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_views $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set_dont_use $::dont_use_cells
+  read_mode_constraints $mode 0
+  set_parasitics_model
+  set_wire_rc -clock -layer $clock_wire_layer
+  if {$tree_built} {
+    estimate_parasitics -placement
+    read_mode_constraints $mode 1
+    estimate_parasitics -placement
+  }
+}
+
+# worst setup and hold slack and total negative setup slack at each corner, in ps. A path
+# found is freed by the next search, so each is read at once.
+proc corner_slacks {} {
+  set slacks [dict create]
+  foreach corner [get_scenes] {
+    foreach {name side} {setup max hold min} {
+      set path [find_timing_paths -scenes $corner -path_delay $side]
+      dict set slacks $corner $name [expr {[llength $path] ? [get_property $path slack] : "INF"}]
+    }
+    dict set slacks $corner tns [sta::time_sta_ui \
+      [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]
+  }
+  return $slacks
+}
+
+# Clock figures: the mean arrival and the spread at the registers at each corner, as the port
+# budgets measure them, and the worst slew at any register or macro clock pin at one corner
+proc clock_figures {slew_corner} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set figures [dict create]
+  dict for {corner mean} $means {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    dict set figures insertion_${corner}_ps [format %.1f [expr {$mean * 1e12}]]
+    dict set figures skew_${corner}_ps [format %.1f [expr {$spread * 1e12}]]
+  }
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [$vertex slew_scenes_string $edge [list [sta::find_scene $slew_corner]] max 0 3]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  dict set figures clock_slew_${slew_corner}_ps [format %.1f $worst]
+  puts "clock: worst slew at $slew_corner [format %.1f $worst] ps at $worst_pin"
+  return $figures
+}
+
+# Slacks and clock figures added to a stage's metrics
+proc append_figures {stage slew_corner} {
+  set handle [open $::out/reports/$stage.metrics a]
+  set worst_hold INF
+  dict for {corner figures} [corner_slacks] {
+    dict for {name value} $figures {
+      puts $handle "${name}_${corner}_ps [format %.1f $value]"
+    }
+    if {$worst_hold eq "INF" || [dict get $figures hold] < $worst_hold} {
+      set worst_hold [dict get $figures hold]
+    }
+  }
+  puts $handle "hold_ps [format %.1f [expr {min(0.0, $worst_hold)}]]"
+  puts $handle "worst_hold_slack_ps [format %.1f $worst_hold]"
+  dict for {name value} [clock_figures $slew_corner] {
+    puts $handle "$name $value"
+  }
+  close $handle
+}

@@ -1,0 +1,173 @@
+# Stage clock tree: the register tree, SRAM clocks ahead of it, and repair in every mode at the
+# slow and the fast corner
+source flow/open.tcl
+source flow/corners.tcl
+source flow/report.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+
+open_corners $out/place.odb func [concat $repair_corners TT] 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The builder would put the SRAM clock pins on one tree with the hardened blocks and clock them
+# far ahead of their flops, so they stay off the clock net until the register tree stands. A
+# hardened block stays on, and the builder balances its pin against the insertion delay that
+# its timing model gives.
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    lappend macro_clock_pins $iterm
+  }
+}
+foreach iterm $macro_clock_pins {
+  $iterm disconnect
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins off the tree"
+
+# With several corners read, the builder finds no layout for its dummy loads (CTS-0118).
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis \
+  -buf_list $clock_buffers \
+  -root_buf $clock_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter_um \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# A buffer right at the clock pin carries the whole tree, so that the port, driven as from a
+# small buffer outside, sees one short wire. Without it the routed port net to the tree's
+# first buffers took 79 ps at SS with a 166 ps edge.
+set pin_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set port_buffer_x [expr {double(min(max([$pin_box xCenter], [$core xMin]), [$core xMax])) / $dbu}]
+set port_buffer_y [expr {double(min(max([$pin_box yCenter], [$core yMin]), [$core yMax])) / $dbu}]
+insert_buffer -buffer_cell $clock_root_buffer -net [$clock_net getName] \
+  -location [list $port_buffer_x $port_buffer_y] -buffer_name clock_port_buffer
+set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set clock_net [[$port_buffer findITerm Y] getNet]
+estimate_parasitics -placement
+
+# Clock arrival at a pin at FF, in ps, as the port budgets measure it; empty where no clock
+# arrives
+proc fast_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk FF]} {
+    return ""
+  }
+  return [expr {[dict get $arrivals clk FF] * 1e12}]
+}
+
+proc sta_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# A buffer for clock subtrees of the level's own
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+proc clock_buffer {name x y loads} {
+  set buffer [odb::dbInst_create $::block $::buffer_master ${name}_buffer]
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# Hang a subtree on the register tree: of the tree's nets, stepping down from the port, each
+# timed at a buffer that it feeds within reach of the subtree's root, take the one that brings
+# the sinks nearest their target arrival at FF. The subtree's own delay is measured from its
+# root, and the choice is made twice, since the tap moves the root's input wire.
+proc hang_subtree {root_input sinks target} {
+  set root [$root_input getInst]
+  lassign [$root getLocation] root_x root_y
+  set taps {}
+  set nets [list $::clock_net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    set tap ""
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0
+          || [string match *_clock_* [$inst getName]]} {
+        continue
+      }
+      lappend nets [[$inst findITerm Y] getNet]
+      lassign [$inst getLocation] x y
+      if {$tap eq "" && hypot($x - $root_x, $y - $root_y) / $::dbu <= $::macro_tap_reach_um} {
+        set tap [list [lindex $nets $i] [fast_arrival [sta_pin $iterm]]]
+        lappend taps $tap
+      }
+    }
+  }
+  if {[$root_input getNet] eq "NULL"} {
+    $root_input connect $::clock_net
+    estimate_parasitics -placement
+  }
+  for {set round 0} {$round < 2} {incr round} {
+    set sink_arrival [mean [lmap sink $sinks {fast_arrival [sta_pin $sink]}]]
+    set delay [expr {$sink_arrival - [fast_arrival [sta_pin $root_input]]}]
+    set best {}
+    foreach tap $taps {
+      lassign $tap net arrival
+      set miss [expr {abs($arrival + $delay - $target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $net]
+      }
+    }
+    $root_input disconnect
+    $root_input connect [lindex $best 1]
+    estimate_parasitics -placement
+  }
+  set arrivals [lmap sink $sinks {fast_arrival [sta_pin $sink]}]
+  puts [format "cts: %d sinks at %.1f to %.1f ps at FF for a target of %.1f, from %s" [llength $sinks] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target [[$root_input getNet] getName]]
+}
+
+# Mean arrival at FF at the registers that launch into an instance
+proc launch_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[sta::object_type $start] eq "Pin"} {
+      lappend arrivals {*}[fast_arrival $start]
+    }
+  }
+  mean $arrivals
+}
+
+# The level's own clocks for its macros and blocks
+source flow/$level/macro_clock.tcl
+
+set handle [open $out/reports/cts_macro_clocks.txt w]
+puts $handle "instance launch_arrival_ff_ps clock_arrival_ff_ps"
+foreach iterm $macro_clock_pins {
+  set inst [$iterm getInst]
+  puts $handle [format "%s %.1f %.1f" [$inst getName] [launch_arrival $inst] [fast_arrival [sta_pin $iterm]]]
+}
+close $handle
+
+# Port budgets follow the built tree through the mean arrival.
+read_mode_constraints func 1
+estimate_parasitics -placement
+report_stage cts_built
+
+repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps
+repair_timing -hold -hold_margin $cts_hold_margin_ps
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage cts
+append_figures cts TT
+write_db $out/cts_func.odb

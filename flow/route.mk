@@ -1,0 +1,70 @@
+# Clock tree, routing, fill and hand-off views of each level, after placement, with the same
+# content stamps as the stages before. Each stage leaves build/LEVEL/STAGE.odb; final also
+# leaves final.gds, final.def, final.v and final.spef, and views the level's LEF, Liberty at
+# each corner, netlist, SPEF and SDC in build/LEVEL/views.
+
+CTS_SCRIPTS := flow/cts.tcl flow/repair_modes.tcl flow/corners.tcl flow/report.tcl \
+  flow/settings/cts.tcl flow/settings/floorplan.tcl
+ROUTE_SCRIPTS := flow/route.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
+  flow/settings/route.tcl
+FINAL_SCRIPTS := flow/finish.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
+  flow/settings/route.tcl
+VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings/cts.tcl
+
+# GDS of the blocks hardened below a level, merged into its own
+block_layouts = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
+
+level_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+
+define view_corner
+$(call run_openroad,$(1),views_$(2),flow/views.tcl,CORNER=$(2))
+
+endef
+
+define route_rules
+# $(1) level, $(2) short name
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(CTS_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+# The tree and repair in func, then repair in the two test modes, each in a session of its own
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call run_openroad,$(1),cts,flow/cts.tcl)
+	$$(call run_openroad,$(1),cts_shift,flow/repair_modes.tcl,MODE=shift INPUT=cts_func OUTPUT=cts_shift)
+	$$(call run_openroad,$(1),cts_mbist,flow/repair_modes.tcl,MODE=mbist INPUT=cts_shift OUTPUT=cts)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(ROUTE_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call run_openroad,$(1),route,flow/route.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $(call block_layouts,$(1)) FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(FINAL_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.stamp
+	$$(call run_openroad,$(1),final,flow/finish.tcl)
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(VIEWS_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+$(call level_views,$(1)) &: $(BUILD)/$(1)/views.stamp
+	$$(foreach corner,$(CORNERS),$$(call view_corner,$(1),$$(corner)))
+
+.PHONY: $(2)-cts $(2)-route $(2)-final $(2)-views
+$(2)-cts: $(BUILD)/$(1)/cts.odb
+$(2)-route: $(BUILD)/$(1)/route.odb
+$(2)-final: $(BUILD)/$(1)/final.odb
+$(2)-views: $(call level_views,$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_rules,$(level),$(SHORT_$(level)))))
+
+.PHONY: cts route final views
+cts: slice-cts top-cts
+route: slice-route top-route
+final: slice-final top-final
+views: slice-views top-views

@@ -1,0 +1,28 @@
+# Clock tree settings
+
+# Modes and corners that repair sees from the tree on; the typical corner is read for the
+# clock slew report only
+set repair_modes {func mbist shift}
+set repair_corners {SS FF}
+
+# Tree estimated on M5, whose resistance (19 ohm/um) is less than half the platform's clock
+# wire figure (51 ohm/um), with strong RVT buffers
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+
+# Leaf clusters of at most 20 flops within 25 um: the builder's own choice of 50 um left a flop
+# 38 um from its leaf buffer, with a 81 ps edge at TT on the routed slice.
+set clock_cluster_size 20
+set clock_cluster_diameter_um 25
+
+# SRAM clock pins run ahead of the flops around them by this much at FF, which meets their
+# 55 ps hold without buffer chains. Their own tree hangs on the register tree at a tap within
+# reach of its root.
+set macro_clock_advance_ps 40
+set macro_clock_buffer BUFx12f_ASAP7_75t_R
+set macro_tap_reach_um 60
+
+# repair after the tree, at placement parasitics
+set cts_setup_margin_ps 10
+set cts_hold_margin_ps 10

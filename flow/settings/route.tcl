@@ -1,0 +1,24 @@
+# Routing settings
+
+# Global routing keeps a quarter of each layer's tracks free for the detailed router, as the
+# platform does, but a tenth on the top layer: over the macros, whose obstructions reach M4,
+# it is the only horizontal layer left between the straps, and with the scan chains stitched
+# the slice overflowed there by one track in 145 places over the middle macro pair.
+set route_layer_adjustment 0.25
+set route_top_layer_adjustment 0.10
+
+# repair at global-route parasitics; the margins cover the step to extracted parasitics
+set route_setup_margin_ps 10
+set route_hold_margin_ps 10
+
+set detailed_route_iterations 64
+
+# Fill after routing: plain fillers only, since decap cells added after routing can break
+# spacing to the wires. Each threshold voltage has its own, to continue its implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# macros without layout in the GDS
+set gds_allow_empty {fakeram.*}
