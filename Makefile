@@ -130,3 +130,5 @@ include flow/checks/checks.mk
 include flow/checks/scan.mk
 include check.mk
 include flow/route.mk
+include flow/checks/four_state.mk
+include flow/release.mk

@@ -3,20 +3,21 @@ SIGNOFF_OUT := $(BUILD)/check
 
 .PHONY: check check-floorplan-ci check-model check-function check-slice-function check-top-function check-early
 
-check: check-model check-function ci-place check-floorplan-ci check-floorplan-fails check-scan-acl_slice \
+check: check-model check-function check-four-state check-four-state-fails ci-place check-floorplan-ci \
+  check-floorplan-fails check-scan-acl_slice \
   check-scan-fails check-early
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-# lock, design, bench and mutants; the slice is tested where it stands, by the top's bench
+# lock, design, bench, mutants and coverage; the slice is tested where it stands, by the top's bench
 check-function: check-slice-function check-top-function
 
 check-slice-function:
-	signoff run signoff/acl_slice.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/acl_slice
+	signoff run signoff/acl_slice.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/acl_slice
 
 check-top-function:
-	signoff run signoff/acl_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/acl_top
+	signoff run signoff/acl_top.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/acl_top
 
 # constraints and taps of the placed slice, and the top's constraints on its netlist
 check-early: ci-place $(BUILD)/acl_top/synth.v

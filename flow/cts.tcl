@@ -27,6 +27,26 @@ foreach iterm $macro_clock_pins {
 puts "cts: [llength $macro_clock_pins] macro clock pins off the tree"
 
 # With several corners read, the builder finds no layout for its dummy loads (CTS-0118).
+# Input ports that reach a standard cell other than a buffer get a buffer at the pin. These
+# are the scan inputs, which the stitcher joins straight to the first flop of a chain.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell $input_port_buffer -net [$net getName] -location [pin_location $bterm]
+    puts "cts: buffer at input [$bterm getName]"
+  }
+}
+
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -38,17 +58,20 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# the point of the core nearest a pin, in um
+proc pin_location {bterm} {
+  set pin_box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  list [expr {double(min(max([$pin_box xCenter], [$core xMin]), [$core xMax])) / $::dbu}] \
+    [expr {double(min(max([$pin_box yCenter], [$core yMin]), [$core yMax])) / $::dbu}]
+}
+
 # A buffer right at the clock pin carries the whole tree, so that the port, driven as from a
 # small buffer outside, sees one short wire. Without it the routed port net to the tree's
 # first buffers took 79 ps at SS with a 166 ps edge.
-set pin_box [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-set port_buffer_x [expr {double(min(max([$pin_box xCenter], [$core xMin]), [$core xMax])) / $dbu}]
-set port_buffer_y [expr {double(min(max([$pin_box yCenter], [$core yMin]), [$core yMax])) / $dbu}]
 insert_buffer -buffer_cell $clock_root_buffer -net [$clock_net getName] \
-  -location [list $port_buffer_x $port_buffer_y] -buffer_name clock_port_buffer
-set port_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
-set clock_net [[$port_buffer findITerm Y] getNet]
+  -location [pin_location [$block findBTerm clk]] -buffer_name clock_port_buffer
+set clock_net [[[$block findInst clock_port_buffer] findITerm Y] getNet]
 estimate_parasitics -placement
 
 # Clock arrival at a pin at FF, in ps, as the port budgets measure it; empty where no clock
@@ -87,15 +110,15 @@ proc clock_buffer {name x y loads} {
 
 # Hang a subtree on the register tree: of the tree's nets, stepping down from the port, each
 # timed at a buffer that it feeds within reach of the subtree's root, take the one that brings
-# the sinks nearest their target arrival at FF. The subtree's own delay is measured from its
-# root, and the choice is made twice, since the tap moves the root's input wire.
+# the sinks nearest their target arrival at FF. Where no buffer lies within reach, the reach
+# doubles until one does. The subtree's own delay is measured from its root, and the choice is
+# made twice, since the tap moves the root's input wire.
 proc hang_subtree {root_input sinks target} {
   set root [$root_input getInst]
   lassign [$root getLocation] root_x root_y
-  set taps {}
+  set candidates {}
   set nets [list $::clock_net]
   for {set i 0} {$i < [llength $nets]} {incr i} {
-    set tap ""
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0
@@ -104,12 +127,24 @@ proc hang_subtree {root_input sinks target} {
       }
       lappend nets [[$inst findITerm Y] getNet]
       lassign [$inst getLocation] x y
-      if {$tap eq "" && hypot($x - $root_x, $y - $root_y) / $::dbu <= $::macro_tap_reach_um} {
-        set tap [list [lindex $nets $i] [fast_arrival [sta_pin $iterm]]]
-        lappend taps $tap
+      lappend candidates [list $i [expr {hypot($x - $root_x, $y - $root_y) / $::dbu}] $iterm]
+    }
+  }
+  set taps {}
+  for {set reach $::macro_tap_reach_um} {![llength $taps] && [llength $candidates]} {set reach [expr {2 * $reach}]} {
+    set tapped {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate net_index distance iterm
+      if {$distance <= $reach && [lsearch -exact $tapped $net_index] < 0} {
+        lappend tapped $net_index
+        lappend taps [list [lindex $nets $net_index] [fast_arrival [sta_pin $iterm]]]
       }
     }
   }
+  if {![llength $taps]} {
+    error "cts: no buffer of the register tree to hang [$root getName] on"
+  }
+  puts [format "cts: %d taps within %.0f um of %s" [llength $taps] [expr {$reach / 2}] [$root getName]]
   if {[$root_input getNet] eq "NULL"} {
     $root_input connect $::clock_net
     estimate_parasitics -placement
@@ -162,6 +197,7 @@ read_mode_constraints func 1
 estimate_parasitics -placement
 report_stage cts_built
 
+repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 detailed_placement

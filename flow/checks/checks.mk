@@ -16,7 +16,8 @@ check-floorplan-acl_slice check-floorplan-acl_top: check-floorplan-%:
 	  grep -E '^(PASS|FAIL|floorplan targets)' build/checks/floorplan_$*.log; exit $${status:-0}
 
 # The bad slice has a cell in a keep-out, a pin on the north edge, a turned macro, pins and
-# supply wires above M6, a flop off the chains and unequal chains. The check must fail on
+# supply wires above M6, a flop off the chains, unequal chains and three SLVT buffers in eight
+# cells. The check must fail on
 # each of these and on the whole.
 check-floorplan-fails:
 	mkdir -p build/checks
@@ -24,10 +25,10 @@ check-floorplan-fails:
 	  openroad -exit -no_init $(FLOORPLAN_CHECK) > build/checks/floorplan_bad_slice.log 2>&1; then \
 	  echo "check-floorplan-fails: the check passed a bad slice"; exit 1; fi
 	for item in utilization/start keepout pins orientation layers/pins layers/supply chains/flops \
-	  chains/stitched chains/balance; do \
+	  chains/stitched chains/balance vt/slvt; do \
 	  grep -q "^FAIL $$item:" build/checks/floorplan_bad_slice.log \
 	    || { echo "check-floorplan-fails: no failure of $$item"; exit 1; }; done
-	grep -q "^floorplan targets: 9 failed" build/checks/floorplan_bad_slice.log
+	grep -q "^floorplan targets: 10 failed" build/checks/floorplan_bad_slice.log
 	echo "check-floorplan-fails: the bad slice fails as expected"
 
 # Scan capture paths between APB registers and the core are timed in shift mode, and the check

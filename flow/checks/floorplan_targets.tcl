@@ -26,6 +26,7 @@ set top_chains 12
 set top_layers [dict create acl_slice M6 acl_top M7]
 set supply_layers [dict create acl_slice M6 acl_top M9]
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set slvt_limit 0.32
 
 set failures 0
 
@@ -508,6 +509,29 @@ proc check_chains {block} {
   }
 }
 
+# share of standard cells in SLVT, fill and taps aside
+proc check_slvt {block} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_physical $master]} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  if {$cells == 0} {
+    result vt/slvt 0 "no standard cells to count"
+    return
+  }
+  set share [expr {double($slvt) / $cells}]
+  result vt/slvt [expr {$share <= $::slvt_limit}] \
+    [format "%d of %d cells in SLVT (%.1f%%), limit %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $::slvt_limit}]]
+}
+
 set placed_block [open_design $placed]
 puts "floorplan targets of $level on $placed"
 check_utilization
@@ -517,6 +541,7 @@ check_orientations $placed_block
 check_channels $placed_block
 check_layers $placed_block
 check_chains $placed_block
+check_slvt $placed_block
 
 if {$failures} {
   puts "floorplan targets: $failures failed"

@@ -1,8 +1,10 @@
 # Scan shift simulation of the stitched databases, and its failing cases on a broken slice
-# chain. The top Makefile includes this file. The netlists come from build/LEVEL/gplace.odb and
-# the expected chain lengths from the stitcher's build/LEVEL/reports/scan_chains.txt.
+# chain. The top Makefile includes this file. The netlists come from build/LEVEL/SCAN_STAGE.odb
+# (gplace in the landing checks, final for the routed netlists) and the expected chain lengths
+# from the stitcher's build/LEVEL/reports/scan_chains.txt.
 
-SCAN_OUT := $(BUILD)/scan
+SCAN_STAGE ?= gplace
+SCAN_OUT ?= $(BUILD)/scan
 SCAN_TESTS := tests/scan
 SCAN_THREADS := 4
 SCAN_TOP_CHAINS := 12
@@ -36,18 +38,18 @@ $(SCAN_OUT)/cells.v: $(SCAN_LIBERTY)
 	$(YOSYS) -l $(SCAN_OUT)/cells.log \
 	  -p '$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@' > /dev/null
 
-$(SCAN_OUT)/%/netlist.v: $(BUILD)/%/gplace.odb $(SCAN_TESTS)/write_netlist.tcl
+$(SCAN_OUT)/%/netlist.v: $(BUILD)/%/$(SCAN_STAGE).odb $(SCAN_TESTS)/write_netlist.tcl
 	mkdir -p $(@D)
 	DATABASE=$< NETLIST=$@ openroad -no_init -no_splash -threads 1 -exit $(SCAN_TESTS)/write_netlist.tcl \
 	  > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
 
 # expected lengths, "chain flops" a line; at the top the slice chains follow its own
-$(SCAN_OUT)/acl_slice/lengths.txt: $(BUILD)/acl_slice/gplace.odb
+$(SCAN_OUT)/acl_slice/lengths.txt: $(BUILD)/acl_slice/$(SCAN_STAGE).odb
 	mkdir -p $(@D)
 	awk '/^chain/ {print $$2, $$5}' $(BUILD)/acl_slice/reports/scan_chains.txt > $@
 	test $$(wc -l < $@) -eq $(SCAN_SLICE_CHAINS)
 
-$(SCAN_OUT)/acl_top/lengths.txt: $(BUILD)/acl_top/gplace.odb $(SCAN_OUT)/acl_slice/lengths.txt
+$(SCAN_OUT)/acl_top/lengths.txt: $(BUILD)/acl_top/$(SCAN_STAGE).odb $(SCAN_OUT)/acl_slice/lengths.txt
 	mkdir -p $(@D)
 	{ awk '/^chain/ {print $$2, $$5}' $(BUILD)/acl_top/reports/scan_chains.txt; \
 	  for slice in $$(seq 0 $$(($(SCAN_SLICES) - 1))); do \

@@ -26,3 +26,15 @@ set macro_tap_reach_um 60
 # repair after the tree, at placement parasitics
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
+
+# Slew and capacitance are repaired to within 10% of their limits, since extraction raised a
+# few slews by up to 5% over the estimate from global routing.
+set repair_slew_margin_pct 10
+
+# Hold margin of the test-mode passes. Shift paths run at 10 ns and can take delay freely, and
+# after routing, where only func is repaired, a scan input missed hold by 12 ps at SS.
+set mode_hold_margin_ps(shift) 30
+set mode_hold_margin_ps(mbist) 10
+
+# buffer at an input pin that reaches logic directly
+set input_port_buffer BUFx2_ASAP7_75t_R

@@ -8,7 +8,7 @@ ROW row_0 asap7sc7p5t 0 1080 FS DO 1852 BY 1 STEP 54 0 ;
 ROW row_1 asap7sc7p5t 0 1350 N DO 1852 BY 1 STEP 54 0 ;
 ROW row_2 asap7sc7p5t 0 1620 FS DO 1852 BY 1 STEP 54 0 ;
 ROW row_3 asap7sc7p5t 0 1890 N DO 1852 BY 1 STEP 54 0 ;
-COMPONENTS 7 ;
+COMPONENTS 10 ;
 - u_macro fakeram_256x128 + FIXED ( 20088 10000 ) S ;
 - f0 SDFHx1_ASAP7_75t_R + PLACED ( 37098 50220 ) N ;
 - f1 SDFHx1_ASAP7_75t_R + PLACED ( 50004 1350 ) N ;
@@ -16,6 +16,9 @@ COMPONENTS 7 ;
 - f3 DFFHQNx1_ASAP7_75t_R + PLACED ( 70002 1350 ) N ;
 - b0 BUFx2_ASAP7_75t_R + PLACED ( 55026 1620 ) FS ;
 - t0 TAPCELL_ASAP7_75t_R + PLACED ( 0 1080 ) FS ;
+- b1 BUFx2_ASAP7_75t_SL + PLACED ( 80028 1620 ) FS ;
+- b2 BUFx2_ASAP7_75t_SL + PLACED ( 81000 1620 ) FS ;
+- b3 BUFx2_ASAP7_75t_SL + PLACED ( 82026 1620 ) FS ;
 END COMPONENTS
 PINS 6 ;
 - clk + NET clk + DIRECTION INPUT + USE SIGNAL

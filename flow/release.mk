@@ -1,0 +1,33 @@
+# Release: every level from the checkout to GDS and views, the sign-off command on each level,
+# and our own checks on the routed design. Every step runs, and the target fails at the end if
+# any step failed. The top Makefile includes this file.
+
+RELEASE_STEPS := release-slice release-top check-flat-timing check-four-state check-four-state-fails \
+  release-scan check-scan-fails release-targets check-floorplan-fails
+
+.PHONY: signoff release-slice release-top release-scan release-targets
+
+signoff:
+	@status=0; \
+	for step in $(RELEASE_STEPS); do \
+	  echo "release: $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The top's run reads the slice's from build/signoff/acl_slice, for the check levels.
+release-slice:
+	$(MAKE) slice-views
+	signoff run signoff/acl_slice.toml
+
+release-top:
+	$(MAKE) top-views
+	signoff run signoff/acl_top.toml
+
+release-scan:
+	$(MAKE) check-scan SCAN_STAGE=final SCAN_OUT=$(BUILD)/scan_final
+
+# floorplan, scan and SLVT targets on the final databases
+release-targets:
+	$(MAKE) check-floorplan-acl_slice PLACED=$(BUILD)/acl_slice/final.odb
+	$(MAKE) check-floorplan-acl_top PLACED=$(BUILD)/acl_top/final.odb

@@ -1,0 +1,11 @@
+// Memory fault tables that the memory models read, empty for the four-state simulation
+package acl_tb_pkg;
+
+  localparam int MEMORY_FAULTS = 1;
+  int    memory_fault_count = 0;
+  string memory_fault_instance [MEMORY_FAULTS];
+  int    memory_fault_address [MEMORY_FAULTS];
+  int    memory_fault_bit [MEMORY_FAULTS];
+  bit    memory_fault_value [MEMORY_FAULTS];
+
+endpackage
