@@ -934,4 +934,52 @@ package acl_tb_pkg;
   int    memory_fault_bit [MEMORY_FAULTS];
   bit    memory_fault_value [MEMORY_FAULTS];
 
+  // A netlist escapes a flattened instance name, and the gate-level flattener may put u_ in
+  // front of it (u_slice0.\u_g_field[0].g_word[0].u_bitmap.u_macro). Names are therefore
+  // compared part by part from the end, without backslashes or blanks, and a part of the
+  // model's name may carry an extra u_.
+  function automatic bit memory_fault_applies(input int index, input string here, input int address);
+    string model;
+    string fault;
+    string model_part;
+    string fault_part;
+    int model_end;
+    int fault_end;
+    int model_start;
+    int fault_start;
+    if (memory_fault_address[index] != address) begin
+      return 0;
+    end
+    model = "";
+    for (int c = 0; c < here.len(); c++) begin
+      if (here.getc(c) != "\\" && here.getc(c) != " ") begin
+        model = {model, here.substr(c, c)};
+      end
+    end
+    fault = memory_fault_instance[index];
+    model_end = model.len();
+    fault_end = fault.len();
+    while (fault_end > 0) begin
+      if (model_end <= 0) begin
+        return 0;
+      end
+      fault_start = fault_end;
+      while (fault_start > 0 && fault.getc(fault_start - 1) != ".") begin
+        fault_start--;
+      end
+      model_start = model_end;
+      while (model_start > 0 && model.getc(model_start - 1) != ".") begin
+        model_start--;
+      end
+      fault_part = fault.substr(fault_start, fault_end - 1);
+      model_part = model.substr(model_start, model_end - 1);
+      if (model_part != fault_part && model_part != {"u_", fault_part}) begin
+        return 0;
+      end
+      fault_end = fault_start - 1;
+      model_end = model_start - 1;
+    end
+    return 1;
+  endfunction
+
 endpackage

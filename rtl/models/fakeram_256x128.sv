@@ -17,12 +17,9 @@ module fakeram_256x128 (
   // stuck-at faults of the bench's memory_fault tables
   function automatic logic [127:0] with_faults(input logic [127:0] word, input logic [7:0] address);
     logic [127:0] result;
-    string part;
     result = word;
     for (int i = 0; i < acl_tb_pkg::memory_fault_count; i++) begin
-      part = acl_tb_pkg::memory_fault_instance[i];
-      if (acl_tb_pkg::memory_fault_address[i] == int'(address) && here.len() >= part.len()
-          && here.substr(here.len() - part.len(), here.len() - 1) == part) begin
+      if (acl_tb_pkg::memory_fault_applies(i, here, int'(address))) begin
         result[acl_tb_pkg::memory_fault_bit[i]] = acl_tb_pkg::memory_fault_value[i];
       end
     end

@@ -8,4 +8,8 @@ package acl_tb_pkg;
   int    memory_fault_bit [MEMORY_FAULTS];
   bit    memory_fault_value [MEMORY_FAULTS];
 
+  function automatic bit memory_fault_applies(input int index, input string here, input int address);
+    return 0;
+  endfunction
+
 endpackage
