@@ -131,4 +131,5 @@ include flow/checks/scan.mk
 include check.mk
 include flow/route.mk
 include flow/checks/four_state.mk
+include flow/checks/flat_timing.mk
 include flow/release.mk

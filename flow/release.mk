@@ -2,7 +2,8 @@
 # and our own checks on the routed design. Every step runs, and the target fails at the end if
 # any step failed. The top Makefile includes this file.
 
-RELEASE_STEPS := release-slice release-top check-flat-timing check-four-state check-four-state-fails \
+RELEASE_STEPS := release-slice release-top check-flat-timing check-flat-timing-fails check-four-state \
+  check-four-state-fails \
   release-scan check-scan-fails release-targets check-floorplan-fails
 
 .PHONY: signoff release-slice release-top release-scan release-targets
