@@ -27,11 +27,21 @@ foreach iterm $macro_clock_pins {
 puts "cts: [llength $macro_clock_pins] macro clock pins off the tree"
 
 # With several corners read, the builder finds no layout for its dummy loads (CTS-0118).
-# Input ports that reach a standard cell other than a buffer get a buffer at the pin. These
-# are the scan inputs, which the stitcher joins straight to the first flop of a chain.
+# the point of the core nearest a pin, in um
+proc pin_location {bterm} {
+  set pin_box [$bterm getBBox]
+  set core [$::block getCoreArea]
+  list [expr {double(min(max([$pin_box xCenter], [$core xMin]), [$core xMax])) / $::dbu}] \
+    [expr {double(min(max([$pin_box yCenter], [$core yMin]), [$core yMax])) / $::dbu}]
+}
+
+# Every input port but the clocks reaches its loads through a buffer at the pin. Synthesis
+# leaves none at the top, and the stitcher joins the scan inputs straight to the first flop
+# of a chain.
+set input_port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} {
     continue
   }
   set bare 0
@@ -42,7 +52,8 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$bare} {
-    insert_buffer -buffer_cell $input_port_buffer -net [$net getName] -location [pin_location $bterm]
+    insert_buffer -buffer_cell $input_port_buffer -net [$net getName] -location [pin_location $bterm] \
+      -buffer_name input_port_buffer_[incr input_port_buffers]
     puts "cts: buffer at input [$bterm getName]"
   }
 }
@@ -58,20 +69,16 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# the point of the core nearest a pin, in um
-proc pin_location {bterm} {
-  set pin_box [$bterm getBBox]
-  set core [$::block getCoreArea]
-  list [expr {double(min(max([$pin_box xCenter], [$core xMin]), [$core xMax])) / $::dbu}] \
-    [expr {double(min(max([$pin_box yCenter], [$core yMin]), [$core yMax])) / $::dbu}]
-}
-
 # A buffer right at the clock pin carries the whole tree, so that the port, driven as from a
 # small buffer outside, sees one short wire. Without it the routed port net to the tree's
 # first buffers took 79 ps at SS with a 166 ps edge.
 insert_buffer -buffer_cell $clock_root_buffer -net [$clock_net getName] \
   -location [pin_location [$block findBTerm clk]] -buffer_name clock_port_buffer
-set clock_net [[[$block findInst clock_port_buffer] findITerm Y] getNet]
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[string match clock_port_buffer* [[$iterm getInst] getName]]} {
+    set clock_net [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
 estimate_parasitics -placement
 
 # Clock arrival at a pin at FF, in ps, as the port budgets measure it; empty where no clock
@@ -109,10 +116,11 @@ proc clock_buffer {name x y loads} {
 }
 
 # Hang a subtree on the register tree: of the tree's nets, stepping down from the port, each
-# timed at a buffer that it feeds within reach of the subtree's root, take the one that brings
-# the sinks nearest their target arrival at FF. Where no buffer lies within reach, the reach
-# doubles until one does. The subtree's own delay is measured from its root, and the choice is
-# made twice, since the tap moves the root's input wire.
+# timed at a buffer that it feeds within reach of the subtree's root (a tree buffer or one of
+# the delay buffers that balance the tree), take the one that brings the sinks nearest their
+# target arrival at FF. Where fewer nets than the level's choices have a buffer within reach,
+# the reach doubles. The subtree's own delay is measured from its root, and the choice is made
+# twice, since the tap moves the root's input wire.
 proc hang_subtree {root_input sinks target} {
   set root [$root_input getInst]
   lassign [$root getLocation] root_x root_y
@@ -121,7 +129,7 @@ proc hang_subtree {root_input sinks target} {
   for {set i 0} {$i < [llength $nets]} {incr i} {
     foreach iterm [[lindex $nets $i] getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
           || [string match *_clock_* [$inst getName]]} {
         continue
       }
@@ -130,8 +138,11 @@ proc hang_subtree {root_input sinks target} {
       lappend candidates [list $i [expr {hypot($x - $root_x, $y - $root_y) / $::dbu}] $iterm]
     }
   }
+  set tappable [llength [lsort -unique [lmap candidate $candidates {lindex $candidate 0}]]]
+  set choices [expr {min($::macro_tap_choices($::level), $tappable)}]
   set taps {}
-  for {set reach $::macro_tap_reach_um} {![llength $taps] && [llength $candidates]} {set reach [expr {2 * $reach}]} {
+  for {set reach $::macro_tap_reach_um} {[llength $taps] < $choices} {set reach [expr {2 * $reach}]} {
+    set taps {}
     set tapped {}
     foreach candidate [lsort -integer -index 0 $candidates] {
       lassign $candidate net_index distance iterm
@@ -142,7 +153,8 @@ proc hang_subtree {root_input sinks target} {
     }
   }
   if {![llength $taps]} {
-    error "cts: no buffer of the register tree to hang [$root getName] on"
+    set loads [lmap iterm [$::clock_net getITerms] {[[$iterm getInst] getMaster] getName}]
+    error "cts: no buffer of the register tree to hang [$root getName] on; [$::clock_net getName] feeds [lsort -unique $loads]"
   }
   puts [format "cts: %d taps within %.0f um of %s" [llength $taps] [expr {$reach / 2}] [$root getName]]
   if {[$root_input getNet] eq "NULL"} {

@@ -24,7 +24,7 @@ endef
 define route_rules
 # $(1) level, $(2) short name
 $(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/place.odb FORCE
-	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(CTS_SCRIPTS) \
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(CTS_SCRIPTS) flow/$(1)/macro_clock.tcl \
 	  $(call sdc,$(1)) $(call block_views,$(1))
 
 # The tree and repair in func, then repair in the two test modes, each in a session of its own

@@ -6,7 +6,7 @@
 # between them in the strip, and so on up to one root, so every SRAM pin sees the same wires
 # and buffers.
 
-set target [expr {[mean [lmap iterm $macro_clock_pins {launch_arrival [$iterm getInst]}]] - $macro_clock_advance_ps}]
+set target [expr {[mean [lmap iterm $macro_clock_pins {launch_arrival [$iterm getInst]}]] - $macro_clock_advance_ps($level)}]
 
 set core [$block getCoreArea]
 set strip_y [expr {[$core yMin] + round(0.27 * $dbu)}]

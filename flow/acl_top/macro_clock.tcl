@@ -32,6 +32,6 @@ dict for {field iterms} $pins_by_field {
   }
   set x [expr {round([mean $xs])}]
   set root [clock_buffer macro_clock_field_$field $x $y $leaves]
-  set target [expr {[mean [lmap iterm $iterms {launch_arrival [$iterm getInst]}]] - $macro_clock_advance_ps}]
+  set target [expr {[mean [lmap iterm $iterms {launch_arrival [$iterm getInst]}]] - $macro_clock_advance_ps($level)}]
   hang_subtree $root $iterms $target
 }

@@ -17,11 +17,19 @@ set clock_cluster_size 20
 set clock_cluster_diameter_um 25
 
 # SRAM clock pins run ahead of the flops around them by this much at FF, which meets their
-# 55 ps hold without buffer chains. Their own tree hangs on the register tree at a tap within
-# reach of its root.
-set macro_clock_advance_ps 40
+# 55 ps hold without buffer chains. At the top the search macros take no advance: the flops
+# that launch their write data sit behind clock gates, and with 40 ps of advance that path
+# missed setup by 171 ps at SS after the tree. Hold repair covers their inputs instead.
+set macro_clock_advance_ps(acl_slice) 40
+set macro_clock_advance_ps(acl_top) 0
 set macro_clock_buffer BUFx12f_ASAP7_75t_R
+
+# A macro subtree hangs on the register tree at a buffer within reach of its root, chosen among
+# at least this many nets. With one choice, two of the top's field roots came out 60 and 95 ps
+# from their target at FF.
 set macro_tap_reach_um 60
+set macro_tap_choices(acl_slice) 1
+set macro_tap_choices(acl_top) 4
 
 # repair after the tree, at placement parasitics
 set cts_setup_margin_ps 10
@@ -36,5 +44,6 @@ set repair_slew_margin_pct 10
 set mode_hold_margin_ps(shift) 30
 set mode_hold_margin_ps(mbist) 10
 
-# buffer at an input pin that reaches logic directly
+# buffer at an input pin that reaches logic directly; the clock ports get their trees instead
 set input_port_buffer BUFx2_ASAP7_75t_R
+set clock_ports {clk pclk}
