@@ -1,5 +1,5 @@
-# Clock tree, routing, fill and hand-off views of each level, after placement, with the same
-# content stamps as the stages before. Each stage leaves build/LEVEL/STAGE.odb; final also
+# Clock tree, routing, ECO repair, fill and hand-off views of each level, after placement,
+# with the same content stamps as the stages before. Each stage leaves build/LEVEL/STAGE.odb; final also
 # leaves final.gds, final.def, final.v and final.spef, and views the level's LEF, Liberty at
 # each corner, netlist, SPEF and SDC in build/LEVEL/views.
 
@@ -7,6 +7,8 @@ CTS_SCRIPTS := flow/cts.tcl flow/repair_modes.tcl flow/corners.tcl flow/report.t
   flow/settings/cts.tcl flow/settings/floorplan.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  flow/settings/eco.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
 VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings/cts.tcl
@@ -40,7 +42,15 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,flow/route.tcl)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/route.odb $(call block_layouts,$(1)) FORCE
+# Repair on extracted parasitics and routing of what it touched
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(ECO_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call run_openroad,$(1),eco,flow/eco.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(call block_layouts,$(1)) FORCE
 	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(FINAL_SCRIPTS) \
 	  $(call sdc,$(1)) $(call block_views,$(1))
 
@@ -54,9 +64,10 @@ $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
 $(call level_views,$(1)) &: $(BUILD)/$(1)/views.stamp
 	$$(foreach corner,$(CORNERS),$$(call view_corner,$(1),$$(corner)))
 
-.PHONY: $(2)-cts $(2)-route $(2)-final $(2)-views
+.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-views
 $(2)-cts: $(BUILD)/$(1)/cts.odb
 $(2)-route: $(BUILD)/$(1)/route.odb
+$(2)-eco: $(BUILD)/$(1)/eco.odb
 $(2)-final: $(BUILD)/$(1)/final.odb
 $(2)-views: $(call level_views,$(1))
 endef
