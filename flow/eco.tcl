@@ -25,26 +25,33 @@ append_figures eco_before TT
 # every instance's master and place before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# Only threshold-voltage swaps, which keep each cell's footprint and pins, so that the routing
-# stands as it is. A first version also buffered and resized and routed the touched nets
-# again, and the detailed router, started on the read database, rerouted every net and broke
-# the connectivity of an input net.
-# The global router follows the swaps (its callbacks stop the resizer without it); its guides
-# change, the wires do not.
+# Only threshold-voltage swaps, which keep each cell's layout but its implant, so that the
+# routing stands. The resizer needs the global router's incremental mode here (without it,
+# the router's callbacks stop it), and that mode rips up the wires of every net it touches,
+# so this session only finds the swaps, and eco_apply.tcl makes them on the routed database.
+# A first version that also buffered and routed the touched nets again made the detailed
+# router reroute every net and stop on a broken input net.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
   -setup_margin $eco_setup_margin_ps
-global_route -end_incremental
-
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    error "eco: instance $name was added or moved"
-  }
-}
 report_stage eco
 append_figures eco TT
-write_db $out/eco.odb
+
+set handle [open $out/reports/eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco: instance $name was added"
+  }
+  lassign [dict get $before $name] master location orient
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    error "eco: instance $name was moved"
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    puts $handle "$name $master [[$inst getMaster] getName]"
+  }
+}
+close $handle

@@ -7,7 +7,7 @@ CTS_SCRIPTS := flow/cts.tcl flow/repair_modes.tcl flow/corners.tcl flow/report.t
   flow/settings/cts.tcl flow/settings/floorplan.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
-ECO_SCRIPTS := flow/eco.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
@@ -49,6 +49,7 @@ $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb FORCE
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_openroad,$(1),eco,flow/eco.tcl)
+	$$(call run_openroad,$(1),eco_apply,flow/eco_apply.tcl)
 
 $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(call block_layouts,$(1)) FORCE
 	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(FINAL_SCRIPTS) \
