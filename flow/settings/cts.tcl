@@ -31,9 +31,6 @@ set macro_tap_reach_um 60
 set macro_tap_choices(acl_slice) 1
 set macro_tap_choices(acl_top) 4
 
-# most loads of a tree net that a clock gate of the top may join
-set gate_tap_loads 24
-
 # repair after the tree, at placement parasitics
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
