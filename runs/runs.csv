@@ -21,3 +21,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 030,2026-12-24,e7380e4,acl_top,place,0.0,0.0,-,0,-,6258.7,"worst slack +7.3 (+8.0 with the chains taken off); 65 SLVT cells"
 031,2026-12-24,4ba2a3d,acl_slice,place,0.0,0.0,-,0,-,2199.8,"rebuilt from a clean build folder; worst slack +36.2; 14029 cells; chains 4 x 311 and 4 x 312"
 031,2026-12-24,4ba2a3d,acl_top,place,0.0,0.0,-,0,-,6102.7,"LOAD beats off the op pipeline: 6946 scan flops, 12 chains of 578 to 579; worst slack +10.1; 38380 cells; 162 SLVT (0.4%); floorplan targets all met"
+040,2026-12-24,d598bc4,acl_slice,cts,0.0,0.0,8.4,-,-,-,"clock tree, chains stitched; setup +9.6 at SS, hold +8.4 at FF (placement parasitics); SRAM clocks 3 ps behind their flops at FF"
+041,2026-12-24,d598bc4,acl_slice,final,0.0,0.0,-11.8,0,0,2358.2,"first whole sign-off: setup +3.3, shift hold -11.8 at SS; 12 slew misses; IR 0.55/0.62%; 15077 cells"
+042,2026-12-24,3127488,acl_top,cts,-120.1,-2152.7,-,-,-,-,"scratch folder; gated registers 150 ps behind the rest at SS; with 40 ps macro advance -171.3"
+043,2026-12-24,9b8dbf2,acl_slice,final,0.0,0.0,16.6,0,0,2505.6,"whole sign-off: all checks but ir pass; setup +5.4 after 3 VT swaps by ECO (-24.9 before); IR 0.50/0.73%; 17369 cells"
