@@ -1561,6 +1561,8 @@ module acl_tb;
             end
             command(command_word(OP_BIST_RESULT, kind, f, s, w, 0, 1'b0), 100);
             apb_read(REG_RDATA0, value);
+            $display("BIST_RESULT %s %s: %s, first failing address %0d", when, macro_name,
+                     value[8] ? "fail" : "pass", value[7:0]);
             if (value != expected) begin
               fail($sformatf("%s: BIST_RESULT of macro kind %0d field %0d slice %0d word %0d: %08h, expected %08h",
                              when, kind, f, s, w, value, expected));

@@ -35,14 +35,24 @@ set macro_tap_choices(acl_top) 4
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
 
+# Setup repair moves from the tree on. At the top, whose worst paths start at the late
+# registers behind the clock gates, the resizer's buffering moves spent over 15 minutes on the
+# first of 89 endpoints; there it swaps and sizes cells only.
+set setup_repair_args(acl_slice) {}
+set setup_repair_args(acl_top) {-sequence unbuffer,vt_swap,sizeup,swap}
+
 # Slew and capacitance are repaired to within 10% of their limits, since extraction raised a
 # few slews by up to 5% over the estimate from global routing.
 set repair_slew_margin_pct 10
 
 # Hold margin of the test-mode passes. Shift paths run at 10 ns and can take delay freely, and
-# after routing, where only func is repaired, a scan input missed hold by 12 ps at SS.
-set mode_hold_margin_ps(shift) 30
-set mode_hold_margin_ps(mbist) 10
+# after routing, where only func is repaired, a scan input of the slice missed hold by 12 ps at
+# SS. That margin cost the slice 2,300 hold buffers; the top, with its scan inputs buffered at
+# the pins from the start, keeps the margin of func.
+set mode_hold_margin_ps(acl_slice,shift) 30
+set mode_hold_margin_ps(acl_slice,mbist) 10
+set mode_hold_margin_ps(acl_top,shift) 10
+set mode_hold_margin_ps(acl_top,mbist) 10
 
 # buffer at an input pin that reaches logic directly; the clock ports get their trees instead
 set input_port_buffer BUFx2_ASAP7_75t_R
