@@ -11,3 +11,4 @@ against up to 960 prioritized range rules.
    interface
    integration
    design_review
+   test_note

@@ -210,8 +210,9 @@ estimate_parasitics -placement
 report_stage cts_built
 
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
-repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps \
-  {*}$setup_repair_args($level)
+if {$setup_repair($level)} {
+  repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps
+}
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 detailed_placement
 check_placement -verbose

@@ -35,11 +35,12 @@ set macro_tap_choices(acl_top) 4
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
 
-# Setup repair moves from the tree on. At the top, whose worst paths start at the late
-# registers behind the clock gates, the resizer's buffering moves spent over 15 minutes on the
-# first of 89 endpoints; there it swaps and sizes cells only.
-set setup_repair_args(acl_slice) {}
-set setup_repair_args(acl_top) {-sequence unbuffer,vt_swap,sizeup,swap}
+# Setup repair from the tree on. At the top, whose worst paths start at the late registers
+# behind the clock gates, the resizer stayed on the first of 89 failing endpoints for over 15
+# minutes with every move, with swaps and sizing alone, and with threshold-voltage swaps alone,
+# so the top takes no setup repair after placement.
+set setup_repair(acl_slice) 1
+set setup_repair(acl_top) 0
 
 # Slew and capacitance are repaired to within 10% of their limits, since extraction raised a
 # few slews by up to 5% over the estimate from global routing.
