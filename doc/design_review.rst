@@ -58,7 +58,7 @@ covers each case, or says that it has not run yet.
      - serious
      - One maintenance bus each way, broadcast east with a select for each slice and merged west in the spine
        flops, and a budget of about 250 wires at any cross-section.
-     - top placement, runs 005 and 009: global route without overflow
+     - top placement, runs 005 and 009: global route without overflow. The routed top is not built yet (run 044)
    * - R7
      - At three words per slice, local rule 359 needs 9 bits but ``rs_index[7:0]`` reports 103, and
        ``lk_word_en[1:0]`` has no enable for word 2.
@@ -77,7 +77,7 @@ covers each case, or says that it has not run yet.
      - minor
      - The advance is set to meet hold at the fast corner, and one hold buffer per macro input is budgeted where it
        falls short.
-     - hold at FF in the top's flat timing, not run yet
+     - hold at FF in the top's flat timing, not run yet: the top is not routed (run 044). The top's search macros now take no advance and rely on hold repair, since 40 ps of advance cost 171 ps of setup on their write data (run 042)
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.

@@ -209,6 +209,10 @@ read_mode_constraints func 1
 estimate_parasitics -placement
 report_stage cts_built
 
+# The tree before repair, so that repair can be tried again without building it: at the top
+# it takes about 13 minutes.
+write_db $out/cts_tree.odb
+
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
 if {$setup_repair($level)} {
   repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps

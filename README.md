@@ -9,41 +9,47 @@ APB3.
 
 ![Placed top level](runs/acl_top-place.png)
 
-The picture shows the placed top (run 031): the search region with its eight search macros at the
+The picture shows the placed top (run 044): the search region with its eight search macros at the
 west, the four slices (green) in two mirrored pairs on the spine, and the result flops at the east
 edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model, constraints, scan chains
-and the flow through detailed placement exist for both levels, and both levels meet the placement
-timing mark (WNS no worse than -45 ps). Clock trees, routing, GDS, flat timing and whole sign-off
-runs are the next work; every item that would fail a whole run today is listed in
-`signoff/pending`. The bench figures come from commit 174861a and the layout figures from run 031
-(commit 4ba2a3d).
+The design is **not signed off**. The slice (`acl_slice`) is routed to GDS and passes every check
+of its whole `signoff` run but the static IR drop (run 043, commit 9b8dbf2); runs/signoff.csv holds
+that run's figures. The top (`acl_top`) is built through its clock tree with the slice's final
+views, and its routing, GDS, whole sign-off run and the flat timing of both levels are still open.
+Every item that fails stands in `signoff/pending` with its figure. The bench figures come from
+commit a2fc96b, the slice's layout figures from run 043 (commit 9b8dbf2), and the top's figures
+from run 044 (commit 6e281ae), except the channel widths and the top's chains, which run 031
+measured on the same floorplan.
 
-Closed: function and bench (`signoff` design, bench, coverage at 99.5% of lines and 98.0% of
-branches, and mutants at 28 of 30 and 19 of 20 for the slice, 28 of 30 and 18 of 20 for the top),
-the three locked bench goals, the floorplan and scan targets at placement, and the placement timing
-mark. Open: everything from the clock tree on, the buffer tree of `scan_en` in shift mode, and the
-top's own logic at about twice its estimate of 17,000 cells (runs 001 and 004).
+Closed: function and bench (coverage 100% of lines and branches at the slice, mutants 28 of 30 and
+19 of 20), the three locked bench goals, the floorplan and scan targets, and at the slice setup,
+hold, slew, clocks, port budgets, DRC, LVS, equivalence and gate-level simulation. Open: the
+slice's IR drop (0.50% VDD and 0.73% VSS against its 0.5% share), the top's clock tree, whose gated
+registers are clocked about 150 ps after the rest at SS, so that setup and hold repair after the
+tree stalled (runs 042, 044), everything of the top from
+routing on, flat timing, the plan's clock trunk along the spine, and the top's own logic at about
+twice its estimate of 17,000 cells (runs 001 and 004). RTL freeze is not declared, since the
+top's clock tree and routing may still call for RTL changes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
 | Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
-| Memory BIST time | at most 4,000 cycles | 2,725 | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +36.2 ps, top +10.1 ps, placed with ideal clocks | run 031 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | not yet | |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | in the SDC; the `sdc` check of `--early` passes | `make check-early` |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass | bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.4 ps (routed); top -149.6 ps after the clock tree, before repair | runs 043, 044 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +16.6 ps at FF (routed); top -160.9 ps before repair | runs 043, 044 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 043 |
 | Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
-| SLVT share | at most 32% of cells | slice 0.0%, top 0.4% (placed) | run 031 |
+| SLVT share | at most 32% of cells | slice 0.5% (routed), top 0.5% (after the clock tree) | runs 043, 044 |
 | Starting utilization of a slice | 54% | 54.5% | run 031 |
 | Channels between slices | at most 12 um | 10.8 um spine and gap | run 031 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | not yet | |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift simulation passes on every chain | runs 030, 031 |
-| Flat timing across both levels in func, shift, mbist | no violation | not yet | |
-| Cells | about 113,000 placed | 94,496 placed (4 x 14,029 + 38,380) | run 031 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.50% VDD, 0.73% VSS; top open | run 043 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312 (routed), top 578 to 579 (placed); shift simulation passes | runs 043, 031 |
+| Flat timing across both levels in func, shift, mbist | no violation | script ready (`make check-flat-timing`); top not routed | |
+| Cells | about 113,000 placed | 108,875: 4 x 17,369 routed slices and 39,399 top cells after the tree | runs 043, 044 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
@@ -56,10 +62,15 @@ module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
     make check
 
-This runs the reference model's tests, `signoff run --only lock,design,bench,mutants` on both levels
-(the slice is tested where it stands, by the top's bench), synthesis, floorplan and global placement
-of the slice with their checks, the floorplan and scan target check with its failing case, and
+This runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on
+both levels (the slice is tested where it stands, by the top's bench), the four-state reset
+simulation and its failing case, synthesis, floorplan and placement of the slice with the floorplan
+and scan target check and its failing case, the scan shift simulation and its failing cases, and
 `signoff run --early` on both levels. `.ci/run` installs pytest and calls it.
+
+`make signoff` rebuilds both levels to GDS and views, runs `signoff` on each, and then the project's
+own checks: flat timing across both levels, the four-state simulation, the scan shift simulation of
+the routed netlists and the floorplan, scan and SLVT targets on the final databases. It takes hours.
 
 ## Layout of the repository
 
@@ -67,12 +78,13 @@ of the slice with their checks, the floorplan and scan target check with its fai
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the overwrite models of both SRAM macros |
 | `tb/` | the self-checking top-level testbench |
+| `tests/` | model tests, scan and four-state benches, and the failing cases of the project's checks |
 | `model/` | the Python reference model and table compiler; its tests are in `tests/model/` |
 | `constraints/` | SDC for each level, with the mode chosen by a variable |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings by stage and per level |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, design review and test note |
 | `runs/` | the table of runs, run records and layout pictures |
 
-`make place` builds both levels through detailed placement into `build/`; each stage is redone only
-when the content of its inputs changes.
+`make views` builds both levels to GDS and hand-off views into `build/`; each stage is redone only
+when the content of its inputs changes. `build/` may be a link to a scratch disk.
