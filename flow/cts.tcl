@@ -214,9 +214,7 @@ report_stage cts_built
 write_db $out/cts_tree.odb
 
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
-if {$setup_repair($level)} {
-  repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps
-}
+repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps {*}$setup_repair_args
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 detailed_placement
 check_placement -verbose

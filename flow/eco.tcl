@@ -35,10 +35,8 @@ foreach inst [$block getInsts] {
 # A first version that also buffered and routed the touched nets again made the detailed
 # router reroute every net and stop on a broken input net.
 global_route -start_incremental
-if {$setup_repair($level)} {
-  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
-    -setup_margin $eco_setup_margin_ps
-}
+repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
+  -setup_margin $eco_setup_margin_ps
 report_stage eco
 append_figures eco TT
 

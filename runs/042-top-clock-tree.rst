@@ -67,5 +67,5 @@ Open
 The gated registers of the top stay about 150 ps behind the rest at SS. A balanced tree needs
 the gates on a tree of their own, each fed from a buffer of its own near the point of the
 trunk where its registers meet the others; that was not tried. The plan's trunk along the spine
-is not built either: the builder's tree stands in for it. The setup repair after the tree took
-over ten minutes on its first iteration at the top.
+is not built either: the builder's tree stands in for it. The setup repair after the tree printed
+nothing past its first iteration for over ten minutes; run 044 shows that it was slow, not stuck.

@@ -35,12 +35,9 @@ set macro_tap_choices(acl_top) 4
 set cts_setup_margin_ps 10
 set cts_hold_margin_ps 10
 
-# Setup repair from the tree on. At the top, whose worst paths start at the late registers
-# behind the clock gates, the resizer stayed on the first of 89 failing endpoints for over 15
-# minutes with every move, with swaps and sizing alone, and with threshold-voltage swaps alone,
-# so the top takes no setup repair after placement.
-set setup_repair(acl_slice) 1
-set setup_repair(acl_top) 0
+# Setup repair from the tree on prints its progress: at the top an iteration takes a few
+# seconds, and without -verbose the log showed nothing for a quarter of an hour.
+set setup_repair_args {-verbose}
 
 # Slew and capacitance are repaired to within 10% of their limits, since extraction raised a
 # few slews by up to 5% over the estimate from global routing.

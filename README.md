@@ -18,7 +18,7 @@ edge.
 The design is **not signed off**. The slice (`acl_slice`) is routed to GDS and passes every check
 of its whole `signoff` run but the static IR drop (run 043, commit 9b8dbf2); runs/signoff.csv holds
 that run's figures. The top (`acl_top`) is built through its clock tree with the slice's final
-views, and its routing, GDS, whole sign-off run and the flat timing of both levels are still open.
+views, with repair after the tree not yet run to its end, and its routing, GDS, whole sign-off run and the flat timing of both levels are still open.
 Every item that fails stands in `signoff/pending` with its figure. The bench figures come from
 commit a2fc96b, the slice's layout figures from run 043 (commit 9b8dbf2), and the top's figures
 from run 044 (commit 6e281ae), except the channel widths and the top's chains, which run 031
@@ -28,8 +28,8 @@ Closed: function and bench (coverage 100% of lines and branches at the slice, mu
 19 of 20), the three locked bench goals, the floorplan and scan targets, and at the slice setup,
 hold, slew, clocks, port budgets, DRC, LVS, equivalence and gate-level simulation. Open: the
 slice's IR drop (0.50% VDD and 0.73% VSS against its 0.5% share), the top's clock tree, whose gated
-registers are clocked about 150 ps after the rest at SS, so that setup and hold repair after the
-tree stalled (runs 042, 044), everything of the top from
+registers are clocked about 150 ps after the rest at SS (setup -102.4 ps after threshold-voltage
+swaps, runs 042 and 044), everything of the top from
 routing on, flat timing, the plan's clock trunk along the spine, and the top's own logic at about
 twice its estimate of 17,000 cells (runs 001 and 004). RTL freeze is not declared, since the
 top's clock tree and routing may still call for RTL changes.
@@ -39,7 +39,7 @@ top's clock tree and routing may still call for RTL changes.
 | Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
 | Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
 | Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.4 ps (routed); top -149.6 ps after the clock tree, before repair | runs 043, 044 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.4 ps (routed); top -149.6 ps after the clock tree, -102.4 ps after VT swaps | runs 043, 044 |
 | Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +16.6 ps at FF (routed); top -160.9 ps before repair | runs 043, 044 |
 | Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 043 |
 | Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
