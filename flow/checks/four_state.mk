@@ -17,7 +17,7 @@ FOUR_STATE_BAD_COPY := $(FOUR_STATE_OUT)/bad/$(notdir $(FOUR_STATE_BAD_FILE))
 # reports a failed RTL assertion as an ERROR line but still exits with zero, so the log is searched too.
 define four_state_build
 mkdir -p $(1)
-iverilog -g2012 -s acl_four_state_tb -o $(1)/simulation.vvp $(FOUR_STATE_TESTS)/acl_tb_pkg.sv $(2) \
+iverilog -g2012 -s acl_four_state_tb -o $(1)/simulation.vvp tests/scan/acl_tb_pkg.sv $(2) \
   $(FOUR_STATE_MODELS) $(FOUR_STATE_TESTS)/acl_four_state_tb.sv > $(1)/build.log 2>&1 \
   || { grep -v 'sorry: constant selects' $(1)/build.log | tail -20; exit 1; }
 endef

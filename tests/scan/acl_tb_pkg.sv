@@ -1,4 +1,4 @@
-// Memory fault tables that the memory models read, empty for the scan simulation
+// Memory fault tables that the memory models read, empty for the scan and four-state simulations
 package acl_tb_pkg;
 
   localparam int MEMORY_FAULTS = 40;
