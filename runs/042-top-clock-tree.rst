@@ -22,9 +22,9 @@ Bring-up
 Insertion and skew
 ------------------
 
-The registers of the top are clocked about 700 ps after the port at SS, and those behind the
-86 clock gates about 150 ps later still, since the builder puts the gates on the tree of the
-slices. After the tree, before repair:
+The registers of the top are clocked about 700 to 850 ps after the port at SS. The worst path
+after the tree, before repair, launches from a register behind a clock gate, which the builder
+puts on the tree of the slices, and captures at an ungated one 150 ps earlier:
 
 ::
 
@@ -64,8 +64,8 @@ gates again by hand put several of them on long upper nets of the tree, with edg
 Open
 ----
 
-The gated registers of the top stay about 150 ps behind the rest at SS. A balanced tree needs
-the gates on a tree of their own, each fed from a buffer of its own near the point of the
-trunk where its registers meet the others; that was not tried. The plan's trunk along the spine
+Run 044 measured the whole tree: the register arrivals spread over 181 ps at SS and 154 ps at
+FF, while at FF the gated registers sit on average 9 ps ahead of the ungated ones, so the spread
+is the tree's, not the gates' alone. The slices' clock pins see a 224 ps edge at TT. The plan's trunk along the spine
 is not built either: the builder's tree stands in for it. The setup repair after the tree printed
 nothing past its first iteration for over ten minutes; run 044 shows that it was slow, not stuck.

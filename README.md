@@ -27,9 +27,9 @@ measured on the same floorplan.
 Closed: function and bench (coverage 100% of lines and branches at the slice, mutants 28 of 30 and
 19 of 20), the three locked bench goals, the floorplan and scan targets, and at the slice setup,
 hold, slew, clocks, port budgets, DRC, LVS, equivalence and gate-level simulation. Open: the
-slice's IR drop (0.50% VDD and 0.73% VSS against its 0.5% share), the top's clock tree, whose gated
-registers are clocked about 150 ps after the rest at SS (setup -102.4 ps after threshold-voltage
-swaps, runs 042 and 044), everything of the top from
+slice's IR drop (0.50% VDD and 0.73% VSS against its 0.5% share), the top's clock tree, whose register
+arrivals spread over 181 ps at SS and whose slice clock pins see a 224 ps edge at TT (setup
+-102.4 ps after threshold-voltage swaps, runs 042 and 044), everything of the top from
 routing on, flat timing, the plan's clock trunk along the spine, and the top's own logic at about
 twice its estimate of 17,000 cells (runs 001 and 004). RTL freeze is not declared, since the
 top's clock tree and routing may still call for RTL changes.
