@@ -34,9 +34,35 @@ foreach inst [$block getInsts] {
 # so this session only finds the swaps, and eco_apply.tcl makes them on the routed database.
 # A first version that also buffered and routed the touched nets again made the detailed
 # router reroute every net and stop on a broken input net.
+# The vt_swap move also takes a cell of another drive strength with the same footprint (an
+# OR3x1 became an OR3x2), whose pins lie elsewhere. Such a cell goes back to its old master and
+# is left alone in the next round.
+proc cell_stem {master} {
+  regsub {_(R|L|SL)$} $master {} stem
+  return $stem
+}
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
-  -setup_margin $eco_setup_margin_ps
+set db [ord::get_db]
+for {set round 0} {1} {incr round} {
+  repair_timing -setup -sequence vt_swap -match_cell_footprint -repair_tns 100 \
+    -setup_margin $eco_setup_margin_ps
+  set resized 0
+  foreach inst [$block getInsts] {
+    set master [lindex [dict get $before [$inst getName]] 0]
+    if {[cell_stem $master] ne [cell_stem [[$inst getMaster] getName]]} {
+      puts "eco: [$inst getName] back from [[$inst getMaster] getName] to $master"
+      $inst swapMaster [$db findMaster $master]
+      set_dont_touch [get_cells [$inst getName]]
+      incr resized
+    }
+  }
+  if {!$resized} {
+    break
+  }
+  if {$round == 3} {
+    error "eco: the repair still resizes cells after $round rounds"
+  }
+}
 report_stage eco
 append_figures eco TT
 

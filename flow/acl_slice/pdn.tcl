@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # M5 straps nearly twice the stock width: at 0.12 um the drop inside the slice reached 0.55% (VDD)
 # and 0.62% (VSS) against its 0.5% share. The wider strap has half the resistance and room
 # for two cuts in each via down to M2.
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $strap_pitch_m5 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $strap_pitch_m5($level) -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch_m6 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -1,0 +1,55 @@
+045: slice power grid at half the M5 pitch
+==========================================
+
+Run 043 left the slice open on static IR drop: 0.50% on VDD and 0.73% on VSS against its 0.5%
+share. Both worst points sat at large clock buffers at the end of a row beside a macro halo
+(``clkbuf_1_1_0_clk_regs`` at 188.0, 25.9 um and ``macro_clock_leaf_7_buffer`` at 18.4, 90.5 um).
+Only 15 nodes of VSS were above 3.5 mV, so the drop was local. The rails on M1 and M2 are
+0.018 um wide, which gives about 28 ohm per micron for the pair, and with the M5 pairs 5.4 um
+apart the rail end at the macro halo ran 4.3 um to its nearest via stack. Two clock buffers
+there, drawing an estimated 50 uA together, lose about 5 mV on that length alone.
+
+The slice's M5 pairs now repeat every 2.7 um, so that no rail end is more than about 2.5 um from
+a via stack. The top keeps 5.4 um. The slice was rebuilt from its power grid on, in a build
+folder of its own with the scripts of this commit, and its results were then taken over into
+the project's build folder. ``signoff run signoff/acl_slice.toml --record`` passed on that
+build (the lock check there read N/A, since that folder has no lock beside it).
+
+The ECO stage met a repair that swapped an OR3x1 for an OR3x2 of the same footprint under the
+``vt_swap`` move. Such a change moves pins, so the ECO stage now puts the cell back, sets it
+dont_touch and repairs again. Three SLVT swaps remained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 043
+     - Run 045
+   * - IR drop VDD / VSS
+     - 0.50% / 0.73%
+     - 0.20% / 0.31%
+   * - Setup at SS (func, mbist)
+     - +5.4 ps
+     - +5.0 ps
+   * - Hold at FF
+     - +16.6 ps
+     - +14.4 ps
+   * - Clock slew at TT / skew / port skew
+     - 35.8 / 63.1 / 38.8 ps
+     - 42.4 / 59.0 / 35.5 ps
+   * - Placed cells
+     - 17,369
+     - 17,377
+   * - Power on the workload
+     - 55.3 mW
+     - 55.3 mW
+
+Routing kept no overflow and no DRC after the denser straps. Setup before the ECO read -22.9 ps
+at SS (extracted) and +9.4 ps at global route.
+
+::
+
+   PASS  ir           2 of 2 items passed, 644 s
+   PASS  slack        54 of 54 items passed, 72 s
+   PASS  drc          3 of 3 items passed, 405 s
+   SIGNOFF PASS acl_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
