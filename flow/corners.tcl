@@ -43,13 +43,20 @@ proc open_corners {odb mode corners tree_built} {
 }
 
 # worst setup and hold slack and total negative setup slack at each corner, in ps. A path
-# found is freed by the next search, so each is read at once.
+# found is freed by the next search, so each is read at once. With several clocks the search
+# gives a path for each group.
 proc corner_slacks {} {
   set slacks [dict create]
   foreach corner [get_scenes] {
     foreach {name side} {setup max hold min} {
-      set path [find_timing_paths -scenes $corner -path_delay $side]
-      dict set slacks $corner $name [expr {[llength $path] ? [get_property $path slack] : "INF"}]
+      set worst INF
+      foreach path [find_timing_paths -scenes $corner -path_delay $side] {
+        set slack [get_property $path slack]
+        if {$worst eq "INF" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      dict set slacks $corner $name $worst
     }
     dict set slacks $corner tns [sta::time_sta_ui \
       [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]]

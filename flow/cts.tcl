@@ -11,20 +11,38 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # The builder would put the SRAM clock pins on one tree with the hardened blocks and clock them
-# far ahead of their flops, so they stay off the clock net until the register tree stands. A
-# hardened block stays on, and the builder balances its pin against the insertion delay that
-# its timing model gives.
+# far ahead of their flops, so they stay off the clock net until the register tree stands.
+# Hardened blocks stay off too. Left on, the builder balanced the top's registers against the
+# slices' insertion delay with a chain of delay buffers at the root, drove all four slice pins
+# from one leaf buffer (224 ps edge at TT) and put the registers 700 to 880 ps after the port at
+# SS. The level's own script gives the blocks lines of their own.
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
+set block_clock_pins {}
 foreach iterm [$clock_net getITerms] {
-  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+  set master [[$iterm getInst] getMaster]
+  if {[string match fakeram* [$master getName]]} {
     lappend macro_clock_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend block_clock_pins $iterm
   }
 }
-foreach iterm $macro_clock_pins {
+# Registers east of the level's split line, if it has one, stay off as well.
+set spine_clock_pins {}
+if {[info exists spine_split_x_um($level)]} {
+  foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock] && [$iterm isInputSignal]
+        && [lindex [$inst getLocation] 0] > $spine_split_x_um($level) * $dbu} {
+      lappend spine_clock_pins $iterm
+    }
+  }
+}
+foreach iterm [concat $macro_clock_pins $block_clock_pins $spine_clock_pins] {
   $iterm disconnect
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins off the tree"
+puts "cts: [llength $macro_clock_pins] macro, [llength $block_clock_pins] block and\
+  [llength $spine_clock_pins] spine clock pins off the tree"
 
 # With several corners read, the builder finds no layout for its dummy loads (CTS-0118).
 # the point of the core nearest a pin, in um
@@ -102,8 +120,13 @@ proc mean {values} {
 
 # A buffer for clock subtrees of the level's own
 set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
-proc clock_buffer {name x y loads} {
-  set buffer [odb::dbInst_create $::block $::buffer_master ${name}_buffer]
+proc clock_buffer {name x y loads {master ""}} {
+  if {$master eq ""} {
+    set master $::buffer_master
+  } else {
+    set master [[ord::get_db] findMaster $master]
+  }
+  set buffer [odb::dbInst_create $::block $master ${name}_buffer]
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
@@ -133,7 +156,10 @@ proc hang_subtree {root_input sinks target} {
           || [string match *_clock_* [$inst getName]]} {
         continue
       }
-      lappend nets [[$inst findITerm Y] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
       lassign [$inst getLocation] x y
       lappend candidates [list $i [expr {hypot($x - $root_x, $y - $root_y) / $::dbu}] $iterm]
     }
@@ -198,7 +224,7 @@ source flow/$level/macro_clock.tcl
 
 set handle [open $out/reports/cts_macro_clocks.txt w]
 puts $handle "instance launch_arrival_ff_ps clock_arrival_ff_ps"
-foreach iterm $macro_clock_pins {
+foreach iterm [concat $macro_clock_pins $block_clock_pins] {
   set inst [$iterm getInst]
   puts $handle [format "%s %.1f %.1f" [$inst getName] [launch_arrival $inst] [fast_arrival [sta_pin $iterm]]]
 }
@@ -208,6 +234,7 @@ close $handle
 read_mode_constraints func 1
 estimate_parasitics -placement
 report_stage cts_built
+append_figures cts_built TT
 
 # The tree before repair, so that repair can be tried again without building it: at the top
 # it takes about 13 minutes.

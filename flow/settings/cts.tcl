@@ -55,3 +55,15 @@ set mode_hold_margin_ps(acl_top,mbist) 10
 # buffer at an input pin that reaches logic directly; the clock ports get their trees instead
 set input_port_buffer BUFx2_ASAP7_75t_R
 set clock_ports {clk pclk}
+
+# Buffers on the spine trunk and the slice lines stand at most this far apart. At 100 um the
+# wire gave half of a line's delay, which does not grow from FF to SS as the buffers' does:
+# balanced at FF, the registers spread over 160 ps at SS.
+set block_trunk_pitch_um 30
+
+# Registers east of this line stay off the builder's tree and hang on the spine trunk: at the top
+# the search region ends where the slices begin.
+set spine_split_x_um(acl_top) 190
+
+# Delay ahead of a subtree that must wait for the latest one
+set clock_delay_buffer BUFx4f_ASAP7_75t_R
