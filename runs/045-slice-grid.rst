@@ -11,9 +11,9 @@ there, drawing an estimated 50 uA together, lose about 5 mV on that length alone
 
 The slice's M5 pairs now repeat every 2.7 um, so that no rail end is more than about 2.5 um from
 a via stack. The top keeps 5.4 um. The slice was rebuilt from its power grid on, in a build
-folder of its own with the scripts of this commit, and its results were then taken over into
+folder of its own with the scripts of commit 112a9ef, and its results were then taken over into
 the project's build folder. ``signoff run signoff/acl_slice.toml --record`` passed on that
-build (the lock check there read N/A, since that folder has no lock beside it).
+build, and again in the project's build folder, where the lock check ran too (27 passed).
 
 The ECO stage met a repair that swapped an OR3x1 for an OR3x2 of the same footprint under the
 ``vt_swap`` move. Such a change moves pins, so the ECO stage now puts the cell back, sets it
@@ -52,4 +52,4 @@ at SS (extracted) and +9.4 ps at global route.
    PASS  ir           2 of 2 items passed, 644 s
    PASS  slack        54 of 54 items passed, 72 s
    PASS  drc          3 of 3 items passed, 405 s
-   SIGNOFF PASS acl_slice: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS acl_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

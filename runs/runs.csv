@@ -27,4 +27,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 043,2026-12-24,9b8dbf2,acl_slice,final,0.0,0.0,16.6,0,0,2505.6,"whole sign-off: all checks but ir pass; setup +5.4 after 3 VT swaps by ECO (-24.9 before); IR 0.50/0.73%; 17369 cells"
 044,2026-12-24,6e281ae,acl_top,place,0.0,0.0,-,0,-,6105.1,"against the slice views of run 043; worst slack +11.8; 38416 cells; 0.4% SLVT"
 044,2026-12-24,6e281ae,acl_top,cts,-149.6,-2653.8,-160.9,-,-,6329.8,"tree built; repair stopped before it finished; by hand from the tree, VT swaps reach -102.4 in 190 s"
-045,2026-12-24,-,acl_slice,final,0.0,0.0,14.4,0,0,2508.8,"M5 pairs at 2.7 um: whole sign-off passes; IR 0.20/0.31%; setup +5.0 after 3 VT swaps (-22.9 before); 17377 cells"
+045,2026-12-24,112a9ef,acl_slice,final,0.0,0.0,14.4,0,0,2508.8,"M5 pairs at 2.7 um: whole sign-off passes; IR 0.20/0.31%; setup +5.0 after 3 VT swaps (-22.9 before); 17377 cells"
