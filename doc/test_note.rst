@@ -160,7 +160,7 @@ pattern through.
    * - ``acl_slice`` (each of four)
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
      - 311 to 312
-     - routed, run 043
+     - routed, run 045
    * - ``acl_top`` own
      - 12, ``scan_in[11:0]`` to ``scan_out[11:0]``
      - 578 to 579
@@ -180,7 +180,7 @@ Setup and hold slack in ps from ``signoff`` on the extracted layout, with 5% OCV
 and 8 ps of hold uncertainty, and the SRAM views derated by 10%. The SRAM views are typical
 only, so every path through a macro is an estimate.
 
-.. list-table:: Slice, run 043
+.. list-table:: Slice, run 045
    :header-rows: 1
 
    * - Mode
@@ -188,14 +188,14 @@ only, so every path through a macro is an estimate.
      - Hold at SS
      - Hold at FF
    * - ``func``
-     - +5.4
-     - +46.7
-     - +16.6
+     - +5.0
+     - +39.2
+     - +14.4
    * - ``shift``
-     - +2,609.2
-     - +46.7
-     - +16.6
+     - +2,643.1
+     - +39.2
+     - +14.4
    * - ``mbist``
-     - +5.4
-     - +46.7
-     - +16.6
+     - +5.0
+     - +39.2
+     - +14.4

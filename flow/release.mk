@@ -32,3 +32,9 @@ release-scan:
 release-targets:
 	$(MAKE) check-floorplan-acl_slice PLACED=$(BUILD)/acl_slice/final.odb
 	$(MAKE) check-floorplan-acl_top PLACED=$(BUILD)/acl_top/final.odb
+
+# Pictures of the routed layouts for the run records, from each level's final GDS
+.PHONY: pictures
+pictures: $(BUILD)/acl_slice/final.gds $(BUILD)/acl_top/final.gds
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/acl_slice/final.gds runs/acl_slice-final.png 1600
+	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/acl_top/final.gds runs/acl_top-final.png 2400

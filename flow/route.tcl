@@ -29,7 +29,8 @@ close $handle
 
 # Repair at global-route parasitics, then route again only what it touched.
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
-repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin_ps {*}$setup_repair_args
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin_ps {*}$setup_repair_args \
+  {*}$route_setup_repair_args($level)
 repair_timing -hold -hold_margin $route_hold_margin_ps
 global_route -start_incremental
 detailed_placement

@@ -11,6 +11,11 @@ set route_top_layer_adjustment 0.10
 set route_setup_margin_ps 10
 set route_hold_margin_ps 10
 
+# At the top, setup repair at global route took 570 moves in ten minutes and then six a minute
+# on one result flop (-63.6 ps, run 047), so it stops after 600 moves there.
+set route_setup_repair_args(acl_slice) {}
+set route_setup_repair_args(acl_top) {-max_iterations 600}
+
 set detailed_route_iterations 64
 
 # Fill after routing: plain fillers only, since decap cells added after routing can break
