@@ -1,0 +1,58 @@
+047: top routing, first attempt
+===============================
+
+The top of run 046 went on to routing with the scripts of commit b0e71c1.
+
+Global route
+------------
+
+Global routing ended without overflow after its extra iterations (18.4% of the derated
+tracks in use over the die). Setup at global-route parasitics read -105.3 ps at SS, against
+-13.4 ps after the last repair pass at placement parasitics. Repair at global route moved fast
+for 570 moves and then made about six a minute on one endpoint, so it now stops after 600 moves
+at the top. It left -63.4 ps on 27 endpoints (TNS -1,068 ps), all of them result flops at the
+east edge fed from the core reset synchronizer in the search region:
+
+::
+
+   u_core_reset.stage2/CLK          1038.4 ps at SS (search region, x < 190 um)
+   u_core_reset.stage2/QN           1091.3
+   ... eight buffers along the spine
+   res_error/D                      1743.6
+   slack                             -63.4 (res_index[2] -60.9, res_index[8] -59.6)
+
+The result register (``acl_result``) takes ``rst_core_n`` straight from the synchronizer, so the
+reset must cross 750 um of the strip in one cycle, with 5% OCV on the two clock paths, which
+share only the port buffer. The slices and the spine take a pipelined copy of the reset
+(``slice_rst_n``), and the result register needs one as well. That is an RTL change, so it was
+not made in this run.
+
+Detailed route
+--------------
+
+The first pass of detailed routing ended with 22,446 violations after 24 minutes on six
+threads, most of them on M2 (5,778 end-of-line keep-outs, 2,377 shorts and 2,436 rechecks):
+
+::
+
+   Viol/Layer      M2     M3     M4     M5
+   Short         2377    759    510    110
+   eolKeepOut    5778   1136   1100    225
+   Metal Spacing  663   1208    466    133
+
+The second pass took about 40 minutes for the same work and was stopped with the session, so
+the top has no routed database, GDS or sign-off run yet. The violations gather where the cells
+are, in the search region, whose free area the top fills to 81% (the slice runs at 56%). The
+top's cells have grown from the 17,000 of the estimate to 48,059 after the clock tree, of which
+976 are hold buffers in func, 6,704 hold buffers of the shift pass and about 450 clock delay
+buffers. Both hold passes pay for the OCV on the long unshared clock paths of run 046.
+
+Next
+----
+
+* A pipelined core reset for the result register, as the spine has for the slices.
+* A tree whose shared part runs to the middle of the strip before it splits, so that the
+  search region, the spine and the slices share most of their clock paths: the OCV on the
+  unshared part costs setup across the spine and the shift pass's hold buffers.
+* A search region sized for the cells it holds, and more of M2 kept free for the detailed
+  router at the top.

@@ -9,47 +9,49 @@ APB3.
 
 ![Placed top level](runs/acl_top-place.png)
 
-The picture shows the placed top (run 044): the search region with its eight search macros at the
+The picture shows the placed top (run 046): the search region with its eight search macros at the
 west, the four slices (green) in two mirrored pairs on the spine, and the result flops at the east
 edge.
 
 ## Status
 
-The design is **not signed off**. The slice (`acl_slice`) is routed to GDS and passes every check
-of its whole `signoff` run but the static IR drop (run 043, commit 9b8dbf2); runs/signoff.csv holds
-that run's figures. The top (`acl_top`) is built through its clock tree with the slice's final
-views, with repair after the tree not yet run to its end, and its routing, GDS, whole sign-off run and the flat timing of both levels are still open.
-Every item that fails stands in `signoff/pending` with its figure. The bench figures come from
-commit a2fc96b, the slice's layout figures from run 043 (commit 9b8dbf2), and the top's figures
-from run 044 (commit 6e281ae), except the channel widths and the top's chains, which run 031
-measured on the same floorplan.
+The design is **not signed off**. The slice (`acl_slice`) is signed off: its whole `signoff`
+run reads SIGNOFF PASS (run 045, commit 112a9ef), and runs/signoff.csv holds that run's figures.
+The top (`acl_top`) is built through its clock tree and global routing against the slice's final
+views, and its detailed routing, GDS, whole sign-off run and the flat timing of both levels are
+still open. Every item that fails stands in `signoff/pending` with its figure. The bench figures
+come from commit a2fc96b, the slice's layout figures from run 045 (commit 112a9ef), and the top's
+from runs 046 and 047 (commits 3ede9a3 and b0e71c1), except the channel widths and the top's
+chains, which run 031 measured on the same floorplan.
 
 Closed: function and bench (coverage 100% of lines and branches at the slice, mutants 28 of 30 and
-19 of 20), the three locked bench goals, the floorplan and scan targets, and at the slice setup,
-hold, slew, clocks, port budgets, DRC, LVS, equivalence and gate-level simulation. Open: the
-slice's IR drop (0.50% VDD and 0.73% VSS against its 0.5% share), the top's clock tree, whose register
-arrivals spread over 181 ps at SS and whose slice clock pins see a 224 ps edge at TT (setup
--102.4 ps after threshold-voltage swaps, runs 042 and 044), everything of the top from
-routing on, flat timing, the plan's clock trunk along the spine, and the top's own logic at about
-twice its estimate of 17,000 cells (runs 001 and 004). RTL freeze is not declared, since the
-top's clock tree and routing may still call for RTL changes.
+19 of 20), the three locked bench goals, the floorplan and scan targets, and every check of the
+slice, its static IR drop included (0.20% VDD and 0.31% VSS against its 0.5% share). The top's clock
+tree now follows the plan's spine trunk, with its registers spread over 92 ps at SS and 52 ps at FF
+and a 43.6 ps worst clock-pin slew at TT (run 046). Open: the top's setup, -63.4 ps at global route
+on the core reset that reaches the result flops across the strip in one cycle (run 047; the result
+register needs a pipelined reset, which is an RTL change), the top's detailed routing (22,446
+violations after its first pass, in the search region at 81% utilization), everything of the top
+after it, flat timing, and the top's own logic at 48,059 cells against its estimate of 17,000
+(runs 001, 004 and 046). RTL freeze is not declared, since the reset of the result register must
+change.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
 | Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
 | Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.4 ps (routed); top -149.6 ps after the clock tree, -102.4 ps after VT swaps | runs 043, 044 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +16.6 ps at FF (routed); top -160.9 ps before repair | runs 043, 044 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 043 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps (routed); top -13.4 ps after the clock tree, -63.4 ps at global route | runs 045, 046, 047 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.4 ps at FF (routed); top +7.5 ps after repair at placement parasitics | runs 045, 046 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 045 |
 | Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
-| SLVT share | at most 32% of cells | slice 0.5% (routed), top 0.5% (after the clock tree) | runs 043, 044 |
+| SLVT share | at most 32% of cells | slice 0.5% (routed), top 4.9% (global route) | runs 045, 047 |
 | Starting utilization of a slice | 54% | 54.5% | run 031 |
 | Channels between slices | at most 12 um | 10.8 um spine and gap | run 031 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.50% VDD, 0.73% VSS; top open | run 043 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312 (routed), top 578 to 579 (placed); shift simulation passes | runs 043, 031 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.31% VSS; top open | run 045 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312 (routed), top 578 to 579 (placed); shift simulation passes | runs 045, 031 |
 | Flat timing across both levels in func, shift, mbist | no violation | script ready (`make check-flat-timing`); top not routed | |
-| Cells | about 113,000 placed | 108,875: 4 x 17,369 routed slices and 39,399 top cells after the tree | runs 043, 044 |
+| Cells | about 113,000 placed | 117,567: 4 x 17,377 routed slices and 48,059 top cells after the tree | runs 045, 046 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
