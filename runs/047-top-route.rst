@@ -21,11 +21,14 @@ east edge fed from the core reset synchronizer in the search region:
    res_error/D                      1743.6
    slack                             -63.4 (res_index[2] -60.9, res_index[8] -59.6)
 
-The result register (``acl_result``) takes ``rst_core_n`` straight from the synchronizer, so the
-reset must cross 750 um of the strip in one cycle, with 5% OCV on the two clock paths, which
-share only the port buffer. The slices and the spine take a pipelined copy of the reset
-(``slice_rst_n``), and the result register needs one as well. That is an RTL change, so it was
-not made in this run.
+The result register (``acl_result``) takes ``rst_core_n`` straight from the synchronizer, on
+purpose, so that no result leaves after the reset is asserted, and the reset must therefore
+cross 750 um of the strip in one cycle, with 5% OCV on the two clock paths, which share only the
+port buffer. A pipelined copy, as the slices get, would let results leave after the reset. A
+second synchronizer of ``rst_n`` at the east edge for the result register keeps the behaviour,
+since its reset asserts at once and a release one cycle apart from the rest is hidden behind the
+18-cycle latency. Placing the synchronizer at the middle of the strip would serve too. Neither
+was tried in this run.
 
 Detailed route
 --------------
@@ -50,7 +53,8 @@ buffers. Both hold passes pay for the OCV on the long unshared clock paths of ru
 Next
 ----
 
-* A pipelined core reset for the result register, as the spine has for the slices.
+* A reset synchronizer for the result register at the east edge, or the synchronizer at the
+  middle of the strip.
 * A tree whose shared part runs to the middle of the strip before it splits, so that the
   search region, the spine and the slices share most of their clock paths: the OCV on the
   unshared part costs setup across the spine and the shift pass's hold buffers.

@@ -29,12 +29,12 @@ Closed: function and bench (coverage 100% of lines and branches at the slice, mu
 slice, its static IR drop included (0.20% VDD and 0.31% VSS against its 0.5% share). The top's clock
 tree now follows the plan's spine trunk, with its registers spread over 92 ps at SS and 52 ps at FF
 and a 43.6 ps worst clock-pin slew at TT (run 046). Open: the top's setup, -63.4 ps at global route
-on the core reset that reaches the result flops across the strip in one cycle (run 047; the result
-register needs a pipelined reset, which is an RTL change), the top's detailed routing (22,446
+on the core reset that reaches the result flops across the strip in one cycle (run 047; a
+second reset synchronizer at the east edge would shorten it), the top's detailed routing (22,446
 violations after its first pass, in the search region at 81% utilization), everything of the top
 after it, flat timing, and the top's own logic at 48,059 cells against its estimate of 17,000
-(runs 001, 004 and 046). RTL freeze is not declared, since the reset of the result register must
-change.
+(runs 001, 004 and 046). RTL freeze is not declared, since the result register's reset may need a
+synchronizer of its own.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
