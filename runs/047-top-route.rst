@@ -43,12 +43,14 @@ threads, most of them on M2 (5,778 end-of-line keep-outs, 2,377 shorts and 2,436
    eolKeepOut    5778   1136   1100    225
    Metal Spacing  663   1208    466    133
 
-The second pass took about 40 minutes for the same work and was stopped with the session, so
-the top has no routed database, GDS or sign-off run yet. The violations gather where the cells
-are, in the search region, whose free area the top fills to 81% (the slice runs at 56%). The
-top's cells have grown from the 17,000 of the estimate to 48,059 after the clock tree, of which
-976 are hold buffers in func, 6,704 hold buffers of the shift pass and about 450 clock delay
-buffers. Both hold passes pay for the OCV on the long unshared clock paths of run 046.
+The second pass took about 45 minutes for the same work and was still running when the session
+ended, so the top has no routed database, GDS or sign-off run yet. The violations gather where
+the cells are. The search region has about 24,000 um2 free between its eight macros for
+7,056 um2 of cells (48,059 after the tree, of which 976 are hold buffers in func, 6,704 hold
+buffers of the shift pass and about 450 clock delay buffers), but the placer, with a bin density
+of 0.60 for both levels, packs them into the middle of the region (``runs/acl_top-place.png``)
+and the repair passes add their buffers there. Both hold passes pay for the OCV on the long
+unshared clock paths of run 046.
 
 Next
 ----
@@ -58,5 +60,5 @@ Next
 * A tree whose shared part runs to the middle of the strip before it splits, so that the
   search region, the spine and the slices share most of their clock paths: the OCV on the
   unshared part costs setup across the spine and the shift pass's hold buffers.
-* A search region sized for the cells it holds, and more of M2 kept free for the detailed
-  router at the top.
+* A lower bin density at the top, so that the search region's cells spread over its free
+  area, and more of M2 kept free for the detailed router there.
