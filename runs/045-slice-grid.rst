@@ -53,3 +53,6 @@ at SS (extracted) and +9.4 ps at global route.
    PASS  slack        54 of 54 items passed, 72 s
    PASS  drc          3 of 3 items passed, 405 s
    SIGNOFF PASS acl_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+``runs/acl_slice-final.png`` shows the routed slice of this run (M2 to M7), drawn from its final
+GDS by ``flow/layout_picture.py`` (``make pictures`` draws both levels once the top is routed).
