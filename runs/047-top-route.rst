@@ -43,14 +43,16 @@ threads, most of them on M2 (5,778 end-of-line keep-outs, 2,377 shorts and 2,436
    eolKeepOut    5778   1136   1100    225
    Metal Spacing  663   1208    466    133
 
-The second pass took about 45 minutes for the same work and was still running when the session
-ended, so the top has no routed database, GDS or sign-off run yet. The violations gather where
-the cells are. The search region has about 24,000 um2 free between its eight macros for
-7,056 um2 of cells (48,059 after the tree, of which 976 are hold buffers in func, 6,704 hold
-buffers of the shift pass and about 450 clock delay buffers), but the placer, with a bin density
-of 0.60 for both levels, packs them into the middle of the region (``runs/acl_top-place.png``)
-and the repair passes add their buffers there. Both hold passes pay for the OCV on the long
-unshared clock paths of run 046.
+The second pass took about 45 minutes and brought the count down to 4,145, and the router was
+still running when the session ended, so the top has no routed database, GDS or sign-off run
+yet. The violations gather where the cells are: the search region's logic sits in the band
+between its two rows of search macros, 48,059 cells after the tree, of which 976 are hold
+buffers in func, 6,704 hold buffers of the shift pass and about 450 clock delay buffers. Both
+hold passes pay for the OCV on the long unshared clock paths of run 046.
+
+A placement of the same top at a bin density of 0.45 instead of 0.60, in a scratch folder,
+looked the same (the band is full either way) and met timing with +1.9 ps at placement, so the
+density target is not what crowds M2.
 
 Next
 ----
@@ -60,5 +62,5 @@ Next
 * A tree whose shared part runs to the middle of the strip before it splits, so that the
   search region, the spine and the slices share most of their clock paths: the OCV on the
   unshared part costs setup across the spine and the shift pass's hold buffers.
-* A lower bin density at the top, so that the search region's cells spread over its free
-  area, and more of M2 kept free for the detailed router there.
+* Fewer cells in the search region's band: the hold buffers go with the tree above, and more
+  of M2 could be kept free for the detailed router there.
