@@ -58,7 +58,8 @@ covers each case, or says that it has not run yet.
      - serious
      - One maintenance bus each way, broadcast east with a select for each slice and merged west in the spine
        flops, and a budget of about 250 wires at any cross-section.
-     - top placement, runs 005 and 009: global route without overflow. The routed top is not built yet (run 044)
+     - top placement, runs 005 and 009, and the top after its clock tree, run 047: global route without
+       overflow. Detailed routing of the top is not finished yet (run 047)
    * - R7
      - At three words per slice, local rule 359 needs 9 bits but ``rs_index[7:0]`` reports 103, and
        ``lk_word_en[1:0]`` has no enable for word 2.
@@ -77,7 +78,9 @@ covers each case, or says that it has not run yet.
      - minor
      - The advance is set to meet hold at the fast corner, and one hold buffer per macro input is budgeted where it
        falls short.
-     - hold at FF in the top's flat timing, not run yet: the top is not routed (run 044). The top's search macros now take no advance and rely on hold repair, since 40 ps of advance cost 171 ps of setup on their write data (run 042)
+     - hold at FF in the top's flat timing, not run yet: the top is not routed (run 047). The top's search macros now
+       take no advance and rely on hold repair, since 40 ps of advance cost 171 ps of setup on their write data
+       (run 042)
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.
@@ -101,7 +104,9 @@ covers each case, or says that it has not run yet.
      - serious
      - The result flops are clocked from an early tap of the clock trunk that is not balanced to the slices. The
        spare 19th cycle stays reserved.
-     - flat timing of the top, not built yet
+     - Not built as stated. Sign-off counts port budgets from the mean clock arrival at the registers and holds
+       the port registers within 5% of the period of that mean, so the result flops are balanced to the mean
+       with the rest of the tree (run 046). The output paths are not timed yet, since the top is not routed
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.
