@@ -105,7 +105,7 @@ covers each case, or says that it has not run yet.
      - The result flops are clocked from an early tap of the clock trunk that is not balanced to the slices. The
        spare 19th cycle stays reserved.
      - Not built as stated. Sign-off counts port budgets from the mean clock arrival at the registers and holds
-       the port registers within 5% of the period of that mean, so the result flops are balanced to the mean
+       the port registers close to that mean, so the result flops are balanced to the mean
        with the rest of the tree (run 046). The output paths are not timed yet, since the top is not routed
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
