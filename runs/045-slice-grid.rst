@@ -56,3 +56,8 @@ at SS (extracted) and +9.4 ps at global route.
 
 ``runs/acl_slice-final.png`` shows the routed slice of this run (M2 to M7), drawn from its final
 GDS by ``flow/layout_picture.py`` (``make pictures`` draws both levels once the top is routed).
+
+``make check-flat-timing FLAT_LEVEL=acl_slice`` on this run's sign-off outputs passed in every
+mode and corner and read the same slack as sign-off (setup +5.0 ps at SS, hold +14.4 ps at FF;
+shift setup +2,642.8 ps against sign-off's +2,643.1). The failing cases of that check were not
+run again.
