@@ -59,5 +59,5 @@ GDS by ``flow/layout_picture.py`` (``make pictures`` draws both levels once the 
 
 ``make check-flat-timing FLAT_LEVEL=acl_slice`` on this run's sign-off outputs passed in every
 mode and corner and read the same slack as sign-off (setup +5.0 ps at SS, hold +14.4 ps at FF;
-shift setup +2,642.8 ps against sign-off's +2,643.1). The failing cases of that check were not
-run again.
+shift setup +2,642.8 ps against sign-off's +2,643.1), and ``make check-flat-timing-fails
+FLAT_LEVEL=acl_slice`` saw each of its bad inputs fail.
