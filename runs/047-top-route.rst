@@ -43,9 +43,9 @@ threads, most of them on M2 (5,778 end-of-line keep-outs, 2,377 shorts and 2,436
    eolKeepOut    5778   1136   1100    225
    Metal Spacing  663   1208    466    133
 
-The second pass took about 45 minutes and brought the count down to 4,145, and the router was
-still running when the session ended, so the top has no routed database, GDS or sign-off run
-yet. The violations gather where the cells are: the search region's logic sits in the band
+The second pass took about 45 minutes and brought the count down to 4,145, and the third to
+3,382 in about 25 minutes. The run was stopped there, so the top has no routed database, GDS or
+sign-off run yet. The violations gather where the cells are: the search region's logic sits in the band
 between its two rows of search macros, 48,059 cells after the tree, of which 976 are hold
 buffers in func, 6,704 hold buffers of the shift pass and about 450 clock delay buffers. Both
 hold passes pay for the OCV on the long unshared clock paths of run 046.
