@@ -38,3 +38,48 @@ foreach inst [$block getInsts] {
   incr result_flops
 }
 puts "floorplan: $result_flops result flops fixed at the east edge"
+
+# The core reset synchronizer sits on the spine at the middle of the strip. Its output resets
+# the search region at the west and the result flops at the east edge in the same cycle, and
+# placed in the search region it reached the result flops across 750 um and missed setup by
+# 63 ps at SS after global routing (run 047).
+set spine_y [expr {[[$block getDieArea] yCenter]}]
+set row_y [expr {int(round(double($spine_y) / ($row_height * $dbu) - 0.5)) * round($row_height * $dbu)}]
+set row [dict get $rows_by_y $row_y]
+set x [expr {(round($die_width / 2 * $dbu) / round($site_width * $dbu)) * round($site_width * $dbu)}]
+set reset_flops 0
+foreach name {u_core_reset.stage1 u_core_reset.stage2} {
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[string match "${name}\$*" [$candidate getName]]} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    error "floorplan: no instance $name"
+  }
+  set width [[$inst getMaster] getWidth]
+  # step east past the taps in the row
+  set placed_in_row {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ni {NONE UNPLACED} && [[$other getBBox] yMin] == $row_y} {
+      lappend placed_in_row [$other getBBox]
+    }
+  }
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach box $placed_in_row {
+      if {[$box xMax] > $x && [$box xMin] < $x + $width} {
+        set x [$box xMax]
+        set moved 1
+      }
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + $width}]
+  incr reset_flops
+}
+puts [format "floorplan: core reset synchronizer fixed at x %.1f um on the spine" [expr {double($x) / $dbu}]]

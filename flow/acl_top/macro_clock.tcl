@@ -225,6 +225,73 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
+# APB clock in scan test. In test mode the clock mux gives the APB registers clk, and the scan
+# and capture paths between them and the core registers are timed with hold at 10 ns. The
+# builder put the mux's clk input behind 20 delay buffers of its own, 420 ps after the core
+# registers at FF, and hold repair in shift mode then added 6,704 buffers (run 046). The input
+# is hung again where the APB registers come out at the search region's mean arrival.
+set apb_sinks {}
+foreach pin [all_registers -clock pclk -clock_pins] {
+  lappend apb_sinks [sta::sta_to_db_pin $pin]
+}
+set core_arrivals {}
+foreach sink $west_sinks {
+  lappend core_arrivals {*}[fast_arrival [sta_pin $sink]]
+}
+set apb_target [mean $core_arrivals]
+
+set apb_driver [[[$block findNet apb_clk] getFirstOutput] getInst]
+# Found in func, where clk stops at the mux: a buffer behind it would carry clk only in test mode.
+set mux_inputs {}
+set gates [list $apb_driver]
+for {set depth 0} {$depth < 3} {incr depth} {
+  set upstream {}
+  foreach gate $gates {
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        if {[llength [fast_arrival [sta_pin $iterm]]]} {
+          lappend mux_inputs $iterm
+        }
+      } else {
+        lappend upstream $driver
+      }
+    }
+  }
+  set gates $upstream
+}
+if {[llength $mux_inputs] != 1} {
+  error "cts: [llength $mux_inputs] clk inputs found ahead of apb_clk, expected one"
+}
+set mux_input [lindex $mux_inputs 0]
+
+# the builder's buffers that drive only this input go with it
+set chain {}
+set net [$mux_input getNet]
+while {[llength [$net getITerms]] == 2 && [$net getFirstOutput] ne "NULL"} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    break
+  }
+  lappend chain $driver
+  set net [[$driver findITerm A] getNet]
+}
+$mux_input disconnect
+foreach buffer $chain {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+puts "cts: [llength $chain] buffers removed ahead of the clock mux, [llength $apb_sinks] APB registers"
+set_case_analysis 1 [get_ports test_mode]
+hang_subtree $mux_input $apb_sinks $apb_target
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+
 # Search macro clocks. Each field's level-3 and level-4 macros face each other across a channel
 # with their clock pins at the channel's end, at the outer edge in the north row and at the
 # spine in the south row. A buffer at that end of the channel drives a leaf buffer beside each
