@@ -40,6 +40,7 @@ report_stage route_repaired
 
 # ASAP7's technology LEF has no antenna rules and its library no diode, so there is nothing to
 # repair; check_antennas stays, so that a rule added to the LEF would be seen.
+set_thread_count $detailed_route_threads($level)
 detailed_route \
   -output_drc $out/reports/route_drc.rpt \
   -droute_end_iter $detailed_route_iterations \
@@ -60,7 +61,9 @@ close $handle
 append_figures route TT
 puts "route: $violations violations after detailed routing"
 
+# A layout with violations goes on to the ECO stage, fill and GDS, so that sign-off reports it
+# whole; its routing and DRC checks then fail.
 write_db $out/route.odb
 if {$violations > 0} {
-  error "route: $violations violations after detailed routing, see reports/route_drc.rpt"
+  puts "route: WARNING $violations violations remain, see reports/route_drc.rpt"
 }

@@ -18,6 +18,11 @@ set route_setup_repair_args(acl_top) {-max_iterations 600}
 
 set detailed_route_iterations 64
 
+# Detailed routing of the top ran 25 to 45 minutes a pass on six threads (run 047), and it is
+# the only stage running then, so it gets twelve. The count is fixed, so that runs repeat.
+set detailed_route_threads(acl_slice) $::env(THREADS)
+set detailed_route_threads(acl_top) 12
+
 # Fill after routing: plain fillers only, since decap cells added after routing can break
 # spacing to the wires. Each threshold voltage has its own, to continue its implant.
 set fill_cells {}
