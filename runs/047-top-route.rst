@@ -43,12 +43,16 @@ threads, most of them on M2 (5,778 end-of-line keep-outs, 2,377 shorts and 2,436
    eolKeepOut    5778   1136   1100    225
    Metal Spacing  663   1208    466    133
 
-The second pass took about 45 minutes and brought the count down to 4,145, and the third to
-3,382 in about 25 minutes. The run was stopped there, so the top has no routed database, GDS or
-sign-off run yet. The violations gather where the cells are: the search region's logic sits in the band
-between its two rows of search macros, 48,059 cells after the tree, of which 976 are hold
-buffers in func, 6,704 hold buffers of the shift pass and about 450 clock delay buffers. Both
-hold passes pay for the OCV on the long unshared clock paths of run 046.
+The second pass took about 45 minutes and brought the count down to 4,145, the third to 3,382 in
+about 25 minutes, and the fourth to 112 in 13 minutes (53 of them on M2). The run was stopped a
+minute into the fifth pass, at 82 violations, so the top has no routed database, GDS or sign-off
+run yet. An earlier version of this record gave 3,382 as the last count: the log holds the
+fourth pass too. The router was converging, and the violations gathered where the cells are: the
+search region's logic sits in the band between its two rows of search macros, 48,059 cells after
+the tree, of which 976 are hold buffers in func, 6,704 hold buffers of the shift pass and about
+450 clock delay buffers. We took both hold passes to pay for the OCV on the long unshared clock
+paths of run 046. Run 048 found the shift pass's cause elsewhere, in the APB registers' clock in
+scan test.
 
 A placement of the same top at a bin density of 0.45 instead of 0.60, in a scratch folder,
 looked the same (the band is full either way) and met timing with +1.9 ps at placement, so the

@@ -31,7 +31,7 @@ tree now follows the plan's spine trunk, with its registers spread over 92 ps at
 and a 43.6 ps worst clock-pin slew at TT (run 046). Open: the top's setup, -63.4 ps at global route
 on the core reset that reaches the result flops across the strip in one cycle (run 047; a
 second reset synchronizer at the east edge would shorten it), the top's detailed routing (22,446
-violations after its first pass and 3,382 after its third, in the search region's logic), everything of the top
+violations after its first pass and 112 after its fourth, stopped during its fifth), everything of the top
 after it, flat timing, and the top's own logic at 48,059 cells against its estimate of 17,000
 (runs 001, 004 and 046). RTL freeze is not declared, since the result register's reset may need a
 synchronizer of its own.
