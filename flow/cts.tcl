@@ -87,6 +87,42 @@ clock_tree_synthesis \
   -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
+# The builder leaves a few registers on branch nets that drive leaf buffers across 35 um: a
+# flop of the top's load register saw a 78 ps edge at SS on such a net. Each goes to the leaf
+# net of the nearest buffer on its branch.
+set moved_sinks 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set buffers {}
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {![llength $buffers]} {
+    continue
+  }
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] x y
+    set nearest [lindex [lsort -real -index 0 [lmap buffer $buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      list [expr {hypot($buffer_x - $x, $buffer_y - $y)}] $buffer
+    }]] 0 1]
+    $sink disconnect
+    $sink connect [[$nearest findITerm Y] getNet]
+    incr moved_sinks
+  }
+}
+puts "cts: $moved_sinks registers moved from branch nets to leaf nets"
+
 # A buffer right at the clock pin carries the whole tree, so that the port, driven as from a
 # small buffer outside, sees one short wire. Without it the routed port net to the tree's
 # first buffers took 79 ps at SS with a 166 ps edge.
