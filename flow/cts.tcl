@@ -92,7 +92,7 @@ set_propagated_clock [all_clocks]
 # net of the nearest buffer on its branch.
 set moved_sinks 0
 foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} {
+  if {!$move_branch_sinks($level) || ![string match clknet_* [$net getName]]} {
     continue
   }
   set buffers {}

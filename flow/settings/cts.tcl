@@ -16,6 +16,11 @@ set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_cluster_size 20
 set clock_cluster_diameter_um 25
 
+# Registers that the builder leaves on branch nets move to leaf nets at the top. The slice's
+# signed-off tree (run 045) has one such register and its worst clock-pin edge is 42.4 ps at TT.
+set move_branch_sinks(acl_slice) 0
+set move_branch_sinks(acl_top) 1
+
 # SRAM clock pins run ahead of the flops around them by this much at FF, which meets their
 # 55 ps hold without buffer chains. At the top the search macros take no advance: the flops
 # that launch their write data sit behind clock gates, and with 40 ps of advance that path
