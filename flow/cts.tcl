@@ -89,7 +89,8 @@ set_propagated_clock [all_clocks]
 
 # The builder leaves a few registers on branch nets that drive leaf buffers across 35 um: a
 # flop of the top's load register saw a 78 ps edge at SS on such a net. Each goes to the leaf
-# net of the nearest buffer on its branch.
+# net of the nearest buffer on its branch. Clock gates stay where the builder put them: it
+# hangs them high to make up for the gate and the subtree below it.
 set moved_sinks 0
 foreach net [$block getNets] {
   if {!$move_branch_sinks($level) || ![string match clknet_* [$net getName]]} {
@@ -103,7 +104,7 @@ foreach net [$block getNets] {
     }
     if {[string match clkbuf_* [[$iterm getInst] getName]]} {
       lappend buffers [$iterm getInst]
-    } else {
+    } elseif {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
       lappend sinks $iterm
     }
   }
