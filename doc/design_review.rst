@@ -71,7 +71,8 @@ covers each case, or says that it has not run yet.
      - ``scan_en`` was listed as static with the mode pins, yet each capture pattern needs it to fall and rise.
      - minor
      - Only ``test_mode`` and ``mbist_mode`` are static, and they change only while both resets are asserted.
-     - scan shift simulation with a capture pattern, not run yet
+     - The scan shift simulation flushes every chain of the routed slice (run 045) and of the placed top in
+       shift mode, but it applies no capture pattern yet, so this case is still open
    * - R9
      - A macro clock advance of 40 ps set at the slow corner shrinks to about 19 ps at the fast corner. That leaves
        about 6 ps of hold margin on each of a search macro's 264 inputs before OCV and flat-timing losses.
@@ -86,7 +87,8 @@ covers each case, or says that it has not run yet.
        past the limit of 600.
      - minor
      - Twelve chains in the top, 44 scan ports in all.
-     - chain length report of the scan stitching, not run yet
+     - chain length report of the scan stitching: twelve top chains of 578 to 579 flops (run 031) and eight
+       slice chains of 311 to 312 (run 045), and the scan shift simulation finds the same lengths
    * - R11
      - With one feed point per bump, the top's static IR drop reads 1.5 to 2.2% against its share of 1.5%.
      - minor

@@ -81,7 +81,7 @@ reason = "the command and write data stay unchanged from the request toggle unti
 # Supply bumps: each rail on a 50 um grid, in four rows 50 um apart centred on the spine,
 # VDD over the M9 VDD straps at x = 30.2 + 50 i and VSS over the M9 VSS straps at
 # x = 52.0 + 50 i. A bump feeds its strap at three points spread under its 16 um pad. The
-# positions follow the top outline (767.2 x 192.2 um) and the M9 strap pitch of 25 um.
+# positions follow the top outline (766.4 x 192.2 um) and the M9 strap pitch of 25 um.
 [power]
 sources.VDD = [
   ["M9", 30.2, 15.12], ["M9", 30.2, 21.12], ["M9", 30.2, 27.12],
