@@ -88,7 +88,8 @@ covers each case, or says that it has not run yet.
      - minor
      - Twelve chains in the top, 44 scan ports in all.
      - chain length report of the scan stitching: twelve top chains of 578 to 579 flops (run 031) and eight
-       slice chains of 311 to 312 (run 045), and the scan shift simulation finds the same lengths
+       slice chains of 311 to 312 (run 045). The scan shift simulation found the stitcher's lengths at
+       both levels (runs 030 and 045)
    * - R11
      - With one feed point per bump, the top's static IR drop reads 1.5 to 2.2% against its share of 1.5%.
      - minor
