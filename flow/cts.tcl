@@ -69,12 +69,30 @@ foreach bterm [$block getBTerms] {
       set bare 1
     }
   }
-  if {$bare} {
+  if {$bare || $buffer_every_port($level)} {
     insert_buffer -buffer_cell $input_port_buffer -net [$net getName] -location [pin_location $bterm] \
       -buffer_name input_port_buffer_[incr input_port_buffers]
     puts "cts: buffer at input [$bterm getName]"
   }
 }
+
+# Outputs that logic drives straight get a buffer at the pin too, where the level buffers every
+# port.
+set output_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {!$buffer_every_port($level) || [$bterm getIoType] ne "OUTPUT" || $net eq "NULL"
+      || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set master [[[$net getFirstOutput] getInst] getMaster]
+  if {[$master isBlock] || [string match BUF* [$master getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell $input_port_buffer -net [$net getName] -location [pin_location $bterm] \
+    -buffer_name output_port_buffer_[incr output_port_buffers]
+}
+puts "cts: $output_port_buffers buffers at outputs"
 
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
@@ -277,7 +295,15 @@ append_figures cts_built TT
 # it takes about 13 minutes.
 write_db $out/cts_tree.odb
 
+# The mode pins are constant in every mode, and repair passes over constant nets, so their nets
+# are repaired with the constants lifted.
+if {$buffer_every_port($level)} {
+  unset_case_analysis [get_ports {test_mode mbist_mode}]
+}
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
+if {$buffer_every_port($level)} {
+  set_case_analysis 0 [get_ports {test_mode mbist_mode}]
+}
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps {*}$setup_repair_args
 repair_timing -hold -hold_margin $cts_hold_margin_ps
 detailed_placement

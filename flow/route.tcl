@@ -31,7 +31,7 @@ close $handle
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin_ps {*}$setup_repair_args \
   {*}$route_setup_repair_args($level)
-repair_timing -hold -hold_margin $route_hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps($level)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repaired.rpt

@@ -66,16 +66,16 @@ from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the tester drives rst_n and presetn directly and holds them steady around every shift and capture edge"
 
-# Toggles and levels between the APB registers and the core
+# Toggles and levels between the APB registers and the core, by the netlist's register names
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_apb.request_toggle", "u_control.u_apb.scrub_enable", "u_control.u_sequencer.acknowledge_toggle", "u_control.u_sequencer.core_idle", "u_control.u_ue_event.toggle", "u_control.u_ce_event.toggle"]
+from = ["u_control.request_toggle", "u_control.scrub_enable_apb", "u_control.acknowledge_toggle", "u_control.core_idle", "u_control.u_apb.u_ue_sync.d", "u_control.ce_toggle"]
 reason = "command request and acknowledge toggles, error event toggles spaced 48 clk cycles apart, and the scrub enable and core idle levels, each through a two-flop synchronizer"
 
 # Words held stable while a toggle crosses
 [[crossing]]
 scheme = "qualified"
-from = ["u_control.u_apb.command", "u_control.u_apb.g_write_data[*].word", "u_control.u_sequencer.g_result[*].word", "u_control.u_sequencer.result_status", "u_control.u_sequencer.result_bist_fail"]
+from = ["u_control.command", "u_control.u_apb.g_write_data[*].word", "u_control.result_data", "u_control.result_status", "u_control.result_bist_fail"]
 reason = "the command and write data stay unchanged from the request toggle until the acknowledge returns, and the results from the acknowledge until the next request; each side takes them only after its synchronizer has seen the toggle"
 
 # Supply bumps: each rail on a 50 um grid, in four rows 50 um apart centred on the spine,
@@ -213,6 +213,12 @@ sources.VSS = [
 what = "constant_output"
 names = ["res_index[10]", "apb_pready"]
 reason = "with two words a slice the highest rule is 959, so res_index bit 10 stays zero, and every APB access completes in its access phase"
+
+# APB addresses are byte addresses of 32-bit registers
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register is a 32-bit word, and the interface specification ignores address bits 1:0"
 
 # scan replacement and chain stitching happen in the layout flow
 [[inserted]]

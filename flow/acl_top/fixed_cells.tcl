@@ -15,6 +15,7 @@ foreach row [$block getRows] {
 }
 set result_x [expr {round(($die_width - 1.0) * $dbu)}]
 set taken [dict create]
+set result_rows [dict create]
 set result_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -32,12 +33,47 @@ foreach inst [$block getInsts] {
   }
   set x [expr {($x / round($site_width * $dbu)) * round($site_width * $dbu)}]
   dict set taken $row_y $x
+  dict set result_rows [$port getName] $row_y
   $inst setOrient [$row getOrient]
   $inst setLocation $x $row_y
   $inst setPlacementStatus FIRM
   incr result_flops
 }
 puts "floorplan: $result_flops result flops fixed at the east edge"
+
+# The last spine stage of the valid, error and tag lines sits beside the result flop that it
+# feeds. Left to the placer, the valid flop stayed at x 179 um with the valid line, and the
+# result flops' reset and valid logic crossed the strip twice (run 048).
+# Each gets the room of the largest scan flop, since repair may still size it up.
+set line_flop_room [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_R] getWidth]
+set line_flops 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_spine\.tag\[17\]\[(\d+)\]\$} $name -> bit]} {
+    set partner "res_tag\[$bit\]"
+  } elseif {[string match {u_result.valid_t17$*} $name]} {
+    set partner res_valid
+  } elseif {[string match {error_t17$*} $name]} {
+    set partner res_error
+  } else {
+    continue
+  }
+  if {![dict exists $result_rows $partner]} {
+    error "floorplan: no result flop $partner beside [$inst getName]"
+  }
+  set row_y [dict get $result_rows $partner]
+  set x [expr {[dict get $taken $row_y] - $line_flop_room}]
+  set x [expr {($x / round($site_width * $dbu)) * round($site_width * $dbu)}]
+  dict set taken $row_y $x
+  $inst setOrient [[dict get $rows_by_y $row_y] getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  incr line_flops
+}
+if {$line_flops != 14} {
+  error "floorplan: $line_flops valid, error and tag flops of the last spine stage, expected 14"
+}
+puts "floorplan: $line_flops flops of the last spine stage fixed beside the result flops"
 
 # The core reset synchronizer sits on the spine at the middle of the strip. Its output resets
 # the search region at the west and the result flops at the east edge in the same cycle, and

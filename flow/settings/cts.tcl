@@ -50,12 +50,19 @@ set repair_slew_margin_pct 10
 
 # Hold margin of the test-mode passes. Shift paths run at 10 ns and can take delay freely, and
 # after routing, where only func is repaired, a scan input of the slice missed hold by 12 ps at
-# SS. That margin cost the slice 2,300 hold buffers; the top, with its scan inputs buffered at
-# the pins from the start, keeps the margin of func.
+# SS. That margin cost the slice 2,300 hold buffers. At the top an APB input missed shift hold
+# by 17 ps at SS on the routed layout with 10 ps here (run 048).
 set mode_hold_margin_ps(acl_slice,shift) 30
 set mode_hold_margin_ps(acl_slice,mbist) 10
-set mode_hold_margin_ps(acl_top,shift) 10
+set mode_hold_margin_ps(acl_top,shift) 25
 set mode_hold_margin_ps(acl_top,mbist) 10
+
+# At the top every port but the clocks gets a buffer at its pin, the slices' scan ports and the
+# outputs included, and the mode pins' nets are repaired with their constants lifted. Sign-off
+# found edges of 1.8 ns on the net of test_mode, 0.53 ns on the slices' scan inputs and the APB
+# read data leaving straight from its flops (run 048). The slice passed those checks (run 045).
+set buffer_every_port(acl_slice) 0
+set buffer_every_port(acl_top) 1
 
 # buffer at an input pin that reaches logic directly; the clock ports get their trees instead
 set input_port_buffer BUFx2_ASAP7_75t_R

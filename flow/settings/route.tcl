@@ -7,9 +7,11 @@
 set route_layer_adjustment 0.25
 set route_top_layer_adjustment 0.10
 
-# repair at global-route parasitics; the margins cover the step to extracted parasitics
+# repair at global-route parasitics; the margins cover the step to extracted parasitics. At the
+# top hold read 7.8 ps short at FF after extraction with 10 ps (run 048).
 set route_setup_margin_ps 10
-set route_hold_margin_ps 10
+set route_hold_margin_ps(acl_slice) 10
+set route_hold_margin_ps(acl_top) 20
 
 # At the top, setup repair at global route took 570 moves in ten minutes and then six a minute
 # on one result flop (-63.6 ps, run 047), so it stops after 600 moves there.
