@@ -35,7 +35,9 @@ close $handle
 
 set layouts [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 foreach block $blocks($level) {
-  lappend layouts [file normalize $build/$block/final.gds]
+  exec $::env(PYTHON_EXE) flow/gds_block_copy.py $build/$block/final.gds $out/${block}_merge.gds $block \
+    >@ stdout 2>@ stderr
+  lappend layouts [file normalize $out/${block}_merge.gds]
 }
 set ::env(GDS_ALLOW_EMPTY) $gds_allow_empty
 exec klayout -zz \
