@@ -58,8 +58,8 @@ covers each case, or says that it has not run yet.
      - serious
      - One maintenance bus each way, broadcast east with a select for each slice and merged west in the spine
        flops, and a budget of about 250 wires at any cross-section.
-     - top placement, runs 005 and 009, and the top after its clock tree, run 047: global route without
-       overflow. Detailed routing of the top is not finished yet (run 047)
+     - top placement, runs 005 and 009, and the routed top, run 048: global route without overflow and
+       detailed routing without a violation
    * - R7
      - At three words per slice, local rule 359 needs 9 bits but ``rs_index[7:0]`` reports 103, and
        ``lk_word_en[1:0]`` has no enable for word 2.
@@ -79,9 +79,9 @@ covers each case, or says that it has not run yet.
      - minor
      - The advance is set to meet hold at the fast corner, and one hold buffer per macro input is budgeted where it
        falls short.
-     - hold at FF in the top's flat timing, not run yet: the top is not routed (run 047). The top's search macros now
-       take no advance and rely on hold repair, since 40 ps of advance cost 171 ps of setup on their write data
-       (run 042)
+     - hold at FF in the top's flat timing (run 048): -8.6 ps, on the return path from the slices rather than at
+       a macro input; the top's search macros take no advance and rely on hold repair, since 40 ps of advance cost
+       171 ps of setup on their write data (run 042). Still open with the flat hold misses
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.
@@ -94,7 +94,8 @@ covers each case, or says that it has not run yet.
      - With one feed point per bump, the top's static IR drop reads 1.5 to 2.2% against its share of 1.5%.
      - minor
      - Each bump is fed as points spread under its 16 um pad, and the README states the assumption.
-     - the top's IR check, not run yet
+     - the top's IR check with three feed points under each pad (run 048): 4.21% VDD and 3.23% VSS against the
+       1.5% share, so the grid itself is still short; open
    * - S1
      - Two bits flip in one boundary register. Its overall parity still checks, and a parity-only check passes it,
        and keys compared against the wrong boundary leave with ``res_error`` low.
@@ -109,11 +110,13 @@ covers each case, or says that it has not run yet.
        spare 19th cycle stays reserved.
      - Not built as stated. Sign-off counts port budgets from the mean clock arrival at the registers and holds
        the port registers close to that mean, so the result flops are balanced to the mean
-       with the rest of the tree (run 046). The output paths are not timed yet, since the top is not routed
+       with the rest of the tree (run 046). On the routed top the result ports meet their 355 ps budget in
+       ``signoff`` (run 048)
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.
      - minor
      - The shift constraints set no constant on ``scan_en`` and time shift and capture together, with no
        asynchronous exception between APB registers and core.
-     - the shift-mode constraints leave ``scan_en`` free; shift timing at sign-off not run yet
+     - the shift-mode constraints leave ``scan_en`` free, and ``signoff`` timed shift mode on the routed top
+       (run 048): setup passes, hold misses by 17.2 ps at SS on an APB input, which stays open

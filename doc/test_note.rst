@@ -164,11 +164,11 @@ pattern through.
    * - ``acl_top`` own
      - 12, ``scan_in[11:0]`` to ``scan_out[11:0]``
      - 578 to 579
-     - placed, run 031
+     - routed, run 048
    * - ``acl_top`` through the slices
      - 32, ``scan_in[43:12]`` to ``scan_out[43:12]``
      - 311 to 312
-     - placed, run 031
+     - routed, run 048
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 579 shift
 cycles to fill the longest chain.
@@ -199,3 +199,27 @@ only, so every path through a macro is an estimate.
      - +5.0
      - +39.2
      - +14.4
+
+.. list-table:: Top, run 048, timed with the slice's timing views
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - ``func``
+     - +5.3
+     - -4.3
+     - -7.8
+   * - ``shift``
+     - +1,322.3
+     - -17.2
+     - -7.8
+   * - ``mbist``
+     - +5.3
+     - -4.3
+     - -7.8
+
+The top misses hold in every mode, and flat timing of both routed levels misses setup by
+152.5 ps at SS in ``func`` and ``mbist`` on the maintenance bus into the east slice pair and
+hold by up to 25.9 ps (run 048). These misses are open.

@@ -9,49 +9,65 @@ APB3.
 
 ![Placed top level](runs/acl_top-place.png)
 
-The picture shows the placed top (run 046): the search region with its eight search macros at the
-west, the four slices (green) in two mirrored pairs on the spine, and the result flops at the east
-edge.
+The picture shows the placed top of run 048: the search region with its eight search macros at
+the west, the four slices (green) in two mirrored pairs on the spine, and the result flops at the
+east edge. runs/acl_top-final.png and runs/acl_slice-final.png show the routed layouts.
 
 ## Status
 
 The design is **not signed off**. The slice (`acl_slice`) is signed off: its whole `signoff`
-run reads SIGNOFF PASS (run 045, commit 112a9ef), and runs/signoff.csv holds that run's figures.
-The top (`acl_top`) is built through its clock tree and global routing against the slice's final
-views, and its detailed routing, GDS, whole sign-off run and the flat timing of both levels are
-still open. Every item that fails stands in `signoff/pending` with its figure. The bench figures
-come from commit a2fc96b, the slice's layout figures from run 045 (commit 112a9ef), and the top's
-from runs 046 and 047 (commits 3ede9a3 and b0e71c1), except the channel widths and the top's
-chains, which run 031 measured on the same floorplan.
+run reads SIGNOFF PASS (run 045, commit 112a9ef). The top (`acl_top`) is routed with no router
+violation and has its GDS, views and a whole `signoff` run (run 048, scripts of commit a58edaa
+with the final stage of commit 37c8d96). That run reads SIGNOFF OPEN: 25 checks pass, and
+`ir`, `drc`, `slack` and `electrical` fail with their rows in `signoff/pending`, where every
+other miss stands too. runs/signoff.csv holds both levels' recorded runs.
+The bench figures come from commit a2fc96b, the slice's layout figures from run 045, and the
+top's from run 048, except the channel widths, which run 031 measured on the same floorplan.
+
+RTL freeze is declared at commit d454d21, the last change of `rtl/`. The slice outline is fixed
+at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
+core, and the die at 766.368 x 192.240 um (147,327 um2). A later RTL change needs a reason from
+a report, a review or a failing test.
 
 Closed: function and bench (coverage 100% of lines and branches at the slice, mutants 28 of 30 and
-19 of 20), the three locked bench goals, the floorplan and scan targets, and every check of the
-slice, its static IR drop included (0.20% VDD and 0.31% VSS against its 0.5% share). The top's clock
-tree now follows the plan's spine trunk, with its registers spread over 92 ps at SS and 52 ps at FF
-and a 43.6 ps worst clock-pin slew at TT (run 046). Open: the top's setup, -63.4 ps at global route
-on the core reset that reaches the result flops across the strip in one cycle (run 047; a
-second reset synchronizer at the east edge would shorten it), the top's detailed routing (22,446
-violations after its first pass and 112 after its fourth, stopped during its fifth), everything of the top
-after it, flat timing, and the top's own logic at 48,059 cells against its estimate of 17,000
-(runs 001, 004 and 046). RTL freeze is not declared, since the result register's reset may need a
-synchronizer of its own.
+19 of 20), the three locked bench goals, the floorplan and scan targets on both routed levels,
+every check of the slice, and at the top setup (+5.3 ps at SS after the ECO stage), routing,
+LVS, equivalence, crossings and the gate-level bench. The scan shift simulation passes on both
+routed netlists.
+
+Open at the top (run 048), each with a fix in the flow of commit 4310672 that no run has built
+yet, except the drop:
+
+* hold: -7.8 ps at FF in func and -17.2 ps at SS in shift, since repair held 10 ps of margin at
+  global-route parasitics;
+* slew: 1.85 ns on the net of `test_mode`, which is constant in every mode so that repair passed
+  over it, 0.53 ns on the slices' scan inputs, and 50 outputs driven straight from logic;
+* static IR drop: 4.21% VDD and 3.23% VSS against the top's 1.5% share; the grid between the
+  bumps and the slices needs more metal, not yet tried;
+* DRC: 7,973 M4 markers, all inside the slices' bitmap macros, where the deck has neither layout
+  nor pins for the nested SRAMs. This is listed as a fault of the command (`tool:`); the slice's
+  own run passes DRC with the pins;
+* flat timing across both levels: setup -152.5 ps at SS on the maintenance bus into the east
+  slice pair, which the top's own run with the slice's timing view passes, and hold -21.5 ps
+  at SS on the return path from the slices;
+* the top's own logic at 43,594 cells against its estimate of 17,000 (runs 001, 004 and 048).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
 | Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
 | Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps (routed); top -13.4 ps after the clock tree, -63.4 ps at global route | runs 045, 046, 047 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.4 ps at FF (routed); top +7.5 ps after repair at placement parasitics | runs 045, 046 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.3 ps (both routed, in `signoff`) | runs 045, 048 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.4 ps at FF; top -7.8 ps at FF in func and mbist, -17.2 ps at SS in shift (both routed) | runs 045, 048 |
 | Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 045 |
 | Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
-| SLVT share | at most 32% of cells | slice 0.5% (routed), top 4.9% (global route) | runs 045, 047 |
-| Starting utilization of a slice | 54% | 54.5% | run 031 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | run 031 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.31% VSS; top open | run 045 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312 (routed), top 578 to 579 (placed); shift simulation passes | runs 045, 031 |
-| Flat timing across both levels in func, shift, mbist | no violation | script ready (`make check-flat-timing`); top not routed | |
-| Cells | about 113,000 placed | 117,567: 4 x 17,377 routed slices and 48,059 top cells after the tree | runs 045, 046 |
+| SLVT share | at most 32% of cells | slice 0.5%, top 3.3% (both routed) | runs 045, 048 |
+| Starting utilization of a slice | 54% | 53.9% | run 045 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | run 048 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.31% VSS; top 4.21% VDD, 3.23% VSS | runs 045, 048 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579 (both routed); shift simulation passes on both routed netlists | runs 045, 048 |
+| Flat timing across both levels in func, shift, mbist | no violation | setup -152.5 ps at SS in func and mbist, hold -21.5 ps (func) and -25.9 ps (shift) at SS | runs 045, 048 |
+| Cells | about 113,000 placed | 113,102: 4 x 17,377 in the slices and 43,594 in the top (routed) | runs 045, 048 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
