@@ -108,8 +108,10 @@ The first whole run showed, besides pending rows that no longer had a failure un
   nets. The slices' scan inputs reached 0.53 ns with no buffer at their pins, and 50 outputs,
   the APB read data among them, leave straight from logic (``port_buffers``).
 
-The record run with these fixes in the configuration is in runs/signoff.csv, and its result
-stands below.
+With the configuration mended, the GDS made again and the pending list brought up to date, the
+recorded run (``signoff run signoff/acl_top.toml --record``, in runs/signoff.csv) reads::
+
+   SIGNOFF OPEN acl_top (not signed off): 25 passed; open: ir, drc, slack, electrical
 
 Flat timing and own checks
 --------------------------
