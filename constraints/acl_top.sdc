@@ -70,6 +70,10 @@ if {$::port_drivers} {
 }
 set_load 5 [all_outputs]
 
+# The slices' timing views set no slew limit on their pins, and repair left nets into them with
+# edges of up to 2.5 ns (run 048), so the library's limit holds on every pin of the design.
+set_max_transition 320 [current_design]
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set clk_at [at_mean_arrival clk]

@@ -130,8 +130,13 @@ Flat timing and own checks
 The worst setup path runs from the maintenance bus's T10 flop ``mt_data[9]``, which the placer
 kept in the search region, to ``u_slice2/op_data_t11[9]``. One net of 420 um into the slice pin
 and on through the slice's input hold buffers takes 472 ps at SS. The top's own run, which times
-the slice by its timing view, passes the same endpoint, so the view and the flat netlist differ
-by about 158 ps there; that difference is not explained yet. The worst hold paths run from the
+the slice by its timing view, passes the same endpoint with +10.3 ps. Read with the view, the
+slice pin sees a 931 ps edge at SS: the net from ``place14744`` runs 307 ps of wire with no
+buffer, since the view sets no slew limit on the slice's pins and repair saw no violation. The
+view's tables do not reach such an edge, and in the flat netlist the slice's first input buffer
+then takes 165 ps instead of about 44. Read the same way, 152 slice input pins see more than
+320 ps, ``test_mode`` up to 2.5 ns. The top's SDC now holds the library's 320 ps on every pin
+of the design (commit after this record), so that repair and sign-off see these nets. The worst hold paths run from the
 slices' ``mt_rdata`` flops into the top's ``return_data_t17`` flops. In shift mode
 ``u_spine.reset_west_n/D`` is unconstrained in the flat session.
 

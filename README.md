@@ -48,8 +48,9 @@ yet, except the drop:
   nor pins for the nested SRAMs. This is listed as a fault of the command (`tool:`); the slice's
   own run passes DRC with the pins;
 * flat timing across both levels: setup -152.5 ps at SS on the maintenance bus into the east
-  slice pair, which the top's own run with the slice's timing view passes, and hold -21.5 ps
-  at SS on the return path from the slices;
+  slice pair, where the slice pin sees a 931 ps edge that the slice's timing view neither
+  limits nor models, and hold -21.5 ps at SS on the return path from the slices; the top's SDC
+  now limits the slew on every pin, slice pins included;
 * the top's own logic at 43,594 cells against its estimate of 17,000 (runs 001, 004 and 048).
 
 | Target | Limit | Measured | Run |
