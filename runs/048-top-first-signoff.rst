@@ -136,7 +136,7 @@ buffer, since the view sets no slew limit on the slice's pins and repair saw no 
 view's tables do not reach such an edge, and in the flat netlist the slice's first input buffer
 then takes 165 ps instead of about 44. Read the same way, 152 slice input pins see more than
 320 ps, ``test_mode`` up to 2.5 ns. The top's SDC now holds the library's 320 ps on every pin
-of the design (commit after this record), so that repair and sign-off see these nets. The worst hold paths run from the
+of the design (commit 6c116ac), so that repair and sign-off see these nets. The worst hold paths run from the
 slices' ``mt_rdata`` flops into the top's ``return_data_t17`` flops. In shift mode
 ``u_spine.reset_west_n/D`` is unconstrained in the flat session.
 
