@@ -22,7 +22,7 @@ with the final stage of commit 37c8d96). That run reads SIGNOFF OPEN: 25 checks 
 `ir`, `drc`, `slack` and `electrical` fail with their rows in `signoff/pending`, where every
 other miss stands too. runs/signoff.csv holds both levels' recorded runs.
 The bench figures come from commit a2fc96b, the slice's layout figures from run 045, and the
-top's from run 048, except the channel widths, which run 031 measured on the same floorplan.
+top's from run 048.
 
 RTL freeze is declared at commit d454d21, the last change of `rtl/`. The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
@@ -35,8 +35,8 @@ every check of the slice, and at the top setup (+5.3 ps at SS after the ECO stag
 LVS, equivalence, crossings and the gate-level bench. The scan shift simulation passes on both
 routed netlists.
 
-Open at the top (run 048), each with a fix in the flow of commit 4310672 that no run has built
-yet, except the drop:
+Open at the top (run 048). The hold, slew and flat-timing items have fixes in the flow and the
+SDC (commits 4310672 and 6c116ac) that no run has built through routing yet:
 
 * hold: -7.8 ps at FF in func and -17.2 ps at SS in shift, since repair held 10 ps of margin at
   global-route parasitics;
@@ -45,8 +45,8 @@ yet, except the drop:
 * static IR drop: 4.21% VDD and 3.23% VSS against the top's 1.5% share; the grid between the
   bumps and the slices needs more metal, not yet tried;
 * DRC: 7,973 M4 markers, all inside the slices' bitmap macros, where the deck has neither layout
-  nor pins for the nested SRAMs. This is listed as a fault of the command (`tool:`); the slice's
-  own run passes DRC with the pins;
+  nor pins for the nested SRAMs. This is listed as a fault of the command (`tool:`), and the
+  slice's own sign-off DRC, which has the pins, stands in for that part of the layout;
 * flat timing across both levels: setup -152.5 ps at SS on the maintenance bus into the east
   slice pair, where the slice pin sees a 931 ps edge that the slice's timing view neither
   limits nor models, and hold -21.5 ps at SS on the return path from the slices; the top's SDC
