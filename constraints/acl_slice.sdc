@@ -53,9 +53,16 @@ if {$acl_mode eq "func"} {
   set_case_analysis 0 [get_ports mbist_mode]
 }
 
-# port drivers and loads
+# Every pin but the clock is driven from the top's spine, which holds each net into a slice
+# pin to a 150 ps edge at SS. The timing views are written at that edge too, so the top reads
+# the input checks that its own limit guarantees.
+set pin_transition 150
+set spine_driven [all_inputs -no_clocks]
+set_input_transition $pin_transition $spine_driven
+
+# clock port driver and loads
 if {$::port_drivers} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 5 [all_outputs]
 

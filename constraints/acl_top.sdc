@@ -74,6 +74,10 @@ set_load 5 [all_outputs]
 # edges of up to 2.5 ns (run 048), so the library's limit holds on every pin of the design.
 set_max_transition 320 [current_design]
 
+# Each slice's timing view limits the edge at its input pins (but the clock) to the 150 ps at
+# which their checks were characterized. The SDC command takes no instance pin, so the view
+# carries that limit.
+
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 set clk_at [at_mean_arrival clk]

@@ -23,6 +23,32 @@ read_spef $out/final.spef
 read_mode_constraints func 1
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+
+# The input checks hold only for the edge that the SDC gives the pins, so each input but the
+# clock carries it as its limit, which the level above then repairs to.
+if {[info exists ::pin_transition]} {
+  set lib_file $views/${level}_$corner.lib
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set limited 0
+  set lines {}
+  set pin ""
+  foreach line [split $text "\n"] {
+    lappend lines $line
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      set pin $name
+    }
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+      lappend lines "${indent}max_transition : [format %.1f $::pin_transition];"
+      incr limited
+    }
+  }
+  set handle [open $lib_file w]
+  puts -nonewline $handle [join $lines "\n"]
+  close $handle
+  puts "views: max_transition $::pin_transition ps on $limited input pins"
+}
 puts [format "views: %s at %s, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]
 
 # the views that do not depend on the corner, once

@@ -30,3 +30,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline fixed at RTL freeze: 275.184 x 90.720 um, where the synthesized cells and macros fill
+# 54% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 24965

@@ -105,3 +105,9 @@ max = 19
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 4000
+
+# outline fixed at RTL freeze: 766.368 x 192.240 um, from the slice outline, the spine, the
+# channel between the pairs, and the search and result regions
+[[goal]]
+figure = "die_area_um2"
+max = 147327
