@@ -455,10 +455,96 @@ Each slice has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6.
 and M9 mesh, and it joins the slices from M7. The macros have their supply pins on M4 and are crossed by M5 straps.
 
 The static IR drop limit of 2% per rail is shared between the levels, because their drops add. A slice gets 0.5% and
-the top 1.5%. Each macro is taken at 3 mW, which is 120 mW for all 40 running together in BIST. The top is fed at
-bump sites on M9 at a 50 um pitch for each rail, about 15 by 4 sites a rail over the die, and each bump is modelled
-as points spread under its 16 um pad. With a single feed point per bump the top's drop would read 1.5 to 2.2%. The
-result depends on this assumption, and the README states it.
+the top 1.5%, and we design the top for 1.2% so that the sum stays under 2% with margin. Each macro is taken at 3
+mW, which is 120 mW for all 40 running together in BIST. The top is fed at bump sites on M9 at a 50 um pitch for
+each rail (VDD at x = 30.2 um and VSS at 52.0 um, then every 50 um, in four rows), 15 by 4 sites a rail over the
+die, and each bump is modelled as points spread under its 16 um pad. With a single feed point per bump the top's
+drop would read 1.5 to 2.2%. The result depends on this assumption, and the README states it.
+
+The grid is sized from the current that it carries. The workload draws about 290 mW at 0.7 V (run 048), which is
+414 mA a rail:
+
+.. list-table:: Current budget of the top grid, per rail
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - Current
+     - Bumps above it
+   * - each slice
+     - 55.3 mW
+     - 79 mA
+     - 10, so 7.9 mA a bump
+   * - eight search macros
+     - 49.5 mW
+     - 71 mA
+     - 16 over the search region, with its logic, so 6.2 mA a bump
+   * - the top's own logic
+     - 19 mW
+     - 27 mA
+     -
+
+The 1.2% is 8.4 mV. Sign-off's analysis reads a slice as one load and draws its whole current at the slice's centre
+line, about 4.6 mA on each of its 17 M6 supply pins a rail. The top grid must therefore carry 79 mA from that one
+column up to the mesh, as well as the spread load of its own rows. The resistances that matter are per square 0.38
+ohm on M6 and 0.401 ohm on M7 to M9, and 8.2 ohm a cut between M6 and M8. Along a strap, a 0.288 um slice pin has
+1.32 ohm/um, a 0.544 um M7 strap 0.74 ohm/um and a 2.0 um M8 or M9 strap 0.20 ohm/um.
+
+.. list-table:: Top grid, per rail
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Sheet resistance of the mesh
+   * - M7 over the slices
+     - 0.544 um every 2.176 um
+     - 1.6 ohm/sq
+   * - M7 elsewhere
+     - 0.544 um every 10.8 um, leaving the layer to signal routing
+     - 7.9 ohm/sq
+   * - M8
+     - 2.0 um every 6.4 um
+     - 1.3 ohm/sq
+   * - M9
+     - 2.0 um every 12.5 um, on the bump columns
+     - 2.5 ohm/sq
+
+M8 and M9 carry only power, so their straps take the layer's widest width (2.0 um on M8) with 1.2 um between the
+nets. M9's pitch must divide 25 um, so that each net's straps lie on its bump columns. The top routes no signal
+across a slice, so M7 there holds about half its area in supply straps. The core grid stops 0.2 um from a slice.
+With the 1 um macro halo that it first kept, the spine rows beside the slices had no via to M5 and drew their
+current along 275 um of M1 and M2 rail, which was the worst drop of run 048.
+
+Static drop on the routed top of run 048 with each trial grid, from OpenROAD's analysis with that run's power and
+bumps (estimates; the signed-off figure comes from the sign-off run):
+
+.. list-table:: Trial grids on the layout of run 048
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst place
+   * - M7 10.8 um, M8 and M9 1.6 um every 25 um, halo 1 um (run 048)
+     - 4.21%
+     - 3.23%
+     - slice centre lines and the spine rows beside them
+   * - M7 5.4 um, 2.176 um over the slices, M8 and M9 2.0 um every 12.5 um
+     - 2.72%
+     - 1.26%
+     - spine rows beside the slices
+   * - as above, M8 every 6.4 um
+     - 2.46%
+     - 1.10%
+     - spine rows beside the slices
+   * - as above, halo 0.2 um
+     - 1.12%
+     - 1.10%
+     - centre line of the east slices
+   * - as above, M7 10.8 um outside the slices (chosen)
+     - 1.12%
+     - see the run record
+     - centre line of the east slices
 
 Timing budgets
 --------------
