@@ -6,28 +6,104 @@ fills the strip between two match-action stages, takes keys on its west edge and
 on its east edge. Its ports, registers and commands are specified in *Tannate-ACL interface*, and its design in
 *Tannate-ACL specification*.
 
-Views
------
+Hand-off
+--------
 
-The Makefile builds the views below from the routed databases of both levels.
+``make views`` writes the hand-off files of both levels from their final databases into ``build/acl_top/views``
+and ``build/acl_slice/views``. ``make slice-views`` and ``make top-views`` build one level, and ``make signoff``
+builds both before it runs sign-off on them. The files are written again when the database, the constraints or
+the flow scripts change, or when one of them is missing. The GDS is a copy of the final stage's own file, which
+sign-off reads, and the top's holds the slices merged in. The netlist is a copy of the one that the final stage
+writes.
 
-.. list-table:: Hand-off views
+Chip integration needs the top's files. The top's netlist holds the slices as four instances of ``acl_slice``
+(``u_slice0`` to ``u_slice3``), and the slice's LEF, Liberty and GDS are the views with which the top was built and
+signed off, so the slice's files come with them. To time the block flat, read both netlists, link ``acl_top``, read
+the top's SPEF of the corner, and then the slice's once for each instance with ``-path``.
+
+Each timing model is written in ``func`` at one corner (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at
+0.77 V and 0 C), with the clock tree propagated on the extracted parasitics. Output delays are tables against
+the load. Setup and hold of each input are single values, characterized at the input edge that the level's
+constraints set. For the slice this is 150 ps, and the model gives it to every input but ``clk`` as its
+``max_transition``, which the top repairs to. The top's constraints set no input edge once the port drivers are
+left out, so its checks hold for an ideal edge.
+
+The kit has one OpenRCX rule set. The SPEF of each corner is extracted in that corner's own session, but the three
+files hold the same values, so wire resistance and capacitance are the same at every corner.
+
+The SDC of each mode is written by OpenSTA from the level's constraints in ``constraints/``, read in that mode
+with the clock tree built. Port budgets count from the clock as it arrives at the registers, so each port delay
+in the written file refers to the clock pin of the register whose arrival at TT is nearest the mean of all of
+them. Unlike the committed constraints, the written files need no mode variable and no Tcl procedures, but they
+name instances of this layout and hold for it only.
+
+.. list-table:: Hand-off files
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - the routed block with the slices merged in
-   * - LEF
-     - the abstract of ``acl_top`` with its pins, obstructions and supply pins
-   * - Liberty
-     - a timing model of ``acl_top`` for each sign-off corner, SS (0.63 V, 100 C) and FF
-   * - netlist
-     - gate-level Verilog of ``acl_top`` and ``acl_slice``
-   * - SPEF
-     - extracted parasitics of both levels for each corner
-   * - SDC
-     - constraints for each mode, ``func``, ``shift`` and ``mbist``
+   * - File
+     - Target
+     - Checked by
+     - Leaves out
+   * - ``acl_slice.gds``
+     - ``slice-views``
+     - DRC and LVS in the slice's sign-off run, and in the top's, which merges it and checks that it is the GDS
+       that passed at the slice level
+     - metal fill
+   * - ``acl_slice.lef``
+     - ``slice-views``
+     - the top's flow, which places and routes around it, and the top's sign-off run (its pins against the
+       Liberty and the RTL, the slices inside the die)
+     - everything inside the outline, because M1 to M6 are obstructed over the whole slice (the top routes over
+       it on M7)
+   * - ``acl_slice.v``
+     - ``slice-views``
+     - no check reads this file. The sign-off runs and flat timing read sign-off's own export of the same
+       database.
+     - fill cells and supply pins
+   * - ``acl_slice_SS.lib``, ``acl_slice_TT.lib``, ``acl_slice_FF.lib``
+     - ``slice-views``
+     - the top's flow, which balances each slice's clock pin against the insertion delay of the SS and FF
+       models, and the top's sign-off run, which times the top with them in every mode and checks their pins
+       and corners. Flat timing does not read them.
+     - checks at any input edge but 150 ps, checks on ``test_mode``, ``mbist_mode``, ``scan_en`` and
+       ``scan_in``, which ``func`` holds constant, power tables, and supply pins (``VDD`` and ``VSS`` appear as
+       ordinary inputs)
+   * - ``acl_slice_SS.spef``, ``acl_slice_TT.spef``, ``acl_slice_FF.spef``
+     - ``slice-views``
+     - no check reads these files. Flat timing (``make check-flat-timing``, every mode at SS and FF) reads
+       sign-off's own extraction of the same database with the same rule file.
+     - any change of the wires with the corner
+   * - ``acl_slice_func.sdc``, ``acl_slice_shift.sdc``, ``acl_slice_mbist.sdc``
+     - ``slice-views``
+     - no check reads these files. The slice's sign-off run reads the constraints that they are written from.
+     - budgets that follow a changed layout, because each port delay names one register of this one
+   * - ``acl_top.gds``
+     - ``top-views``
+     - DRC and LVS in the top's sign-off run
+     - metal fill
+   * - ``acl_top.lef``
+     - ``top-views``
+     - no check reads this file. The top's sign-off run checks the layout that it abstracts.
+     - everything inside the outline, because every metal layer is obstructed over the whole block
+   * - ``acl_top.v``
+     - ``top-views``
+     - no check reads this file. The top's sign-off run and flat timing read sign-off's own export of the same
+       database.
+     - fill cells, supply pins, and the slices' contents, which are in ``acl_slice.v``
+   * - ``acl_top_SS.lib``, ``acl_top_TT.lib``, ``acl_top_FF.lib``
+     - ``top-views``
+     - no check reads these files. The top's sign-off run times the layout that they model.
+     - checks at any input edge but an ideal one, checks on the test ports, which ``func`` holds constant, power
+       tables, and supply pins (``VDD`` and ``VSS`` appear as ordinary inputs)
+   * - ``acl_top_SS.spef``, ``acl_top_TT.spef``, ``acl_top_FF.spef``
+     - ``top-views``
+     - no check reads these files. The top's sign-off run extracts the same database with the same rule file.
+     - any change of the wires with the corner, and the slices' wires, which are in the slice's files
+   * - ``acl_top_func.sdc``, ``acl_top_shift.sdc``, ``acl_top_mbist.sdc``
+     - ``top-views``
+     - no check reads these files. The top's sign-off run and flat timing read the constraints that they are
+       written from.
+     - budgets that follow a changed layout, because each port delay names one register of this one
 
 The SRAM macros are the kit's ``fakeram7_64x256`` and ``fakeram_256x128``, and their own views come from the kit.
 Their timing views are typical only and are derated by 10% in sign-off, so the figures of the paths through them are

@@ -1,13 +1,15 @@
 # Clock tree, routing, ECO repair, fill and hand-off views of each level, after placement,
 # with the same content stamps as the stages before. Each stage leaves build/LEVEL/STAGE.odb; final also
-# leaves final.gds, final.def, final.v and final.spef, and views the level's LEF, Liberty at
-# each corner, netlist, SPEF and SDC in build/LEVEL/views.
+# leaves final.gds, final.def, final.v and final.spef, and views the level's GDS, LEF, netlist,
+# Liberty and SPEF at each corner and SDC of each mode in build/LEVEL/views.
 
 CTS_SCRIPTS := flow/cts.tcl flow/repair_modes.tcl flow/corners.tcl flow/report.tcl \
   flow/settings/cts.tcl flow/settings/floorplan.tcl
 ROUTE_SCRIPTS := flow/route.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  flow/settings/eco.tcl
+ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/gds_block_copy.py flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
@@ -16,10 +18,19 @@ VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings/cts.tcl
 # GDS of the blocks hardened below a level, merged into its own
 block_layouts = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
 
-level_views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+VIEW_MODES := func shift mbist
+level_views = $(addprefix $(BUILD)/$(1)/views/,$(1).gds $(1).lef $(1).v \
+  $(foreach corner,$(CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc))
 
 define view_corner
 $(call run_openroad,$(1),views_$(2),flow/views.tcl,CORNER=$(2))
+
+endef
+
+# after the TT session, whose parasitics each mode reads
+define view_mode
+$(call run_openroad,$(1),views_$(2),flow/views.tcl,CORNER=TT MODE=$(2))
 
 endef
 
@@ -51,24 +62,42 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_openroad,$(1),eco,flow/eco.tcl)
 	$$(call run_openroad,$(1),eco_apply,flow/eco_apply.tcl)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(call block_layouts,$(1)) FORCE
+# Hold repair on extracted parasitics in each mode, each in a session of its own
+$(BUILD)/$(1)/eco_hold.stamp: $(BUILD)/$(1)/eco.odb FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(ECO_HOLD_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+$(BUILD)/$(1)/eco_hold.odb: $(BUILD)/$(1)/eco_hold.stamp
+	$$(call run_openroad,$(1),eco_hold_func,flow/eco_hold.tcl,MODE=func INPUT=eco OUTPUT=eco_hold_func)
+	$$(call run_openroad,$(1),eco_hold_shift,flow/eco_hold.tcl,MODE=shift INPUT=eco_hold_func OUTPUT=eco_hold_shift)
+	$$(call run_openroad,$(1),eco_hold_mbist,flow/eco_hold.tcl,MODE=mbist INPUT=eco_hold_shift OUTPUT=eco_hold)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco_hold.odb $(call block_layouts,$(1)) FORCE
 	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(FINAL_SCRIPTS) \
 	  $(call sdc,$(1)) $(call block_views,$(1))
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds &: $(BUILD)/$(1)/final.stamp
 	$$(call run_openroad,$(1),final,flow/finish.tcl)
 
-$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb FORCE
-	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(VIEWS_SCRIPTS) \
-	  $(call sdc,$(1)) $(call block_views,$(1))
+# The stamp names every view, so that a new one reruns the sessions.
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS) $(notdir $(call level_views,$(1)))" $$(filter-out FORCE,$$^) \
+	  $(BUILD)/$(1)/final.v $(COMMON) $(VIEWS_SCRIPTS) $(call sdc,$(1)) $(call block_views,$(1))
 
+# The folder holds only this run's views. The GDS and netlist copies keep their source's date,
+# so every view is touched once all of them are there.
 $(call level_views,$(1)) &: $(BUILD)/$(1)/views.stamp
+	rm -rf $(BUILD)/$(1)/views
 	$$(foreach corner,$(CORNERS),$$(call view_corner,$(1),$$(corner)))
+	$$(foreach mode,$(VIEW_MODES),$$(call view_mode,$(1),$$(mode)))
+	for view in $(call level_views,$(1)); do test -s $$$$view || { echo "views: $$$$view missing"; exit 1; }; done
+	touch $(call level_views,$(1))
 
-.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-views
+.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-eco-hold $(2)-final $(2)-views
 $(2)-cts: $(BUILD)/$(1)/cts.odb
 $(2)-route: $(BUILD)/$(1)/route.odb
 $(2)-eco: $(BUILD)/$(1)/eco.odb
+$(2)-eco-hold: $(BUILD)/$(1)/eco_hold.odb
 $(2)-final: $(BUILD)/$(1)/final.odb
 $(2)-views: $(call level_views,$(1))
 endef

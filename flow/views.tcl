@@ -17,15 +17,44 @@ foreach lib [corner_views $corner] {
   read_liberty $lib
 }
 set_dont_use $::dont_use_cells
+
+# Constraints of one mode, as sign-off reads them, with the port delays referred to a register
+# clock pin of the built tree. Each mode takes a session of its own after the TT one, whose
+# parasitics it reads, because read_sdc adds to the constraints already read and the port
+# budgets refuse a port whose delay moves to another clock (the top's APB ports in shift).
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+  read_mode_constraints $mode 0
+  read_spef $views/${level}_$corner.spef
+  read_mode_constraints $mode 1
+  write_sdc -no_timestamp $views/${level}_$mode.sdc
+  puts "views: $level constraints in $mode, port delays from the clock arrival at $corner"
+  exit
+}
+
+# the views that do not depend on the corner, once
+if {$corner eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  file copy -force $out/final.v $views/$level.v
+  file copy -force $out/final.gds $views/$level.gds
+}
+
+# Parasitics without the fill, as in the final stage. The kit has one rule set, so every
+# corner's file holds the same values.
+remove_fillers
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $views/${level}_$corner.spef
+
 set ::port_drivers 0
 read_mode_constraints func 0
-read_spef $out/final.spef
+read_spef $views/${level}_$corner.spef
 read_mode_constraints func 1
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
-# The input checks hold only for the edge that the SDC gives the pins, so each input but the
-# clock carries it as its limit, which the level above then repairs to.
+# The input checks hold only for the edge that the SDC gives the pins, so each signal input but
+# the clock carries it as its limit, which the level above then repairs to.
 if {[info exists ::pin_transition]} {
   set lib_file $views/${level}_$corner.lib
   set handle [open $lib_file]
@@ -39,7 +68,7 @@ if {[info exists ::pin_transition]} {
     if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
       set pin $name
     }
-    if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ne "clk"} {
+    if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {clk VDD VSS}} {
       lappend lines "${indent}max_transition : [format %.1f $::pin_transition];"
       incr limited
     }
@@ -50,11 +79,3 @@ if {[info exists ::pin_transition]} {
   puts "views: max_transition $::pin_transition ps on $limited input pins"
 }
 puts [format "views: %s at %s, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]
-
-# the views that do not depend on the corner, once
-if {$corner eq "TT"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
-  file copy -force $out/final.v $views/$level.v
-  file copy -force $out/final.spef $views/$level.spef
-  file copy -force $::env(SDC) $views/$level.sdc
-}
