@@ -132,4 +132,5 @@ include check.mk
 include flow/route.mk
 include flow/checks/four_state.mk
 include flow/checks/flat_timing.mk
+include flow/checks/pin_order.mk
 include flow/release.mk

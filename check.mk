@@ -5,7 +5,7 @@ SIGNOFF_OUT := $(BUILD)/check
 
 check: check-model check-function check-four-state check-four-state-fails ci-place check-floorplan-ci \
   check-floorplan-fails check-scan-acl_slice \
-  check-scan-fails check-early
+  check-scan-fails check-early check-pin-order
 
 check-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model

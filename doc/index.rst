@@ -10,5 +10,7 @@ against up to 960 prioritized range rules.
    specification
    interface
    integration
+   budgets
+   spine_pin_order
    design_review
    test_note
