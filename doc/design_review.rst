@@ -71,8 +71,10 @@ covers each case, or says that it has not run yet.
      - ``scan_en`` was listed as static with the mode pins, yet each capture pattern needs it to fall and rise.
      - minor
      - Only ``test_mode`` and ``mbist_mode`` are static, and they change only while both resets are asserted.
-     - The scan shift simulation flushes every chain of the routed slice (run 045) and of the placed top in
-       shift mode, but it applies no capture pattern yet, so this case is still open
+     - The scan simulation follows its shift test with one capture edge at ``scan_en`` low and ``test_mode``
+       high, and 1,384 slice flops (placed and routed, run 045) and 5,767 flops of the routed top with its
+       slices (run 048) capture what the RTL gives them. It checks only the pipeline, pin and clock-gated
+       flops listed in *Tannate-ACL test note*, section Scan chains, and without delays
    * - R9
      - A macro clock advance of 40 ps set at the slow corner shrinks to about 19 ps at the fast corner. That leaves
        about 6 ps of hold margin on each of a search macro's 264 inputs before OCV and flat-timing losses.

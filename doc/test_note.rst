@@ -173,6 +173,62 @@ pattern through.
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 579 shift
 cycles to fill the longest chain.
 
+Capture
+~~~~~~~
+
+After the shift test, the same simulation applies one capture pattern. It loads every chain,
+drops ``scan_en`` for one ``clk`` edge with ``test_mode`` held high, unloads, and compares a
+chosen set of flops with the values that the RTL gives them at that edge. Most bits of the
+pattern are random. The loaded flops set up a known case: a maintenance LOAD of staging beat 2
+in every slice, no read, unload or scrub in flight, and a BIST log clear. At the top, the result
+stage holds a valid tag, every slice reports a result, and only slice 2 returns data. Each
+checked flop must capture either a constant, and it is loaded with the complement first, or the
+value loaded into the flop that drives it in the RTL. The test writes these values down by
+register name in ``tests/scan/*.capture``, and they are placed on the chains from the
+stitcher's report, so no expected value comes from simulating the netlist.
+
+.. list-table:: Flops checked at the capture edge
+   :header-rows: 1
+
+   * - Netlist
+     - Flops checked
+     - Copies of another flop
+     - What they cover
+   * - ``acl_slice`` alone, placed and routed, run 045
+     - 1,384 of 2,492
+     - 284
+     - The pin flops against held pins (``rst_n`` low), the T12 to T16 control and address
+       pipeline, the 960 rule word flops masked to zero, the result and return pins but ``rs_hit`` and
+       ``rs_index``, the BIST log
+       through its eight clock gates, and staging beat 2 loading through its gate while the other
+       beats hold.
+   * - ``acl_top`` with the four slices, routed, run 048
+     - 5,767 of 16,914
+     - 1,707
+     - 5,536 of the slices' 9,968 flops: the slice set above in every slice, and the slice pin
+       flops fed from the spine. 231 of the top's own 6,946 flops: the spine's tag pipeline from T10
+       to T17, the T10 lookup flops, the T17 slice results and return merge, and the result tag.
+
+Both pass. In CI the slice runs on its placed netlist, and ``make signoff`` runs both levels on
+the routed netlists. The failing case ties the D input of ``op_beat_t12[1]`` low in a copy of the
+slice netlist. Its shift test passes, and the capture test fails at that flop alone.
+
+This checks the scan connection and the capture path of the chosen flops. It is not a
+manufacturing test, and it leaves these gaps:
+
+* Nothing is checked in the search region, control, APB or the top's maintenance logic, where
+  synthesis renames or merges registers and the next state needs a model of the block.
+* The slices' read word flops, which capture macro outputs, and their encoder tree are not
+  checked.
+* The logic behind a flop is checked only where it is a copy, a mask or a clock gate enable. A
+  flop that must capture 0 would also pass with its D input tied low.
+* Copies carry random data from one seed, so a fault on one copied bit is found only when the two
+  flops were loaded with different values.
+* Only beat 1 of the staging word holds a single-bit error, so a closed gate that opened in beat
+  0 or 3 would capture the same zeros and pass.
+* The simulation has no delays. Capture timing is part of the ``shift`` mode in the table below,
+  and there is no fault coverage figure, because no ATPG has been run.
+
 Timing in each mode
 -------------------
 

@@ -1,9 +1,13 @@
-// Scan shift of the flat top, its own netlist with the four slice netlists. pclk runs at its
-// own rate, so an APB register that missed the test clock mux would break its chain.
+// Scan shift and capture of the flat top, its own netlist with the four slice netlists. pclk
+// runs at its own rate, so an APB register that missed the test clock mux would break its chain.
 module acl_top_scan_tb;
 
   logic clk;
   logic pclk;
+  logic scan_en;
+  logic shift_done;
+  logic [43:0] shift_scan_in;
+  logic [43:0] capture_scan_in;
   logic [43:0] scan_in;
   logic [43:0] scan_out;
 
@@ -42,14 +46,26 @@ module acl_top_scan_tb;
     .irq         (),
     .test_mode   (1'b1),
     .mbist_mode  (1'b0),
-    .scan_en     (1'b1),
+    .scan_en     (scan_en),
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
 
-  scan_shift_checker #(.CHAINS(44)) u_checker (
+  // the shift check first, then the capture check
+  assign scan_in = shift_done ? capture_scan_in : shift_scan_in;
+
+  scan_shift_checker #(.CHAINS(44)) u_shift (
     .clk      (clk),
-    .scan_in  (scan_in),
+    .scan_in  (shift_scan_in),
+    .scan_out (scan_out),
+    .done     (shift_done)
+  );
+
+  scan_capture_checker #(.CHAINS(44)) u_capture (
+    .clk      (clk),
+    .start    (shift_done),
+    .scan_en  (scan_en),
+    .scan_in  (capture_scan_in),
     .scan_out (scan_out)
   );
 

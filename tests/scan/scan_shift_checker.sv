@@ -2,7 +2,7 @@
 // through all chains at once. A chain's length is the number of edges until the marker shows
 // at its scan output. Every scan flop has only an inverted output, so a chain of odd length
 // returns the pattern inverted. Expected lengths come from +lengths=FILE, one
-// "chain length" pair a line.
+// "chain length" pair a line. A pass raises done and leaves the chains to the capture check.
 module scan_shift_checker #(
   parameter int CHAINS = 8,
   parameter int FLUSH_CYCLES = 1300,
@@ -10,7 +10,8 @@ module scan_shift_checker #(
 ) (
   input  logic              clk,
   output logic [CHAINS-1:0] scan_in,
-  input  logic [CHAINS-1:0] scan_out
+  input  logic [CHAINS-1:0] scan_out,
+  output logic              done
 );
 
   int expected [CHAINS];
@@ -61,6 +62,7 @@ module scan_shift_checker #(
     int longest;
     int shortest;
 
+    done = 1'b0;
     read_lengths();
 
     // marker first, then random bits
@@ -153,7 +155,7 @@ module scan_shift_checker #(
       $fatal(1, "scan shift failed");
     end
     $display("scan shift: PASS, %0d chains of %0d to %0d flops", CHAINS, shortest, longest);
-    $finish;
+    done = 1'b1;
   end
 
 endmodule
