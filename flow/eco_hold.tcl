@@ -13,11 +13,16 @@ set stage eco_hold_$mode
 set corners [concat $repair_corners TT]
 open_corners $out/$::env(INPUT).odb $mode $corners 1
 set block [ord::get_db_block]
+file mkdir $out/logs
 
-proc extract_and_read {name} {
-  global out platform_dir corners mode
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $out/$name.spef
+# Parasitics of a database file, extracted in a session of its own, so that the database in
+# this session keeps the router's patches.
+proc extract_and_read {database name} {
+  global out corners mode
+  set ::env(DATABASE) $database
+  set ::env(SPEF) $out/$name.spef
+  exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
+    > $out/logs/$name.log 2>@ stderr
   foreach corner $corners {
     read_spef -corner $corner $out/$name.spef
   }
@@ -38,8 +43,7 @@ proc worst_hold {} {
   return $worst
 }
 
-define_process_corner -ext_model_index 0 X
-extract_and_read ${stage}_before
+extract_and_read $out/$::env(INPUT).odb ${stage}_before
 report_stage ${stage}_before
 append_figures ${stage}_before TT
 set before [worst_hold]
@@ -101,9 +105,12 @@ if {$before < $eco_hold_margin_ps} {
   set_thread_count $detailed_route_threads($level)
   detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
   set_thread_count $::env(THREADS)
-  extract_and_read ${stage}_after
 }
+write_db $out/$::env(OUTPUT).odb
 
+if {$added} {
+  extract_and_read $out/$::env(OUTPUT).odb ${stage}_after
+}
 set after [worst_hold]
 puts [format "eco_hold: %s worst hold %.1f ps at SS and FF after, %d cells added" $mode $after $added]
 report_stage $stage
@@ -111,4 +118,3 @@ set handle [open $out/reports/$stage.metrics a]
 puts $handle "hold_buffers $added"
 close $handle
 append_figures $stage TT
-write_db $out/$::env(OUTPUT).odb

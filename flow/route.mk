@@ -9,7 +9,7 @@ ROUTE_SCRIPTS := flow/route.tcl flow/corners.tcl flow/report.tcl flow/settings/c
   flow/settings/route.tcl
 ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
-ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/extract.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/gds_block_copy.py flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
