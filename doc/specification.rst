@@ -543,7 +543,7 @@ bumps (estimates; the signed-off figure comes from the sign-off run):
      - centre line of the east slices
    * - as above, M7 10.8 um outside the slices (chosen)
      - 1.12%
-     - see the run record
+     - 1.16%
      - centre line of the east slices
 
 Timing budgets
