@@ -31,6 +31,12 @@ Scan shifts on a 10 ns clock. The west-edge scan ports have 5 ns, and the slice'
 spine. ``test_mode`` and ``mbist_mode`` are constant in every mode and have no delay budget.
 
 Every slice input except ``clk`` must reach the slice with an edge of at most 150 ps at SS. The
+edge follows from the repeater spacing along the spine. At SS a BUFx4's output edge grows by
+about 3.55 ps per fF, and M4 in the spine has about 0.19 fF and 20 ohm per um. A BUFx4 driving
+L um of M4 into a 1.5 fF pin then gives an edge of about 90 ps at 100 um, 115 ps at 120 um and
+155 ps at 150 um, counting the driver's edge and the wire's own RC together. 150 ps is thus one
+repeater every 140 um or so, three on the 423 um to the east pair, and it leaves half of the
+library's 320 ps limit for OCV and the slower edges of smaller drivers. The
 slice constraints apply that edge to every input, so that the slice is timed and its views are
 written at it. Views written since then carry it as the ``max_transition`` of each input, so that
 the top's repair can hold the spine nets to it. The views of run 045 predate this limit, and the
