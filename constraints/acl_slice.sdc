@@ -54,15 +54,16 @@ if {$acl_mode eq "func"} {
 }
 
 # Every pin but the clock is driven from the top's spine, which holds each net into a slice
-# pin to a 150 ps edge at SS. The timing views are written at that edge too, so the top reads
-# the input checks that its own limit guarantees.
+# pin to a 150 ps edge at SS. A BUFx2 driving 19 fF of wire besides the pin gives that edge
+# (147 ps rising at SS). The timing views are written at the edge itself, without drivers, so
+# that the top reads the input checks that its own limit guarantees.
 set pin_transition 150
 set spine_driven [all_inputs -no_clocks]
-set_input_transition $pin_transition $spine_driven
-
-# clock port driver and loads
 if {$::port_drivers} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_load 19 $spine_driven
+} else {
+  set_input_transition $pin_transition $spine_driven
 }
 set_load 5 [all_outputs]
 

@@ -44,9 +44,10 @@ set cts_hold_margin_ps 10
 # seconds, and without -verbose the log showed nothing for a quarter of an hour.
 set setup_repair_args {-verbose}
 
-# Slew and capacitance are repaired to within 10% of their limits, since extraction raised a
-# few slews by up to 5% over the estimate from global routing.
-set repair_slew_margin_pct 10
+# Slew and capacitance are repaired to within 20% of their limits. Extraction raised a few
+# slews by up to 5% over the estimate from global routing, and one scan input of the slice by
+# 12% over its repaired 288 ps, to 321.7 ps (run 051).
+set repair_slew_margin_pct 20
 
 # Hold margin of the test-mode passes. Shift paths run at 10 ns and can take delay freely, and
 # after routing, where only func is repaired, a scan input of the slice missed hold by 12 ps at
