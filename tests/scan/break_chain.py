@@ -21,6 +21,20 @@ def scan_flops(text):
     return flops
 
 
+def chain_of(flops):
+    """Chain of each flop, named by the flop at the chain's head."""
+    by_output = {flop["pins"]["QN"]: flop for flop in flops}
+    chain = {}
+    for flop in flops:
+        head = flop
+        seen = set()
+        while head["pins"]["SI"] in by_output and head["name"] not in seen:
+            seen.add(head["name"])
+            head = by_output[head["pins"]["SI"]]
+        chain[flop["name"]] = head["name"]
+    return chain
+
+
 def main():
     if len(sys.argv) != 4 or sys.argv[1] not in ("cut", "skip", "swap"):
         sys.exit("usage: break_chain.py cut|skip|swap NETLIST COPY")
@@ -46,7 +60,13 @@ def main():
             sys.exit(f"break_chain.py: {first['name']} feeds {len(successors)} scan inputs")
         edits.append((*successors[0]["spans"]["SI"], first["pins"]["SI"]))
     else:
-        second = inner[2 * len(inner) // 3]
+        # the second flop must lie on another chain, or the swap only shortens one chain
+        chain = chain_of(flops)
+        others = [flop for flop in inner[2 * len(inner) // 3:] + inner
+                  if chain[flop["name"]] != chain[first["name"]]]
+        if not others:
+            sys.exit(f"break_chain.py: {source} has one chain only")
+        second = others[0]
         edits.append((*first["spans"]["SI"], second["pins"]["SI"]))
         edits.append((*second["spans"]["SI"], first["pins"]["SI"]))
 
