@@ -259,8 +259,24 @@ proc arriving_clocks {name} {
   return [llength $clocks]
 }
 
+# An endpoint that check_setup calls unconstrained is accepted where a set_max_delay from a port
+# times it, as for the first spine reset flop in shift, which sees nothing but rst_n there.
+proc bounded_endpoint {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    return 0
+  }
+  foreach path [find_timing_paths -to $pin -path_delay max] {
+    if {[[get_property $path startpoint] is_top_level_port]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set problems {}
 set bounded {}
+set bounded_endpoints {}
 set muxed {}
 dict for {kind count} $counts {
   set names [dict get $listings $kind]
@@ -281,6 +297,8 @@ dict for {kind count} $counts {
   foreach name $names {
     if {$direction ne "" && [llength [find_timing_paths $direction [get_ports $name] -path_delay max]]} {
       lappend bounded $name
+    } elseif {[string match "unconstrained endpoint*" $kind] && [bounded_endpoint $name]} {
+      lappend bounded_endpoints $name
     } elseif {[string match "register/latch pin* with multiple clocks" $kind] && [arriving_clocks $name] == 1} {
       lappend muxed $name
     } else {
@@ -295,6 +313,10 @@ dict for {kind count} $counts {
 set accepted "[llength $bounded] ports bounded by set_max_delay alone"
 if {[llength $bounded]} {
   append accepted " ($bounded)"
+}
+append accepted ", [llength $bounded_endpoints] endpoints timed by set_max_delay alone"
+if {[llength $bounded_endpoints]} {
+  append accepted " ($bounded_endpoints)"
 }
 append accepted ", [llength $muxed] register pins behind a held clock mux"
 if {[llength $muxed]} {
