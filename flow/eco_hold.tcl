@@ -27,6 +27,16 @@ proc extract_and_read {database name} {
     read_spef -corner $corner $out/$name.spef
   }
   read_mode_constraints $mode 1
+  block_hold_margin
+}
+
+# Flat timing read a hold path launched inside a slice up to 17 ps shorter than the top did
+# through the slice's timing view (run 048), so the blocks' arcs are taken that much earlier here.
+proc block_hold_margin {} {
+  global blocks level eco_block_early_derate
+  foreach block $blocks($level) {
+    set_timing_derate -early -cell_delay $eco_block_early_derate [get_lib_cells */$block]
+  }
 }
 
 proc worst_hold {} {

@@ -3,5 +3,11 @@
 # setup repair on extracted parasitics
 set eco_setup_margin_ps 5
 
-# hold repair on extracted parasitics, in each mode, to this margin at SS and FF
-set eco_hold_margin_ps 5
+# Hold repair on extracted parasitics, in each mode, to this margin at SS and FF. Flat timing
+# read hold paths inside the top 3.6 ps worse than the top's own run (shift, run 048).
+set eco_hold_margin_ps 10
+
+# Early derate of a hardened block's arcs in the hold repair, against 0.95 elsewhere. Flat
+# timing read the slices' clock-to-output paths about 17 ps, or 6% of their 276 ps, shorter
+# than their timing views did (run 048).
+set eco_block_early_derate 0.89
