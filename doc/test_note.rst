@@ -279,3 +279,130 @@ only, so every path through a macro is an estimate.
 The top misses hold in every mode, and flat timing of both routed levels misses setup by
 152.5 ps at SS in ``func`` and ``mbist`` on the maintenance bus into the east slice pair and
 hold by up to 25.9 ps (run 048). These misses are open.
+
+Testbench runs and mutants
+--------------------------
+
+The self-checking testbench of ``acl_top`` has twelve runs, each chosen with ``+test=NAME``.
+The result of every key is judged against the reference model 18 edges after the key, so each
+run also checks the lookups while it changes the tables.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - sustained traffic at 31 keys in 32 with table writes, reads and scrubs in the free
+       slots, and the throughput figure
+   * - ``priority``
+     - first-match priority over rules, words and slices, the summary gate and the encoders,
+       then every codeword position of every bitmap word that lookups read, and a double error
+       in each of those words
+   * - ``scrub``
+     - the scrubber with keys absent, single errors in all 40 macros, and every scrubbed word
+       read back
+   * - ``clear``
+     - ``CLEAR`` under traffic
+   * - ``bist``
+     - March C- on all 40 macros, clean, with stuck bits in ten macros and with two stuck bits
+       in every macro, and the fail flags cleared by ``rst_n`` and by the next BIST
+   * - ``boundary``
+     - single and double errors in the boundary registers with their repair, counts, log and
+       interrupt, an error across ``rst_n``, and the spacing of UE and CE events at ``irq``
+   * - ``memory_errors``
+     - every codeword position of the level-3 and level-4 words that the keys read in each
+       field, then random single and double errors on key paths, and the scrubber's counts
+       and log
+   * - ``apb_reset``
+     - ``presetn`` at each cycle of a command's life
+   * - ``core_reset``
+     - ``rst_n`` alone, ``presetn`` alone and both, in mid-traffic and at each cycle of a
+       command's life
+   * - ``registers``
+     - the register map, reset values, refusals and interrupts
+   * - ``random`` (seed 3)
+     - random tables and keys, with random writes and injected errors
+   * - ``slots``
+     - a lookup and a write to one word around a single slot, and a parser that leaves no slot
+
+The decoder sweeps inject single errors with ``WRITE_RAW`` and judge them through lookups
+alone. In ``priority`` every field splits at its top bit, interval 255 holds all ones and
+interval 191 holds empty words, so a key with one field below its split reads the eight empty
+words of that field and misses. Each of the 128 codeword positions is flipped in all 32 empty
+words in turn, 4,096 writes in all. A correction that misses the flipped bit, or flips another,
+shows as a hit or as ``res_error`` on the key of that field. In ``memory_errors`` level-4 node 47
+holds the boundaries 1, 2 and 3, and keys of value 0 to 3 in one field reach its four children,
+each of which enables one rule of word (3, 1) alone. Every data bit that a compare uses then
+changes some key's result, and all 104 positions of the level-3 word and all 137 of the level-4
+word are flipped in each field. The upper bits of the memory boundaries of fields 2 and 3 are
+never compared, so a wrong correction there shows only in a scrub write-back, which the sweeps
+do not check. The sweeps write without polling ``STATUS``, and each write is offered again for
+as long as ``BUSY`` refuses it.
+
+The spacing check in ``boundary`` tests the design of the event crossing, which the interface
+specification leaves open. UE and CE events reach ``pclk`` as toggles at least 48 ``clk``
+cycles apart. The run makes a UE event every 30 cycles from double errors in two boundary
+registers, and then a CE event every 21 cycles from eight scrub steps that each write
+back a corrected word. It clears the bit each time ``irq`` shows it and fails if the bit comes
+back within 4 ``pclk`` cycles, which is 48 cycles of 0.8888 ns rounded down to whole
+``pclk`` cycles.
+
+Mutants were run with ``signoff run signoff/acl_slice.toml --only bench,mutants`` and the same
+for ``acl_top`` (signoff 1.6d), on the RTL of commit d454d21, before and after the sweeps, the
+two stuck bits in every macro of ``bist`` and the spacing check were added.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Before
+     - After
+     - Survivor after
+   * - ``acl_slice``
+     - all modules
+     - 28 of 30
+     - 29 of 30
+     - 15
+   * - ``acl_slice``
+     - control logic
+     - 19 of 20
+     - 19 of 20
+     - 106
+   * - ``acl_top``
+     - all modules
+     - 28 of 30
+     - 30 of 30
+     -
+   * - ``acl_top``
+     - control logic
+     - 18 of 20
+     - 19 of 20
+     - 100
+
+Mutant 100 of the top inverts ``is_write`` in ``is_write | is_write_raw``, the load enable of
+the level-4 holding register, and it is equivalent at the ports of ``acl_top``. With it the
+register loads at every level-4 operation except a ``WRITE``. A ``WRITE`` always follows its
+own five ``LOAD`` beats, and the last beat, which carries no data bit, leaves the encoding of
+the complete data in the register. That is the word which the ``WRITE`` slot would have loaded.
+Only a write reads the register, four cycles after its slot. In those four cycles no other
+level-4 operation starts, except the first operation of a command right after a scrub
+write-back, and that one loads the encoding of the same staging word again. ``scan_en`` opens
+the clock gate of the register in both alike.
+
+Mutant 15 of the slice holds bit 2 of the registered operation code at 0 in the decode of
+``BIST_READ``, so that code 14 would start a BIST read too. The operations of the slice are
+those of ``mt_op_e``, codes 0 to 12, and the top sends no other code. For every operation that
+the slice boundary defines, the slice behaves as without the mutant.
+
+Mutant 106 of the slice removes the collision flag of a lookup that arrives together with a
+slot operation. *Tannate-ACL interface*, section "Slice boundary", gives that case its result
+(``rs_valid`` with ``rs_error`` and no hit), and also says that the top never sends the two
+together. No input of ``acl_top`` reaches it, and only a bench of ``acl_slice`` on its own
+could catch it. The sign-off configuration of the slice has no such bench.
+
+The twelve runs now simulate 787 us together, against 542 us before. ``priority`` takes
+291 us instead of 164 us and ``memory_errors`` 139 us instead of 27 us. In the sign-off runs
+above the twelve runs took 14.9 s together at the top and 17.0 s at the slice, against 13.0 s
+and 9.3 s before. The machine was shared with other jobs, so these times vary by run.

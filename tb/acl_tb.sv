@@ -79,11 +79,11 @@ module acl_tb;
 
   localparam real PCLK_PERIOD = 10.0;
 
+  // clk cycles between two error events that cross to pclk
+  localparam int EVENT_SPACING = 48;
+
   // WDATA bits above a raw codeword, which the design must ignore
   localparam logic [159:0] RAW_FILLER = {5{32'hA5C3_5A3C}};
-
-  // single errors injected into each bitmap word that lookups read, one in each 4-bit group of the codeword
-  localparam int DECODER_POSITIONS = 32;
 
   // The checker visits each boundary register once in 60 cycles; 3 more cover its read-to-repair delay.
   localparam int REPAIR_WINDOW = 63;
@@ -1218,38 +1218,116 @@ module acl_tb;
     sync_table();
     wait_clk(40);
 
-    // The bitmap decoders: each word holds only local rule 119 and one single error at a time, at positions
-    // one in each 4-bit group of the codeword, picked by the seed. A correction that misses the flipped bit or touches
-    // another gives a lower rule, a miss or res_error. Only keys that read interval 255 of field 0 are sent.
+    // The bitmap decoders: every field splits at its top bit, interval 255 above the split holds all ones
+    // and interval 191 below it holds empty words. A key with one field below the split reads that field's
+    // empty words and misses. Every codeword position in turn is flipped in all 32 empty words, and a
+    // correction that misses the flipped bit or touches another gives a hit or res_error.
+    bitmap_decoder_sweep();
+    sync_table();
+    wait_clk(40);
+    traffic = TRAFFIC_OFF;
+  endtask
+
+  // Raw writes of the decoder sweeps, without STATUS polls. While BUSY is high a write to WDATA or CMD is
+  // refused and changes nothing, so each register write is offered until it is accepted. An accepted write
+  // also shows that the command before it has finished, and the model takes that command's word then.
+  task automatic sweep_access(input logic [11:0] addr, input logic [31:0] value);
+    logic [31:0] unused;
+    bit refused;
+    int tries;
+    tries = 0;
+    do begin
+      apb_access(1'b1, addr, value, unused, refused);
+      tries = tries + 1;
+      if (refused && tries >= 40) begin
+        fail($sformatf("write of %08h to %03h refused %0d times", value, addr, tries));
+        return;
+      end
+    end while (refused);
+    model.commit_pending();
+  endtask
+
+  task automatic sweep_write(input int kind, input int field, input int slice, input int word, input int addr,
+                             input logic [159:0] code);
+    int n;
+    int beats;
+    logic [159:0] write_data;
+    n = code_bits(kind, field);
+    beats = (n + 31) / 32;
+    write_data = (code & low_mask(n)) | (RAW_FILLER & ~low_mask(n) & low_mask(32 * beats));
+    for (int i = 0; i < beats; i++) begin
+      if (wdata_shadow[i] != write_data[32 * i +: 32]) begin
+        sweep_access(REG_WDATA0 + 12'(4 * i), write_data[32 * i +: 32]);
+        wdata_shadow[i] = write_data[32 * i +: 32];
+      end
+    end
+    sweep_access(REG_CMD, command_word(OP_WRITE_RAW, kind, field, slice, word, addr, 1'b0));
+    model.set_pending(kind, field, slice, word, addr, code);
+  endtask
+
+  task automatic sweep_finish();
+    wait_not_busy(40);
+    model.commit_pending();
+  endtask
+
+  // A key with one field below the split at that field's top bit and every other field above it, or every
+  // field above it when low_field is -1
+  function automatic logic [103:0] split_key(input int low_field);
+    logic [31:0] values [4];
+    logic [31:0] split;
+    for (int f = 0; f < 4; f++) begin
+      split = 32'd1 << (field_width(f) - 1);
+      values[f] = model.random_word() & (split - 32'd1);
+      if (f != low_field) begin
+        values[f] = values[f] | split;
+      end
+    end
+    return make_key(values[0], values[1], values[2], values[3]);
+  endfunction
+
+  task automatic bitmap_decoder_sweep();
+    result_t miss;
+    miss = '0;
+    model.clear_wanted();
     model.keys.delete();
-    model.keys.push_back(high_key);
-    model.keys.push_back(make_key(32'h8000_0000, model.random_word(), model.random_word(), model.random_word()));
-    for (int s = 0; s < 4; s++) begin
-      for (int w = 0; w < 2; w++) begin
-        for (int f = 0; f < 4; f++) begin
-          logic [159:0] code;
-          int flip;
-          for (int t = 0; t < 4; t++) begin
-            for (int u = 0; u < 2; u++) begin
-              model.wanted_bitmap[t][0][u][255] = '0;
-            end
-          end
-          for (int g = 0; g < 4; g++) begin
-            model.wanted_bitmap[s][g][w][255] = (g == f) ? (120'd1 << 119) : '1;
-          end
-          sync_table();
-          expect_model(high_key, hit_at(240 * s + 120 * w + 119), "only rule bit 119");
-          code = model.stored_code(KIND_BITMAP, f, s, w, 255);
-          for (int k = 0; k < DECODER_POSITIONS; k++) begin
-            flip = k * (128 / DECODER_POSITIONS) + int'(model.random_word() % (128 / DECODER_POSITIONS));
-            write_word(KIND_BITMAP, f, s, w, 255, code ^ (160'd1 << flip), 1'b1, 1'b0);
+    for (int f = 0; f < 4; f++) begin
+      model.wanted_boundary[f][0] = 32'd1 << (field_width(f) - 1);
+      model.wanted_level4[f][47][127:120] = 8'hFF;
+      model.wanted_level4[f][63][127:120] = 8'hFF;
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          model.wanted_bitmap[s][f][w][255] = '1;
+        end
+      end
+      model.keys.push_back(split_key(f));
+    end
+    model.keys.push_back(split_key(-1));
+    sync_table();
+    for (int f = 0; f < 4; f++) begin
+      expect_model(model.keys[f], miss, "one field below its split");
+    end
+    expect_model(model.keys[4], hit_at(0), "every field above its split");
+    traffic_percent = 25;
+    for (int k = 0; k < 128; k++) begin
+      for (int f = 0; f < 4; f++) begin
+        for (int s = 0; s < 4; s++) begin
+          for (int w = 0; w < 2; w++) begin
+            sweep_write(KIND_BITMAP, f, s, w, 191, 160'd1 << k);
           end
         end
       end
     end
-    sync_table();
-    wait_clk(40);
-    traffic = TRAFFIC_OFF;
+    // then a double error in each word in turn, which gives res_error on the keys of its field
+    traffic_percent = 90;
+    for (int f = 0; f < 4; f++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int w = 0; w < 2; w++) begin
+          sweep_write(KIND_BITMAP, f, s, w, 191, (160'd1 << 3) | (160'd1 << 77));
+          sweep_write(KIND_BITMAP, f, s, w, 191, '0);
+        end
+      end
+    end
+    sweep_finish();
   endtask
 
   // Scrub with keys absent and single errors at consecutive addresses, then every word read back
@@ -1452,9 +1530,14 @@ module acl_tb;
     pulse_mode(1'b1);
     memory_fault_count = 0;
     check_bist_results("core reset after BIST with stuck bits");
+    // The first of the pair also has two bits stuck at 1 in every macro, by an instance text that all 40
+    // end in. March C- meets the lower address first in its first read of 0 and last in its last one, so a
+    // log that took a later failure than the first would keep the higher address.
     for (int i = 0; i < 2; i++) begin
       if (i == 0) begin
         add_memory_fault(macro_instance(KIND_BITMAP, 3, 1, 1), 200, 7, 1'b1);
+        add_memory_fault("u_macro", 21, 37, 1'b1);
+        add_memory_fault("u_macro", 50, 90, 1'b1);
       end
       run_bist(status, started);
       if (status[3:0] != (i == 0 ? 4'b1110 : 4'b0110)) begin
@@ -1555,7 +1638,8 @@ module acl_tb;
             macro_name = macro_instance(kind, f, s, w);
             expected = 0;
             for (int i = memory_fault_count - 1; i >= 0; i--) begin
-              if (memory_fault_instance[i] == macro_name && (expected == 0 || memory_fault_address[i] < int'(expected[7:0]))) begin
+              if (memory_fault_applies(i, macro_name, memory_fault_address[i])
+                  && (expected == 0 || memory_fault_address[i] < int'(expected[7:0]))) begin
                 expected = 32'h100 | 32'(memory_fault_address[i]);
               end
             end
@@ -1746,7 +1830,93 @@ module acl_tb;
     // a single error that rst_n finds in a boundary register is repaired and counted once after it
     error_across_core_reset();
     apb_write(REG_IRQ_STATUS, 32'h7);
-    traffic = TRAFFIC_OFF;
+    drain();
+    event_spacing();
+  endtask
+
+  // Error events cross to pclk as toggles at least EVENT_SPACING clk cycles apart, so that every change is
+  // seen. The bit under test is cleared as soon as irq shows it, and it must not come back sooner than that
+  // spacing, counted in whole pclk cycles. The clearing write starts at the falling edge that saw irq and
+  // lands two rising edges after the bit was set.
+  task automatic irq_spacing(input int irq_bit, input realtime window, input int least_rises);
+    realtime deadline;
+    realtime last;
+    realtime shortest;
+    realtime allowed;
+    int rises;
+    allowed = PCLK_PERIOD * $floor(real'(EVENT_SPACING) * period_ns / PCLK_PERIOD);
+    rises = 0;
+    last = 0.0;
+    shortest = window;
+    deadline = $realtime + window;
+    @(negedge pclk);
+    while ($realtime < deadline) begin
+      if (irq) begin
+        if (rises > 0 && $realtime - last < shortest) begin
+          shortest = $realtime - last;
+        end
+        last = $realtime;
+        rises = rises + 1;
+        // the bus has been idle, so the write starts at this edge
+        apb_idle_at = $realtime;
+        apb_write(REG_IRQ_STATUS, 32'd1 << irq_bit);
+      end else begin
+        @(negedge pclk);
+      end
+    end
+    $display("IRQ_STATUS bit %0d: set %0d times in %0.0f ns, at least %0.1f ns apart", irq_bit, rises, window,
+             shortest);
+    if (rises < least_rises) begin
+      fail($sformatf("IRQ_STATUS bit %0d set only %0d times in %0.0f ns of error events", irq_bit, rises, window));
+    end
+    if (shortest < allowed - 0.5) begin
+      fail($sformatf("IRQ_STATUS bit %0d set again %0.1f ns after it was cleared, under %0d clk cycles", irq_bit,
+                     shortest, EVENT_SPACING));
+    end
+  endtask
+
+  task automatic event_spacing();
+    logic [159:0] code;
+    logic [159:0] fixed;
+    logic [15:0] ue;
+    logic [15:0] ce;
+    logic [31:0] location;
+
+    // UE: double errors in register 0 of fields 0 and 2, which the checker visits 30 cycles apart
+    apb_write(REG_IRQ_ENABLE, 32'h1);
+    for (int f = 0; f < 4; f += 2) begin
+      code = model.stored_code(KIND_BOUNDARY, f, 0, 0, 0);
+      write_word(KIND_BOUNDARY, f, 0, 0, 0, code ^ 160'h6, 1'b1, 1'b0);
+    end
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    irq_spacing(IRQ_UE, 1200.0, 10);
+    sync_table();
+    error_read(1'b1, ue, ce, location);
+
+    // CE: single errors at address 0 of every level-3 and level-4 macro, which the scrubber reads in its
+    // first eight steps from rst_n, each step with a write-back
+    for (int kind = KIND_LEVEL3; kind <= KIND_LEVEL4; kind++) begin
+      for (int f = 0; f < 4; f++) begin
+        code = model.stored_code(kind, f, 0, 0, 0);
+        write_word(kind, f, 0, 0, 0, code ^ (160'd1 << ((37 * f + 53 * kind) % code_bits(kind, f))), 1'b1, 1'b0);
+      end
+    end
+    apb_write(REG_IRQ_ENABLE, 32'h2);
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    apb_write(REG_CTRL, 32'h1);
+    irq_spacing(IRQ_CE, 1000.0, 3);
+    apb_write(REG_CTRL, 32'h0);
+    expect_errors(0, 8, 1'b0);
+    for (int kind = KIND_LEVEL3; kind <= KIND_LEVEL4; kind++) begin
+      for (int f = 0; f < 4; f++) begin
+        code = model.stored_code(kind, f, 0, 0, 0);
+        void'(ecc_check(code, data_bits(kind, f), fixed));
+        model.store(kind, f, 0, 0, 0, fixed);
+        check_word(kind, f, 0, 0, 0, 1'b0);
+      end
+    end
+    error_read(1'b1, ue, ce, location);
+    apb_write(REG_IRQ_STATUS, 32'h7);
   endtask
 
   // A command with no key in one chosen slot and a key in every other cycle; returns the slot's edge
@@ -1897,6 +2067,70 @@ module acl_tb;
     apb_write(REG_CTRL, 32'h0);
   endtask
 
+  // The level-3 and level-4 decoders, one field at a time. Every field splits at its top bit, and a value
+  // below the split takes level-3 node 11, which holds zero boundaries, and level-4 node 47, which holds the
+  // boundaries 1, 2 and 3. The field under test takes the values 0 to 3 and so reaches each child of node 47,
+  // and the other fields are 0 and take child 0. In the field under test only word (3, 1) is enabled, over one
+  // rule that differs by child, and every other word holds all ones. Each flip of a compared data bit then
+  // changes some key's result: a level-3 boundary bit sends the key of value 0 to the empty node 46, a
+  // level-4 boundary bit moves a key to another child, and a summary bit gates word (3, 1) off or lets a lower
+  // word win. Every codeword position of both words is flipped in turn.
+  task automatic search_decoder_sweep();
+    logic [159:0] code;
+    for (int f = 0; f < 4; f++) begin
+      model.clear_wanted();
+      model.keys.delete();
+      for (int g = 0; g < 4; g++) begin
+        model.wanted_boundary[g][0] = 32'd1 << (field_width(g) - 1);
+        model.wanted_level4[g][47][95:0] = {32'd3, 32'd2, 32'd1};
+        if (g == f) begin
+          model.wanted_level4[g][47][127:96] = {4{8'h80}};
+        end else begin
+          model.wanted_level4[g][47][103:96] = 8'hFF;
+        end
+        for (int s = 0; s < 4; s++) begin
+          for (int w = 0; w < 2; w++) begin
+            for (int c = 0; c < 4; c++) begin
+              if (g != f) begin
+                model.wanted_bitmap[s][g][w][188 + c] = (c == 0) ? '1 : '0;
+              end else if (s == 3 && w == 1) begin
+                model.wanted_bitmap[s][g][w][188 + c] = 120'd1 << (30 * c + 7);
+              end else begin
+                model.wanted_bitmap[s][g][w][188 + c] = '1;
+              end
+            end
+          end
+        end
+      end
+      for (int c = 0; c < 4; c++) begin
+        model.keys.push_back(with_field(104'd0, f, 32'(c)));
+      end
+      sync_table();
+      for (int c = 0; c < 4; c++) begin
+        expect_model(model.keys[c], hit_at(840 + 30 * c + 7), "one rule a child of level-4 node 47");
+      end
+      traffic = TRAFFIC_RANDOM;
+      traffic_percent = 25;
+      // the key of value 0 also sees a boundary bit flipped at level 3 of any other field, so the level-3
+      // words of all fields are swept together under the first field's table
+      if (f == 0) begin
+        for (int k = 0; k < code_bits(KIND_LEVEL3, 0); k++) begin
+          for (int g = 0; g < 4; g++) begin
+            sweep_write(KIND_LEVEL3, g, 0, 0, 11, 160'd1 << k);
+          end
+        end
+      end
+      // a level-4 flip stands for one write only, and some flips show in one key alone
+      traffic_percent = 90;
+      code = model.stored_code(KIND_LEVEL4, f, 0, 0, 47);
+      for (int k = 0; k < code_bits(KIND_LEVEL4, f); k++) begin
+        sweep_write(KIND_LEVEL4, f, 0, 0, 47, code ^ (160'd1 << k));
+      end
+      sweep_finish();
+      drain();
+    end
+  endtask
+
   // Single and double errors in bitmap, level-3 and level-4 words; then the scrubber's count and log
   task automatic test_memory_errors();
     logic [103:0] key;
@@ -1913,6 +2147,7 @@ module acl_tb;
     logic [15:0] ue;
     logic [15:0] ce;
     logic [31:0] location;
+    search_decoder_sweep();
     model.design_random_table(8, 2, 2, 16, 1'b0, 0);
     sync_table();
     traffic = TRAFFIC_31;
@@ -2970,8 +3205,11 @@ module acl_tb;
     scan_in = '0;
     apb_idle_at = -1.0;
     watchdog_limit = 100000.0;
-    // the decoder sweep writes every codeword position of all 32 bitmap words
+    // the decoder sweeps write every codeword position of all 32 bitmap words and of the search words
     if (test_name == "priority") begin
+      watchdog_limit = 600000.0;
+    end
+    if (test_name == "memory_errors") begin
       watchdog_limit = 300000.0;
     end
     $display("run %s, seed %0d, clk period %0.4f ns, pclk phase %0.3f ns", test_name, seed, period_ns, pclk_phase);
