@@ -78,9 +78,22 @@ if {$before < $eco_hold_margin_ps} {
   }
   set count_before [llength [$block getInsts]]
 
+  # Only the new buffers move: every other cell is locked while they are legalized, so that no
+  # flop moves and no clock net is routed again (a first version moved flops beside three
+  # buffers and left six clock pins of the slice at 113 ps, run 053).
   global_route -start_incremental
   repair_timing -hold -hold_margin $eco_hold_margin_ps
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   # A net whose pins changed or whose cells moved loses its wires and is routed again.
@@ -112,8 +125,40 @@ if {$before < $eco_hold_margin_ps} {
   puts "eco_hold: $mode added $added cells and routes [llength $touched] nets again"
   global_route -end_incremental
 
+  # A violation that the router leaves loses the wires of its nets, which are routed once more.
   set_thread_count $detailed_route_threads($level)
+  file delete -force $out/reports/${stage}_drc.rpt
   detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+  set violations ""
+  if {[file exists $out/reports/${stage}_drc.rpt]} {
+    set handle [open $out/reports/${stage}_drc.rpt]
+    set violations [read $handle]
+    close $handle
+  }
+  set left [regexp -all -line {^\s*violation type:} $violations]
+  if {$left} {
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+    puts "eco_hold: $left violations left, [llength $nets] of their nets routed again"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+    set left 0
+    if {[file exists $out/reports/${stage}_drc.rpt]} {
+      set handle [open $out/reports/${stage}_drc.rpt]
+      set left [regexp -all -line {^\s*violation type:} [read $handle]]
+      close $handle
+    }
+  }
+  puts "eco_hold: $mode leaves $left routing violations"
   set_thread_count $::env(THREADS)
 }
 write_db $out/$::env(OUTPUT).odb
