@@ -32,3 +32,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 047,2026-12-24,b0e71c1,acl_top,route_global,-63.4,-1068.0,-,0,-,7072.9,"no overflow; reset to result flops across the strip -63.4 after repair; detailed route 22446 violations after pass 1, 4145 after pass 2, 3382 after pass 3, 112 after pass 4, stopped in pass 5 at 82"
 048,2026-12-25,a58edaa,acl_top,final,0.0,0.0,-17.2,0,0,6719.1,"routed with no router violation; setup +5.3 after ECO; hold -7.8 FF func, -17.2 SS shift; IR 4.21/3.23%; slew 1.85 ns on test_mode; 43594 cells, SLVT 3.3%; shift hold buffers 448; 7973 deck markers inside the slices' bitmap macros (tool)"
 051,2026-12-25,0145d04,acl_slice,final,0.0,0.0,14.8,0,0,2492.7,"150 ps input edge; SIGNOFF FAIL: sdc (no driving cell on the inputs) and electrical (one scan input 321.7 ps); 17200 cells"
+053,2026-12-25,6da2564,acl_slice,final,0.0,0.0,10.5,0,1,2499.1,"inputs driven by BUFx2 and 19 fF; hold ECO to 10 ps: SIGNOFF FAIL on 6 clock pins at 113 ps and 1 M2 spacing violation, both from the ECO stage; 17222 cells"
