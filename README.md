@@ -7,68 +7,68 @@ four copies of a hardened slice (`acl_slice`), with 40 SRAM macros, SEC-DED prot
 background scrubber on every table, March C- memory BIST, and full scan. Rule tables are loaded over
 APB3.
 
-![Placed top level](runs/acl_top-place.png)
+![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the placed top of run 048: the search region with its eight search macros at
-the west, the four slices (green) in two mirrored pairs on the spine, and the result flops at the
-east edge. runs/acl_top-final.png and runs/acl_slice-final.png show the routed layouts.
+The picture shows the routed top of run 048 in outline: the eight search macros (field and
+level) in the search region at the west, the four slices in two mirrored pairs on the spine,
+and the result region at the east edge, with the standard-cell density shaded.
+runs/acl_top-final.png and runs/acl_slice-final.png show the routed wiring, and
+runs/acl_slice-outline.png the slice.
 
 ## Status
 
-The design is **not signed off**. The slice (`acl_slice`) is signed off: its whole `signoff`
-run reads SIGNOFF PASS (run 045, commit 112a9ef). The top (`acl_top`) is routed with no router
-violation and has its GDS, views and a whole `signoff` run (run 048, scripts of commit a58edaa
-with the final stage of commit 37c8d96). That run reads SIGNOFF OPEN: 25 checks pass, and
-`ir`, `drc`, `slack` and `electrical` fail with their rows in `signoff/pending`, where every
-other miss stands too. runs/signoff.csv holds both levels' recorded runs.
-The bench figures come from commit a2fc96b, the slice's layout figures from run 045, and the
-top's from run 048.
+The design is **not signed off**, and neither level is at present.
+
+* `acl_slice`: its last whole `signoff` run (run 053, commit 6da2564) passes every check but
+  `clocks` (six clock pins at 113.5 ps against 60 ps at TT) and `routing` (one M2 spacing
+  violation). Both came from the new hold ECO stage, which moved flops beside its three
+  buffers and routed their clock nets again; the stage now locks every other cell (commit
+  07635ed), which no run of the slice has built yet. The slice passed sign-off whole at run
+  045, before its inputs were given the 150 ps edge that the top now holds them to.
+* `acl_top`: its last whole `signoff` run is run 048 (SIGNOFF OPEN: `ir`, `drc`, `slack` and
+  `electrical`). Run 054 builds the top with the grid sized from its current budget, the hold
+  ECO stage in each mode, a buffer at every port and the slices' 150 ps input limit, against
+  the slice of run 053.
+
+Every miss stands in `signoff/pending` with its figure, and runs/signoff.csv holds both levels'
+recorded runs. Flat timing across both levels was last run on runs 045 and 048 and failed.
 
 RTL freeze is declared at commit d454d21, the last change of `rtl/`. The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
-core, and the die at 766.368 x 192.240 um (147,327 um2). A later RTL change needs a reason from
-a report, a review or a failing test.
+core, and the die at 766.368 x 192.240 um (147,327 um2). Both are goals in the locked limits.
 
-Closed: function and bench (coverage 100% of lines and branches at the slice, mutants 28 of 30 and
-19 of 20), the three locked bench goals, the floorplan and scan targets on both routed levels,
-every check of the slice, and at the top setup (+5.3 ps at SS after the ECO stage), routing,
-LVS, equivalence, crossings and the gate-level bench. The scan shift simulation passes on both
-routed netlists.
+## Size
 
-Open at the top (run 048). The hold, slew and flat-timing items have fixes in the flow and the
-SDC (commits 4310672 and 6c116ac) that no run has built through routing yet:
+The plan estimated about 24,000 cells a slice and 17,000 for the top's own logic. Measured on
+the routed levels, a slice holds about 17,400 placed cells and the top's own logic about
+43,600, 113,100 in all at two words a slice, and these are the planned sizes from RTL freeze on.
+The top holds more than its estimate because its search region carries the eight in-line
+decoders of the search macros (104 and 137 bit words) and 180 boundary registers with their
+comparators, its spine carries every pipeline stage of the lookup, tag and maintenance buses
+across 570 um, and its APB side holds the command, staging and result registers. Synthesis gave
+34,196 cells (run 001). The routed top of run 048 held 43,594, and the growth by class, from the
+cells' names, is 5,572 repeaters and timing-repair buffers, 3,418 hold buffers, 682 clock-tree
+buffers and 151 input port buffers, less the buffers that repair removed. The design was
+neither padded nor cut to reach a size.
 
-* hold: -7.8 ps at FF in func and -17.2 ps at SS in shift, since repair held 10 ps of margin at
-  global-route parasitics;
-* slew: 1.85 ns on the net of `test_mode`, which is constant in every mode so that repair passed
-  over it, 0.53 ns on the slices' scan inputs, and 50 outputs driven straight from logic;
-* static IR drop: 4.21% VDD and 3.23% VSS against the top's 1.5% share; the grid between the
-  bumps and the slices needs more metal, not yet tried;
-* DRC: 7,973 M4 markers, all inside the slices' bitmap macros, where the deck has neither layout
-  nor pins for the nested SRAMs. This is listed as a fault of the command (`tool:`), and the
-  slice's own sign-off DRC, which has the pins, stands in for that part of the layout;
-* flat timing across both levels: setup -152.5 ps at SS on the maintenance bus into the east
-  slice pair, where the slice pin sees a 931 ps edge that the slice's timing view neither
-  limits nor models, and hold -21.5 ps at SS on the return path from the slices; the top's SDC
-  now limits the slew on every pin, slice pins included;
-* the top's own logic at 43,594 cells against its estimate of 17,000 (runs 001, 004 and 048).
+## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
 | Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
 | Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.3 ps (both routed, in `signoff`) | runs 045, 048 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.4 ps at FF; top -7.8 ps at FF in func and mbist, -17.2 ps at SS in shift (both routed) | runs 045, 048 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 045 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +7.4 ps, top +5.3 ps (both routed, in `signoff`) | runs 053, 048 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +10.5 ps at FF; top -7.8 ps at FF in func and mbist, -17.2 ps at SS in shift (both routed) | runs 053, 048 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | slice budgets pass in `signoff`; top in the SDC | run 053 |
 | Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
-| SLVT share | at most 32% of cells | slice 0.5%, top 3.3% (both routed) | runs 045, 048 |
+| SLVT share | at most 32% of cells | slice 1.1%, top 3.3% (both routed) | runs 053, 048 |
 | Starting utilization of a slice | 54% | 53.9% | run 045 |
 | Channels between slices | at most 12 um | 10.8 um spine and gap | run 048 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.31% VSS; top 4.21% VDD, 3.23% VSS | runs 045, 048 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.26% VSS; top 4.21% VDD, 3.23% VSS; a grid sized from the current budget read 1.12% and 1.16% in a trial on the layout of run 048 (estimate) | runs 053, 048, 052 |
 | Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579 (both routed); shift simulation passes on both routed netlists | runs 045, 048 |
 | Flat timing across both levels in func, shift, mbist | no violation | setup -152.5 ps at SS in func and mbist, hold -21.5 ps (func) and -25.9 ps (shift) at SS | runs 045, 048 |
-| Cells | about 113,000 placed | 113,102: 4 x 17,377 in the slices and 43,594 in the top (routed) | runs 045, 048 |
+| Cells | about 113,000 placed | 112,482: 4 x 17,222 in the slices and 43,594 in the top (routed) | runs 053, 048 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
@@ -84,12 +84,15 @@ module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 This runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on
 both levels (the slice is tested where it stands, by the top's bench), the four-state reset
 simulation and its failing case, synthesis, floorplan and placement of the slice with the floorplan
-and scan target check and its failing case, the scan shift simulation and its failing cases, and
-`signoff run --early` on both levels. `.ci/run` installs pytest and calls it.
+and scan target check and its failing case, the scan simulation (shift through every chain and one
+capture pattern) and its failing cases, `signoff run --early` on both levels, and the check of the
+spine pin order table against its generator with its failing case. `.ci/run` installs pytest and
+calls it.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on each, and then the project's
-own checks: flat timing across both levels, the four-state simulation, the scan shift simulation of
+own checks: flat timing across both levels, the four-state simulation, the scan simulation of
 the routed netlists and the floorplan, scan and SLVT targets on the final databases. It takes hours.
+`make views` builds each level's hand-off views, which *Tannate-ACL integration notes* lists.
 
 ## Layout of the repository
 
