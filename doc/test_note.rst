@@ -350,7 +350,8 @@ back within 4 ``pclk`` cycles, which is 48 cycles of 0.8888 ns rounded down to w
 
 Mutants were run with ``signoff run signoff/acl_slice.toml --only bench,mutants`` and the same
 for ``acl_top`` (signoff 1.6d), on the RTL of commit d454d21, before and after the sweeps, the
-two stuck bits in every macro of ``bist`` and the spacing check were added.
+two stuck bits in every macro of ``bist`` and the spacing check were added. The slice was run
+again once its own bench (see below) was added, and its rows give that run under After.
 
 .. list-table:: Mutants caught
    :header-rows: 1
@@ -368,8 +369,8 @@ two stuck bits in every macro of ``bist`` and the spacing check were added.
    * - ``acl_slice``
      - control logic
      - 19 of 20
-     - 19 of 20
-     - 106
+     - 20 of 20
+     -
    * - ``acl_top``
      - all modules
      - 28 of 30
@@ -399,10 +400,31 @@ the slice boundary defines, the slice behaves as without the mutant.
 Mutant 106 of the slice removes the collision flag of a lookup that arrives together with a
 slot operation. *Tannate-ACL interface*, section "Slice boundary", gives that case its result
 (``rs_valid`` with ``rs_error`` and no hit), and also says that the top never sends the two
-together. No input of ``acl_top`` reaches it, and only a bench of ``acl_slice`` on its own
-could catch it. The sign-off configuration of the slice has no such bench.
+together, so no input of ``acl_top`` reaches it. A bench of ``acl_slice`` on its own,
+``tests/slice/acl_slice_collision_tb.sv``, now catches it. The slice's sign-off configuration
+lists it as an extra bench, which counts for mutants and coverage but not at a release. The
+top's bench alone still catches 29 of 30 and 19 of 20 at the slice.
 
-The twelve runs now simulate 787 us together, against 542 us before. ``priority`` takes
+The slice bench has one run, ``test=collision``. It loads bitmap words through the maintenance
+pins and first checks plain lookups (both words, each word alone, no word, a double error in a
+word that is read), and a ``READ`` with its ``UNLOAD`` beats. A lookup that comes with an
+operation that needs no slot, or with one for another slice, must give its usual result. Then
+each of the eight slot operations meets a lookup that would otherwise hit. That lookup must
+return ``rs_valid`` with ``rs_error`` and no hit, and the operation must still take effect,
+which a later lookup, status beat or data beat shows. Every result and returned beat is judged
+at the fifth edge after its input, and ``rs_valid`` and ``mt_rvalid`` must stay low at every
+other edge. Expected values come from the interface specification and the SEC-DED encoder of
+the top's bench package. The bench does not use ``mbist_mode`` or scan, and resets the slice
+only at the start.
+
+With mutant 106 written by hand into a copy of the slice RTL, the run fails at each of the eight
+colliding lookups with ``rs_error`` low, and the mutants check reports the same eight failures.
+
+The top's twelve runs now simulate 787 us together, against 542 us before. ``priority`` takes
 291 us instead of 164 us and ``memory_errors`` 139 us instead of 27 us. In the sign-off runs
 above the twelve runs took 14.9 s together at the top and 17.0 s at the slice, against 13.0 s
 and 9.3 s before. The machine was shared with other jobs, so these times vary by run.
+
+The slice bench simulates 310 ``clk`` edges and runs in a few milliseconds. With ``-j 4`` the
+slice's mutants check took 514 s with it and 486 s without it, and its bench check, which runs
+only the top's bench, 323 s and 266 s, on the same shared machine.

@@ -63,6 +63,13 @@ model = ["rtl/models/fakeram_256x128.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The top never sends a lookup together with a slot operation, so a bench of the slice alone
+# drives that case at the slice pins.
+[[extra_bench]]
+top = "acl_slice_collision_tb"
+files = ["tb/acl_tb_pkg.sv", "tests/slice/acl_slice_collision_tb.sv"]
+plusargs = ["+test=collision"]
+
 # a pin that the slice keeps for its interface
 [[allow]]
 what = "unread_input"
