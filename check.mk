@@ -10,7 +10,7 @@ check: check-model check-function check-four-state check-four-state-fails ci-pla
 check-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model
 
-# lock, design, bench, mutants and coverage; the slice is tested where it stands, by the top's bench
+# lock, design, bench, mutants and coverage; the slice is tested where it stands, by the top's bench, and by its own collision bench
 check-function: check-slice-function check-top-function
 
 check-slice-function:

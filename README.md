@@ -82,7 +82,7 @@ module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
     make check
 
 This runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on
-both levels (the slice is tested where it stands, by the top's bench), the four-state reset
+both levels (the slice is tested where it stands, by the top's bench, and by a bench of its own in mutants and coverage), the four-state reset
 simulation and its failing case, synthesis, floorplan and placement of the slice with the floorplan
 and scan target check and its failing case, the scan simulation (shift through every chain and one
 capture pattern) and its failing cases, `signoff run --early` on both levels, and the check of the
