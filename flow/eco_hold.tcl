@@ -139,7 +139,10 @@ if {$before < $eco_hold_margin_ps} {
   if {$left} {
     set nets {}
     foreach {match name} [regexp -all -inline {net:(\S+)} $violations] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net ne "NULL" && $net ni $nets} {
         lappend nets $net
       }
