@@ -83,7 +83,10 @@ covers each case, or says that it has not run yet.
        falls short.
      - hold at FF in the top's flat timing (run 048): -8.6 ps, on the return path from the slices rather than at
        a macro input; the top's search macros take no advance and rely on hold repair, since 40 ps of advance cost
-       171 ps of setup on their write data (run 042). Still open with the flat hold misses
+       171 ps of setup on their write data (run 042). The hold ECO stage now repairs each mode on extracted
+       parasitics with the slices' arcs derated for the 17 ps that flat timing found on that path, and took shift
+       on the routed top of run 048 from -17.7 to +5.1 ps (run 052). Open until flat timing runs on a top built
+       with it
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.
@@ -97,7 +100,9 @@ covers each case, or says that it has not run yet.
      - minor
      - Each bump is fed as points spread under its 16 um pad, and the README states the assumption.
      - the top's IR check with three feed points under each pad (run 048): 4.21% VDD and 3.23% VSS against the
-       1.5% share, so the grid itself is still short; open
+       1.5% share, so the grid itself was short. The grid is now sized from the current budget in *Tannate-ACL
+       specification*, section Power grid, and read 1.12% VDD and 1.16% VSS in a trial on the layout of run 048
+       (run 052, an estimate); open until sign-off reads it on a top built with it
    * - S1
      - Two bits flip in one boundary register. Its overall parity still checks, and a parity-only check passes it,
        and keys compared against the wrong boundary leave with ``res_error`` low.
@@ -113,7 +118,8 @@ covers each case, or says that it has not run yet.
      - Not built as stated. Sign-off counts port budgets from the mean clock arrival at the registers and holds
        the port registers close to that mean, so the result flops are balanced to the mean
        with the rest of the tree (run 046). On the routed top the result ports meet their 355 ps budget in
-       ``signoff`` (run 048)
+       ``signoff`` (run 048). The port budgets and their slacks are tabled in *Tannate-ACL slice budgets*, from
+       run 048; no later top has reached sign-off
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.
