@@ -20,11 +20,11 @@ runs/acl_slice-outline.png the slice.
 The design is **not signed off**, and neither level is at present.
 
 * `acl_slice`: its last whole `signoff` run (run 053, commit 6da2564) passes every check but
-  `clocks` (six clock pins at 113.5 ps against 60 ps at TT) and `routing` (one M2 spacing
-  violation). Both came from the new hold ECO stage, which moved flops beside its three
-  buffers and routed their clock nets again; the stage now locks every other cell (commit
-  07635ed), which no run of the slice has built yet. The slice passed sign-off whole at run
-  045, before its inputs were given the 150 ps edge that the top now holds them to.
+  `clocks` (six clock pins at 113.5 ps against 60 ps at TT, where the tree left six flops 37 um
+  from their leaf buffer) and `routing` (one M2 spacing violation that the new hold ECO stage
+  left at a macro pin; the slice now takes its hold buffers at global route, commit 9b986ae,
+  not yet built). The slice passed sign-off whole at run 045, before its inputs were given the
+  150 ps edge that the top now holds them to.
 * `acl_top`: its last whole `signoff` run is run 048 (SIGNOFF OPEN: `ir`, `drc`, `slack` and
   `electrical`). Run 054 builds the top with the grid sized from its current budget, the hold
   ECO stage in each mode, a buffer at every port and the slices' 150 ps input limit, against
