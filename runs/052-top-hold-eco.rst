@@ -53,9 +53,10 @@ The stage ends 5 ps short of its 10 ps target, since the repair sees the new net
 parasitics. The figures of this trial are the stage's own, with the derated slices; sign-off did
 not run on its database, and func and mbist were not tried here.
 
-Its first version let the legalizer move the flops beside new buffers, and on the slice of run
-053 it routed their clock nets again and left six clock pins at 113 ps. The version above keeps
-every other cell in place. On that slice the router also left one M2 spacing violation between
-a hold buffer's net and a bitmap macro pin after 64 passes, and the stage's retry, which routes
-the nets of such a violation once more, did not find the net by the reported name until commit
-7de7f2b.
+Its first version let the legalizer move the cells beside new buffers, so that their nets, clock
+nets among them, were routed again. The version above keeps every other cell in place. The six
+slow clock pins of the slice of run 053 were first put down to that, wrongly: they were slow
+before the ECO stage ran (see the record of run 053). On that slice the router left one M2
+spacing marker between a hold buffer's net and a bitmap macro pin after 64 passes, and the
+stage's retry, which routes the nets of such a marker once more, did not find the net by the
+reported name until commit 7de7f2b.
