@@ -33,3 +33,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 048,2026-12-25,a58edaa,acl_top,final,0.0,0.0,-17.2,0,0,6719.1,"routed with no router violation; setup +5.3 after ECO; hold -7.8 FF func, -17.2 SS shift; IR 4.21/3.23%; slew 1.85 ns on test_mode; 43594 cells, SLVT 3.3%; shift hold buffers 448; 7973 deck markers inside the slices' bitmap macros (tool)"
 051,2026-12-25,0145d04,acl_slice,final,0.0,0.0,14.8,0,0,2492.7,"150 ps input edge; SIGNOFF FAIL: sdc (no driving cell on the inputs) and electrical (one scan input 321.7 ps); 17200 cells"
 053,2026-12-25,6da2564,acl_slice,final,0.0,0.0,10.5,0,1,2499.1,"inputs driven by BUFx2 and 19 fF; hold ECO to 10 ps: SIGNOFF FAIL on 6 clock pins at 113 ps and 1 M2 spacing violation, both from the ECO stage; 17222 cells"
+054,2026-12-25,ab8f762,acl_top,cts,-8.4,-,7.9,-,-,-,"new grid, 150 ps slice inputs, port buffers: spread 110.6/54.1 ps SS/FF as built; hold buffers 2342 func, 5430 shift, 1 mbist; 48497 cells"
+054,2026-12-25,ab8f762,acl_top,route_global,-77.4,-2773.7,-,0,-,7092.2,"no overflow; setup repair stopped at its move limit at -16.3"

@@ -1,0 +1,52 @@
+054: top with the new grid, the slices' 150 ps input limit and the hold ECO stage
+==================================================================================
+
+The top was built from scan insertion with the scripts of commit ab8f762 (the hold ECO stage of
+commit 07635ed and later, read when the stage runs) against the slice of run 053. It carries
+every fix since run 048: the grid sized from its current budget (run 052), a buffer at every
+port and the mode pins' nets repaired with their constants lifted (commit 4310672), the
+library's slew limit in the top SDC (commit 6c116ac), the slices' views limiting each input to
+150 ps (runs 051 and 053), repair to 20% inside the slew limit, hold margins of 20 ps at global
+route and 25 ps in the shift pass after the tree, and the hold ECO stage.
+
+The run had not finished when this record was written; what follows is what it had reached.
+
+Placement and tree
+------------------
+
+Placement ended at +8.2 ps with 38,842 cells. The tree and its three repair passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 048
+     - Run 054
+   * - Register spread SS / FF, tree as built
+     - 92.3 / 50.6 ps
+     - 110.6 / 54.1 ps
+   * - Worst clock-pin slew at TT
+     - 25.1 ps
+     - 24.6 ps
+   * - Setup at SS after the func pass
+     - +10.2 ps (after mbist)
+     - -8.4 ps (func), +10.2 ps after mbist
+   * - Hold buffers: func / shift / mbist pass
+     - 448 in shift
+     - 2,342 / 5,430 / 1
+   * - Cells after the tree and repair
+     - 43,013
+     - 48,497
+
+The func pass took setup from -36.8 ps to -7.4 ps in 520 moves and then gained a few tenths
+of a picosecond in each ten, so it ran for an hour. The shift pass found 5,158 endpoints under
+its 25 ps margin, most of them scan paths between registers whose clocks differ by up to the
+spread of 131 ps, and inserted 5,430 buffers; the margin was raised from 10 ps after run 048,
+where shift missed by 17.2 ps after routing. The register spread grew by 18 ps at SS against
+run 048, which was not looked into in this session. It costs hold buffers in every mode.
+
+Global route
+------------
+
+No overflow. Setup read -77.4 ps at global-route parasitics (-109.3 ps in run 048), and setup
+repair stopped at its move limit at -16.3 ps on one search-region path.
