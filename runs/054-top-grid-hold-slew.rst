@@ -49,4 +49,6 @@ Global route
 ------------
 
 No overflow. Setup read -77.4 ps at global-route parasitics (-109.3 ps in run 048), and setup
-repair stopped at its move limit at -16.3 ps on one search-region path.
+repair stopped at its move limit at -16.3 ps on one search-region path; after the hold repair
+and legalization the stage read -9.6 ps (-30.3 ps in run 048) with 48,754 cells. The func hold
+repair at 20 ps inserted 248 buffers on 274 endpoints.

@@ -35,3 +35,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 053,2026-12-25,6da2564,acl_slice,final,0.0,0.0,10.5,0,1,2499.1,"inputs driven by BUFx2 and 19 fF; hold ECO to 10 ps: SIGNOFF FAIL on 6 clock pins at 113 ps and 1 M2 spacing violation, both from the ECO stage; 17222 cells"
 054,2026-12-25,ab8f762,acl_top,cts,-8.4,-,7.9,-,-,-,"new grid, 150 ps slice inputs, port buffers: spread 110.6/54.1 ps SS/FF as built; hold buffers 2342 func, 5430 shift, 1 mbist; 48497 cells"
 054,2026-12-25,ab8f762,acl_top,route_global,-77.4,-2773.7,-,0,-,7092.2,"no overflow; setup repair stopped at its move limit at -16.3"
+054,2026-12-25,ab8f762,acl_top,route_repaired,-9.6,-,-,0,-,-,"after setup and hold repair at global route (248 func hold buffers); 48754 cells"
