@@ -142,6 +142,44 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved_sinks registers moved from branch nets to leaf nets"
 
+# The builder can still leave a flop farther from its leaf buffer than the cluster diameter: six
+# flops of the slice sat 37 um from theirs, with a 113 ps edge at TT once routed (run 053). Each
+# such flop goes to the leaf net of the nearest leaf buffer.
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+set far_limit [expr {$clock_cluster_diameter_um * [$block getDbUnitsPerMicron]}]
+set far_sinks {}
+foreach buffer $leaf_buffers {
+  lassign [$buffer getLocation] buffer_x buffer_y
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match *DF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {hypot($x - $buffer_x, $y - $buffer_y) > $far_limit} {
+      lappend far_sinks $iterm
+    }
+  }
+}
+foreach sink $far_sinks {
+  lassign [[$sink getInst] getLocation] x y
+  set nearest [lindex [lsort -real -index 0 [lmap buffer $leaf_buffers {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    list [expr {hypot($buffer_x - $x, $buffer_y - $y)}] $buffer
+  }]] 0 1]
+  set net [[$nearest findITerm Y] getNet]
+  if {$net ne [$sink getNet]} {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+puts "cts: [llength $far_sinks] registers farther than $clock_cluster_diameter_um um from their leaf buffer"
+
 # A buffer right at the clock pin carries the whole tree, so that the port, driven as from a
 # small buffer outside, sees one short wire. Without it the routed port net to the tree's
 # first buffers took 79 ps at SS with a 166 ps edge.
