@@ -21,7 +21,7 @@ The design is **not signed off**, and neither level is at present.
 
 * `acl_slice`: its last whole `signoff` run (run 053, commit 6da2564) passes every check but
   `clocks` (six clock pins at 113.5 ps against 60 ps at TT, where the tree left six flops 37 um
-  from their leaf buffer) and `routing` (one M2 spacing violation that the new hold ECO stage
+  from their leaf buffer; the tree stage now moves such flops, commit 309a87b, not yet built) and `routing` (one M2 spacing violation that the new hold ECO stage
   left at a macro pin; the slice now takes its hold buffers at global route, commit 9b986ae,
   not yet built). The slice passed sign-off whole at run 045, before its inputs were given the
   150 ps edge that the top now holds them to.
