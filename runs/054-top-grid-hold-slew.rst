@@ -52,3 +52,22 @@ No overflow. Setup read -77.4 ps at global-route parasitics (-109.3 ps in run 04
 repair stopped at its move limit at -16.3 ps on one search-region path; after the hold repair
 and legalization the stage read -9.6 ps (-30.3 ps in run 048) with 48,754 cells. The func hold
 repair at 20 ps inserted 248 buffers on 274 endpoints.
+
+Detailed routing
+----------------
+
+Detailed routing took 52 minutes on twelve threads (peak 33.6 GB) and ended with no violation::
+
+   pass         1      2      3    ...   last
+   violations 21004  3717   2999   ...   11, 0
+   route: 0 violations after detailed routing
+
+Run 048's passes read 21,304, 3,712 and 3,087 before it closed, so the denser grid over the
+slices and the 7,773 extra hold buffers in the search region cost the router nothing that
+shows. Setup read -9.6 ps and hold +11.8 ps at FF at global-route parasitics after routing.
+
+On extracted parasitics, as the ECO stage read them before its swaps, setup was -31.2 ps at SS
+(TNS -164.9 ps; the worst path runs from ``u_control.command[0]`` to ``op_kind[0]``) and func
+hold -7.3 ps at FF and +22.9 ps at SS. Those are what the ECO stages start from; the session
+ended while the setup ECO ran, so no hold ECO, GDS or sign-off of this run exists.
+

@@ -28,8 +28,9 @@ The design is **not signed off**, and neither level is at present.
 * `acl_top`: its last whole `signoff` run is run 048 (SIGNOFF OPEN: `ir`, `drc`, `slack` and
   `electrical`). Run 054 builds the top with the grid sized from its current budget, the hold
   ECO stage in each mode, a buffer at every port and the slices' 150 ps input limit, against
-  the slice of run 053. It reached global routing without overflow and with setup at -9.6 ps
-  after repair, and was in detailed routing when this status was written; its tree spread
+  the slice of run 053. It routed with no violation (setup -9.6 ps at global-route
+  parasitics; -31.2 ps and func hold -7.3 ps at FF on extracted parasitics before its ECO
+  stages), and the session ended while its setup ECO ran; its tree spread
   grew to 110.6 ps at SS, which cost 7,773 hold buffers after the tree. The new grid read
   1.12% VDD and 1.16% VSS in a trial on the layout of run 048 (an estimate, run 052), and the
   hold ECO stage took shift on the routed top of run 048 from -17.7 to +5.1 ps (run 052).
