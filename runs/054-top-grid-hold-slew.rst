@@ -68,6 +68,6 @@ shows. Setup read -9.6 ps and hold +11.8 ps at FF at global-route parasitics aft
 
 On extracted parasitics, as the ECO stage read them before its swaps, setup was -31.2 ps at SS
 (TNS -164.9 ps; the worst path runs from ``u_control.command[0]`` to ``op_kind[0]``) and func
-hold -7.3 ps at FF and +22.9 ps at SS. Those are what the ECO stages start from; the session
-ended while the setup ECO ran, so no hold ECO, GDS or sign-off of this run exists.
+hold -7.3 ps at FF and +22.9 ps at SS. Those are what the ECO stages start from. The run was
+stopped during the setup ECO stage, so no hold ECO, GDS or sign-off of this run exists.
 

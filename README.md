@@ -21,8 +21,8 @@ The design is **not signed off**, and neither level is at present.
 
 * `acl_slice`: its last whole `signoff` run (run 053, commit 6da2564) passes every check but
   `clocks` (six clock pins at 113.5 ps against 60 ps at TT, where the tree left six flops 37 um
-  from their leaf buffer; the tree stage now moves such flops, commit 309a87b, not yet built) and `routing` (one M2 spacing violation that the new hold ECO stage
-  left at a macro pin; the slice now takes its hold buffers at global route, commit 9b986ae,
+  from their leaf buffer; the tree stage now moves such flops, commit 309a87b, not yet built)
+  and `routing` (one M2 spacing violation that the new hold ECO stage left at a macro pin; the slice now takes its hold buffers at global route, commit 9b986ae,
   not yet built). The slice passed sign-off whole at run 045, before its inputs were given the
   150 ps edge that the top now holds them to.
 * `acl_top`: its last whole `signoff` run is run 048 (SIGNOFF OPEN: `ir`, `drc`, `slack` and
@@ -30,8 +30,8 @@ The design is **not signed off**, and neither level is at present.
   ECO stage in each mode, a buffer at every port and the slices' 150 ps input limit, against
   the slice of run 053. It routed with no violation (setup -9.6 ps at global-route
   parasitics; -31.2 ps and func hold -7.3 ps at FF on extracted parasitics before its ECO
-  stages), and the session ended while its setup ECO ran; its tree spread
-  grew to 110.6 ps at SS, which cost 7,773 hold buffers after the tree. The new grid read
+  stages), and it was stopped during its setup ECO stage; its tree spread grew to 110.6 ps
+  at SS, which cost 7,773 hold buffers after the tree. The new grid read
   1.12% VDD and 1.16% VSS in a trial on the layout of run 048 (an estimate, run 052), and the
   hold ECO stage took shift on the routed top of run 048 from -17.7 to +5.1 ps (run 052).
 
