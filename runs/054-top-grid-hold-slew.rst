@@ -43,7 +43,7 @@ of a picosecond in each ten, so it ran for an hour. The shift pass found 5,158 e
 its 25 ps margin, most of them scan paths between registers whose clocks differ by up to the
 spread of 131 ps, and inserted 5,430 buffers; the margin was raised from 10 ps after run 048,
 where shift missed by 17.2 ps after routing. The register spread grew by 18 ps at SS against
-run 048, which was not looked into in this session. It costs hold buffers in every mode.
+run 048, which has not been looked into. It costs hold buffers in every mode.
 
 Global route
 ------------
