@@ -2,19 +2,11 @@
 # and our own checks on the routed design. Every step runs, and the target fails at the end if
 # any step failed. The top Makefile includes this file.
 
-RELEASE_STEPS := release-slice release-top check-flat-timing check-flat-timing-fails check-four-state \
-  check-four-state-fails \
-  release-scan check-scan-fails release-targets check-floorplan-fails
-
 .PHONY: signoff release-slice release-top release-scan release-targets
 
+# the steps and their order are in flow/release.sh
 signoff:
-	@status=0; \
-	for step in $(RELEASE_STEPS); do \
-	  echo "release: $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "release: $$step failed"; status=1; }; \
-	done; \
-	exit $$status
+	MAKE="$(MAKE)" BUILD=$(BUILD) flow/release.sh
 
 # The top's run reads the slice's from build/signoff/acl_slice, for the check levels.
 release-slice:

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Release run: every level from the checkout to GDS and views, the sign-off command on each level,
+# and the project's checks on the routed design. Steps that do not depend on each other run side
+# by side; each writes its own log under BUILD/release/, and the run fails at the end if any step
+# failed. Called by 'make signoff' with MAKE and BUILD set.
+#   slice views ─┬─ slice sign-off ───────────────────────────────┐
+#                └─ top views ─┬─ top sign-off ─ flat timing (after the slice's sign-off)
+#                              ├─ scan simulation of the routed netlists
+#                              └─ floorplan, scan and SLVT targets
+#   four-state simulation (RTL) runs beside all of them.
+set -u
+: "${MAKE:?}" "${BUILD:?}"
+logs=$BUILD/release
+mkdir -p "$logs"
+rm -f "$logs"/*.log "$logs"/*.status
+
+# step NAME COMMAND...: run one step, log it, record its status; later steps still run
+step() {
+  local name=$1; shift
+  echo "release: $name started $(date -u +%H:%M:%S)"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo 0 >"$logs/$name.status"; echo "release: $name passed $(date -u +%H:%M:%S)"
+  else
+    echo 1 >"$logs/$name.status"; echo "release: $name FAILED $(date -u +%H:%M:%S) (log $logs/$name.log)"
+    tail -15 "$logs/$name.log" | sed "s/^/  $name: /"
+  fi
+}
+ok() { [ "$(cat "$logs/$1.status" 2>/dev/null)" = 0 ]; }
+mk() { $MAKE --no-print-directory "$@"; }
+
+( step check-four-state mk check-four-state; step check-four-state-fails mk check-four-state-fails ) &
+four=$!
+
+step slice-views mk slice-views
+( step slice-signoff signoff run signoff/acl_slice.toml ) &
+slice_so=$!
+if ok slice-views; then
+  step top-views mk top-views
+else
+  echo "release: top-views not started: the slice's views failed"; echo 1 >"$logs/top-views.status"
+fi
+( step top-signoff signoff run signoff/acl_top.toml
+  while [ ! -f "$logs/slice-signoff.status" ]; do sleep 20; done
+  step check-flat-timing mk -j3 check-flat-timing
+  step check-flat-timing-fails mk check-flat-timing-fails ) &
+top_so=$!
+( step release-scan mk -j2 check-scan SCAN_STAGE=final SCAN_OUT="$BUILD/scan_final"
+  step check-scan-fails mk check-scan-fails ) &
+scan=$!
+( step release-targets mk release-targets
+  step check-floorplan-fails mk check-floorplan-fails ) &
+targets=$!
+wait "$slice_so" "$top_so" "$scan" "$targets" "$four"
+
+# every step must have passed; a step without a status never ran, and fails the run
+status=0
+echo "release: summary"
+for name in check-four-state check-four-state-fails slice-views slice-signoff top-views top-signoff \
+  check-flat-timing check-flat-timing-fails release-scan check-scan-fails release-targets \
+  check-floorplan-fails; do
+  if ok "$name"; then echo "  passed  $name"; else echo "  FAILED  $name"; status=1; fi
+done
+exit $status
