@@ -1,6 +1,7 @@
-# Stage eco_hold: hold repair on the routed database with extracted parasitics, in one mode a
-# session (MODE, with INPUT and OUTPUT naming the databases). Hold buffers go in only where the
-# mode's worst hold at SS or FF is under a trigger, and the level is then routed again.
+# Stage eco_hold: hold and slew repair on the routed database with extracted parasitics, in one
+# mode a session (MODE, with INPUT and OUTPUT naming the databases). Buffers go in only where the
+# mode's worst hold at SS or FF is under a trigger or a pin is over its slew or capacitance
+# limit, and the level is then routed again.
 source flow/open.tcl
 source flow/corners.tcl
 source flow/report.tcl
@@ -41,6 +42,14 @@ proc block_hold_margin {} {
   }
 }
 
+# Pins over their slew or capacitance limit at any corner. At FF the cells' input pins load a
+# net up to 1.6 times as much as at SS, and one 44-load net of the top's search region read
+# 331 ps at FF against 320 ps once extracted (run 058), where global-route parasitics had kept
+# it inside the route stage's margin.
+proc electrical_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
 proc worst_hold {} {
   global repair_corners
   set worst INF
@@ -60,9 +69,11 @@ report_stage ${stage}_before
 append_figures ${stage}_before TT
 set before [worst_hold]
 puts [format "eco_hold: %s worst hold %.1f ps at SS and FF before" $mode $before]
+set electrical_before [electrical_violations]
+puts "eco_hold: $mode has $electrical_before slew and capacitance violations before"
 
 set added 0
-if {$before < $eco_hold_trigger_ps} {
+if {$before < $eco_hold_trigger_ps || $electrical_before > 0} {
   # pins of every net and place of every cell, to find what the repair touched
   set pins [dict create]
   foreach net [$block getNets] {
@@ -83,6 +94,9 @@ if {$before < $eco_hold_trigger_ps} {
   # Only the new buffers move: every other cell is locked while they are legalized, so that no
   # flop moves away from its clock buffer.
   global_route -start_incremental
+  if {$electrical_before > 0} {
+    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+  }
   repair_timing -hold -hold_margin $eco_hold_margin_ps
   set locked {}
   foreach inst [$block getInsts] {
@@ -176,6 +190,7 @@ if {$added} {
 }
 set after [worst_hold]
 puts [format "eco_hold: %s worst hold %.1f ps at SS and FF after, %d cells added" $mode $after $added]
+puts "eco_hold: $mode has [electrical_violations] slew and capacitance violations after"
 report_stage $stage
 set handle [open $out/reports/$stage.metrics a]
 puts $handle "hold_buffers $added"

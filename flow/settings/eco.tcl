@@ -14,9 +14,15 @@ set eco_hold_margin_ps 10
 set eco_hold_trigger_ps 4
 
 # Early derate of a hardened block's arcs in the hold repair, against 0.95 elsewhere. Flat
-# timing read the slices' clock-to-output paths about 17 ps, or 6% of their 276 ps, shorter
-# than their timing views did (run 048).
-set eco_block_early_derate 0.89
+# timing read the slices' clock-to-output paths at SS 14% shorter than their timing views did
+# (clk to mt_rdata[17] of u_slice1 at 325.9 ps flat with the 0.95 derate, 380 ps in the view),
+# and hold into the return flops missed by 4.4 ps flat where the top read +9.6 ps at 0.89
+# (run 058).
+set eco_block_early_derate 0.84
+
+# Slew and capacitance repair on extracted parasitics, where a pin is over its limit. The margin
+# covers the change of wires when the level is routed again.
+set eco_slew_margin_pct 5
 
 # Derate of a hardened block's hold checks in the hold repair. Flat timing read the hold of
 # mt_data[29] into a slice at FF 25.8 ps worse than the top did (-2.7 against +23.1 ps), where
