@@ -8,9 +8,8 @@ long wire in the top and a pin flop in the slice (T10 to T11 and T16 to T17 in *
 specification*, section "Pipeline"). This page derives the budgets that the constraints of both
 levels hold, and compares them with what the routed top gives each slice.
 
-The measured figures come from run 048, the routed top, timed with the slice views of run 045,
-except the IR drop, which comes from runs 054 and 056. They will be measured again on the next
-routed top (see `Measuring`_).
+The measured figures come from the release run 058: the routed top, timed with the views of
+the slice built in the same run (see `Measuring`_).
 
 Budgets
 -------
@@ -39,16 +38,15 @@ L um of M4 into a 1.5 fF pin then gives an edge of about 90 ps at 100 um, 115 ps
 repeater every 140 um or so, three on the 423 um to the east pair, and it leaves half of the
 library's 320 ps limit for OCV and the slower edges of smaller drivers. The
 slice constraints apply that edge to every input, so that the slice is timed and its views are
-written at it. Views written since then carry it as the ``max_transition`` of each input, so that
-the top's repair can hold the spine nets to it. The views of run 045 predate this limit, and the
-top of run 048 was built without it. Every output is loaded with 5 fF in the slice constraints. The
+written at it. The views carry it as the ``max_transition`` of each input, so that the top's
+repair holds the spine nets to it. Every output is loaded with 5 fF in the slice constraints. The
 top gives it the spine net instead, and the view's tables give the delay at that load. Each input
-presents 0.9 to 2.0 fF and ``clk`` 2.3 fF at SS (view of run 045). The view gives ``test_mode`` no
-capacitance at all, since that pin is constant where the view is written.
+presents 0.8 to 3.6 fF and ``clk`` 2.3 fF at SS. The view gives ``test_mode`` no capacitance at
+all, since that pin is constant where the view is written.
 
 The top balances each slice's ``clk`` pin against the slice's own insertion delay. The view gives
-it as a minimum and a maximum clock tree path, 209.1 and 284.3 ps at SS and 116.8 and 172.4 ps at
-FF (run 045). Their midpoint stands for the mean arrival at the slice's registers.
+it as a minimum and a maximum clock tree path, 211.6 and 280.3 ps at SS and 118.3 and 171.8 ps at
+FF. Their midpoint stands for the mean arrival at the slice's registers.
 
 .. list-table:: Budgets at the slice pins
    :header-rows: 1
@@ -103,7 +101,7 @@ FF (run 045). Their midpoint stands for the mean arrival at the slice's register
 Clock at the slice pins
 -----------------------
 
-.. list-table:: Clock at the ``clk`` pins, run 048 (ps, rising edge, early to late)
+.. list-table:: Clock at the ``clk`` pins, run 058 (ps, rising edge, early to late)
    :header-rows: 1
 
    * - Instances
@@ -112,21 +110,22 @@ Clock at the slice pins
      - FF
      - Registers after the top's, FF
    * - ``u_slice0``, ``u_slice1`` (west pair)
-     - 645.4 to 742.7
-     - -16.6
-     - 350.3 to 400.6
-     - +16.4
+     - 648.6 to 746.7
+     - -22.9
+     - 353.4 to 404.3
+     - +17.5
    * - ``u_slice2``, ``u_slice3`` (east pair)
-     - 652.3 to 748.9
-     - -10.2
-     - 373.1 to 427.1
-     - +41.0
+     - 652.4 to 748.3
+     - -20.2
+     - 372.5 to 425.7
+     - +37.7
 
-The midpoints of the four pins lie within 6.5 ps of each other at SS and 24.7 ps at FF, with an
-edge of 14.6 ps at SS. Adding the view's insertion delay gives the clock at the slice's registers,
-which the table compares with the mean arrival at the top's registers (957.4 ps at SS and
-503.7 ps at FF). The slices are clocked within 17 ps of the top at SS, and the east pair 41 ps
-after it at FF. ``mbist`` gives the same figures and ``shift`` differs by less than 1 ps.
+The midpoints of the four pins lie within 2.7 ps of each other at SS and 20.2 ps at FF, with an
+edge of 14.7 ps at SS. Adding the view's insertion delay gives the clock at the slice's registers,
+which the table compares with the mean arrival at the top's registers (966.5 ps at SS and
+506.4 ps at FF). The slices are clocked within 23 ps of the top at SS, and the east pair 38 ps
+after it at FF. ``mbist`` and ``shift`` give the same pin figures, and the top's mean moves by
+less than 1 ps.
 
 Edge, load and delay at the slice pins
 --------------------------------------
@@ -136,7 +135,7 @@ arrival at the pin after the slice's registers are clocked, latest and earliest,
 and 0 ps. That of an output is the time that the top takes after the pin, its setup and the
 uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of ``shift``.
 
-.. list-table:: Slice pins, run 048 (ps, fF)
+.. list-table:: Slice pins, run 058 (ps, fF)
    :header-rows: 1
 
    * - Group
@@ -146,55 +145,55 @@ uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of 
      - Top-side delay SS
      - Top-side delay FF
    * - ``lk_*``
-     - 881.2 (70 of 140)
-     - 860.5 (60)
-     -
-     - 606.3, earliest 96.2
-     - 407.4, earliest 30.2
-   * - ``mt_*`` inputs
-     - 950.0 (110 of 204)
-     - 909.1 (102)
-     -
-     - 623.6, earliest 80.5
-     - 447.8, earliest 29.3
+     - 92.5 (0 of 140)
+     - 89.0 (0)
+     - 
+     - 641.4, earliest 83.5
+     - 351.8, earliest 21.9
+   * - ``mt_*_in``
+     - 86.9 (0 of 204)
+     - 61.3 (0)
+     - 
+     - 667.1, earliest 78.9
+     - 375.5, earliest 16.7
    * - ``rst_n``
-     - 185.9 (2 of 4)
-     - 149.5 (0)
-     -
-     - 516.4, earliest 218.5
-     - 264.0, earliest 102.3
-   * - test pins
-     - 2,586.0 (8 of 12)
-     - 2,309.6 (8)
-     -
-     - ``scan_en`` 8,216.9, earliest 1,981.4
-     - ``scan_en`` 7,105.8, earliest 1,248.9
+     - 57.9 (0 of 4)
+     - 28.0 (0)
+     - 
+     - 632.5, earliest 170.8
+     - 322.3, earliest 61.0
+   * - ``test``
+     - 78.3 (0 of 12)
+     - 68.6 (0)
+     - 
+     - 8,460.2, earliest 2,203.9
+     - 7,182.5, earliest 1,351.2
    * - ``scan_in``
-     - 1,133.5 (32 of 32)
-     - 1,119.7 (32)
-     -
-     - 5,606.2, earliest 112.7
-     - 5,455.5, earliest 66.6
+     - 96.9 (0 of 32)
+     - 87.5 (0)
+     - 
+     - 5,689.8, earliest 158.7
+     - 5,433.6, earliest 76.3
    * - ``rs_*``
-     - 243.7 (0 of 44)
-     - 114.5 (0)
-     - 19.1 (9 of 44 over 5 fF)
-     - 414.6
-     - 256.4
-   * - ``mt_*`` outputs
-     - 292.8 (0 of 140)
-     - 137.5 (0)
-     - 23.0 (68 of 140)
-     - 533.1
-     - 416.3
+     - 232.2 (0 of 44)
+     - 108.8 (0)
+     - 18.5 (18 of 44 over 5 fF)
+     - 376.9
+     - 229.3
+   * - ``mt_*_out``
+     - 270.1 (0 of 140)
+     - 127.0 (0)
+     - 21.3 (67 of 140 over 5 fF)
+     - 557.2
+     - 428.7
    * - ``scan_out``
-     - 229.9 (0 of 32)
-     - 107.3 (0)
-     - 36.2 (30 of 32)
-     - 5,506.7
-     - 5,434.9
+     - 242.8 (0 of 32)
+     - 110.1 (0)
+     - 37.4 (30 of 32 over 5 fF)
+     - 5,504.7
+     - 5,435.6
 
-.. list-table:: Worst slack at the slice pins, run 048 (ps, setup / hold)
+.. list-table:: Worst slack at the slice pins, run 058 (ps, setup / hold)
    :header-rows: 1
 
    * - Group
@@ -203,53 +202,64 @@ uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of 
      - ``shift`` SS
      - ``shift`` FF
    * - ``lk_*``
-     - 36.7 / 167.1
-     - 333.7 / 68.4
-     - 9,147.9 / 167.1
-     - 9,444.9 / 68.4
-   * - ``mt_*`` inputs
-     - 10.3 / 175.0
-     - 294.0 / 79.8
-     - 9,121.5 / 175.0
-     - 9,405.2 / 79.8
+     - 46.2 / 105.1
+     - 407.7 / 43.9
+     - 9,157.4 / 105.1
+     - 9,518.9 / 43.9
+   * - ``mt_*_in``
+     - 25.1 / 112.2
+     - 379.0 / 38.8
+     - 9,136.3 / 112.2
+     - 9,490.2 / 38.8
    * - ``rst_n``
-     - 138.8 / 285.3
-     - 489.8 / 137.0
-     - 9,250.0 / 285.3
-     - 9,601.0 / 137.0
+     - 41.8 / 225.9
+     - 427.5 / 91.4
+     - 9,153.0 / 225.9
+     - 9,538.7 / 91.4
+   * - ``test``
+     - cut
+     - cut
+     - cut
+     - cut
+   * - ``scan_in``
+     - cut
+     - cut
+     - cut
+     - cut
    * - ``rs_*``
-     - 230.0 / 21.1
-     - 509.7 / 11.8
-     - 9,341.2 / 21.1
-     - 9,620.9 / 11.8
-   * - ``mt_*`` outputs
-     - 79.1 / 20.5
-     - 347.5 / 12.0
-     - 9,190.3 / 20.5
-     - 9,458.7 / 12.0
+     - 227.8 / 56.7
+     - 514.5 / 22.0
+     - 9,339.0 / 56.7
+     - 9,625.7 / 22.0
+   * - ``mt_*_out``
+     - 86.2 / 36.0
+     - 331.8 / 24.3
+     - 9,197.4 / 36.0
+     - 9,443.0 / 24.3
    * - ``scan_out``
      - cut
      - cut
-     - 4,149.8 / 354.6
-     - 4,392.4 / 214.6
+     - 4,227.4 / 369.0
+     - 4,438.2 / 226.6
 
 ``mbist`` reads as ``func``. The test pins and ``scan_in`` have no slack in any mode, because the
 views are written in ``func``, where these pins are constant, and hold no check on them.
 
-Three things stand out. First, the top of run 048 misses the 150 ps edge on most spine nets, by
-up to 950 ps on the maintenance bus, 1.1 ns on ``scan_in`` and 2.6 ns on ``test_mode``. The view's
-checks were not made at such edges, so the slack it gives is too kind. At ``u_slice2/mt_data[9]``
-the view gives +10.3 ps, and flat timing of both netlists gives -152.5 ps on the path through
-that pin (run 048). The limit in the new views makes repair fix these nets in the next top.
+Every input now reaches its slice with an edge well inside the 150 ps limit (96.9 ps at most),
+where the top of run 048 gave up to 950 ps on the maintenance bus and 2.6 ns on ``test_mode``.
+Three things remain. First, the lookup and maintenance inputs reach the east pair up to 667.1 ps
+after its registers are clocked at SS, so the top takes 67 ps more than its 600 ps. Setup still
+passes at the view (+25.1 ps) and in flat timing (+5.5 ps at worst, on another path), because
+the slice's own input paths are shorter than its 262 ps. The budget is thus not met as written,
+and the slice's input paths carry the difference.
 
-Second, the lookup and maintenance inputs reach the east pair 606.3 and 623.6 ps after its
-registers are clocked at SS, just over the top's 600 ps. Setup still passes at the view, since the
-slice's own input paths are shorter than its 262 ps, but the east pair has nothing to spare.
-
-Third, in ``shift`` ``scan_en`` reaches the slices 8.2 ns after their registers are clocked at SS,
-2.2 ns beyond its 6 ns. No view check sees it, and only flat timing covers the scan paths into the
-slices (setup +402.9 ps at SS in ``shift``, run 048). The slice outputs carry 19 to 36 fF
-against the 5 fF of the slice constraints, and hold at the slice outputs is thin at FF (11.8 ps).
+Second, in ``shift`` ``scan_en`` reaches the slices 8.5 ns after their registers are clocked at
+SS, 2.5 ns beyond its 6 ns. No view check sees it, and only flat timing covers the scan paths
+into the slices (setup +254.7 ps at SS in ``shift``). Third, the slice outputs carry 18 to 37 fF
+against the 5 fF of the slice constraints, and hold at the slice outputs is thin at FF (22.0 ps on
+``rs_*``). Flat timing read the return paths from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps
+short of hold at SS, where the view gives +36.0 ps, because the view's clock-to-output arc is
+about 14% longer than the flat path (run 058).
 
 Static IR drop
 --------------
@@ -257,7 +267,7 @@ Static IR drop
 The drops of the two levels add, so the 2% limit of each rail is shared out as 0.5% inside a slice
 and 1.5% in the top (*Tannate-ACL specification*, section "Power grid"). Both levels meet their
 share. The first grid of the top read 4.21% VDD and 3.23% VSS (run 048), and the grid sized from
-the current budget reads 1.15% and 1.13% (run 054).
+the current budget reads 1.08% and 1.10% (run 058).
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -271,17 +281,17 @@ the current budget reads 1.15% and 1.13% (run 054).
      - 0.5%
      - 0.20%
      - 0.27%
-     - 056
+     - 058
    * - top
      - 1.5%
-     - 1.15%
-     - 1.13%
-     - 054
+     - 1.08%
+     - 1.10%
+     - 058
    * - both
      - 2%
-     - 1.35%
-     - 1.40%
-     - 056 and 054
+     - 1.28%
+     - 1.37%
+     - 058
 
 Top ports
 ---------
@@ -317,7 +327,7 @@ The top's port budgets count from the mean clock arrival at its registers (``pcl
      - constant inputs, outputs cut
      - 5 ns
 
-.. list-table:: Worst slack at the top ports, run 048 (ps, setup / hold)
+.. list-table:: Worst slack at the top ports, run 058 (ps, setup / hold)
    :header-rows: 1
 
    * - Group
@@ -326,44 +336,44 @@ The top's port budgets count from the mean clock arrival at its registers (``pcl
      - ``shift`` SS
      - ``shift`` FF
    * - ``key_*``
-     - 15.7 / 32.7
-     - 245.4 / 11.5
-     - 4,526.1 / 35.0
-     - 4,756.8 / 11.0
+     - 5.9 / 47.9
+     - 244.6 / 16.5
+     - 4,514.1 / 46.5
+     - 4,755.5 / 16.9
    * - ``res_*``
-     - 335.5 / 67.1
-     - 390.6 / 62.1
-     - 4,798.5 / 64.7
-     - 4,856.6 / 62.6
-   * - ``apb_*`` inputs
-     - 4,217.1 / 70.0
-     - 4,546.4 / 41.0
-     - 4,117.7 / -17.2
-     - 4,493.9 / -0.1
-   * - ``apb_*`` outputs
-     - 4,577.2 / 96.0
-     - 4,747.9 / 48.3
-     - 4,765.5 / 84.0
-     - 4,874.0 / 41.9
-   * - ``scan_*`` inputs
+     - 306.2 / 92.5
+     - 371.0 / 78.3
+     - 4,775.4 / 93.9
+     - 4,837.5 / 77.9
+   * - ``apb_*_in``
+     - 4,109.6 / 128.5
+     - 4,464.6 / 62.0
+     - 4,024.0 / 16.3
+     - 4,422.8 / 8.0
+   * - ``apb_*_out``
+     - 4,537.8 / 96.5
+     - 4,732.3 / 46.5
+     - 4,734.2 / 107.0
+     - 4,856.4 / 50.9
+   * - ``scan_*_in``
      - cut
      - cut
-     - 1,322.3 / 65.2
-     - 2,558.1 / 24.4
-   * - ``scan_*`` outputs
+     - 1,009.0 / 108.2
+     - 2,450.7 / 42.0
+   * - ``scan_*_out``
      - cut
      - cut
-     - 4,149.8 / 105.4
-     - 4,392.4 / 49.4
+     - 4,227.4 / 117.5
+     - 4,438.2 / 55.0
    * - ``irq``
-     - 4,717.1 / 149.9
-     - 4,838.9 / 76.8
-     - 4,756.1 / 137.9
-     - 4,870.6 / 70.4
+     - 4,606.0 / 212.4
+     - 4,776.8 / 103.3
+     - 4,668.3 / 222.9
+     - 4,816.8 / 107.6
 
-``mbist`` reads as ``func``, except that the hold of ``key_*`` at SS is 43.3 ps. The only misses
-are the hold of the APB inputs in ``shift``, at ``apb_pwdata[17]`` into the command register:
--17.2 ps at SS, which the sign-off of run 048 reports, and -0.1 ps at FF.
+``mbist`` reads as ``func`` to within 1.5 ps. Every port group meets its budget in every mode
+and corner. The closest are the setup of ``key_*`` at SS (+5.9 ps into the boundary comparators'
+value registers) and the hold of the APB inputs in ``shift`` at FF (+8.0 ps).
 
 Measuring
 ---------
@@ -372,9 +382,9 @@ Measuring
 mode and corner. Each reads the top's ``final.odb`` and ``final.spef``, the slice views of its
 corner and the constraints of the checkout, and writes its section of the report with the tables
 of this page in the same order. A session that stops, or leaves its section incomplete, fails the
-script. The figures above came from copies of the run 048 top and the run 045 views::
+script. The figures above came from the build folder of run 058::
 
-   BUDGET_TOP=build/acl_top BUILD=build BUDGET_RUN=048 flow/checks/boundary_budgets.sh
+   BUDGET_TOP=build/acl_top BUILD=build BUDGET_RUN=058 flow/checks/boundary_budgets.sh
 
-It writes ``build/budgets/budgets.txt`` in about three minutes on four threads. The TT corner is
+It writes ``build/budgets/budgets.txt`` in about ten minutes on 12 threads (six sessions of two). The TT corner is
 not measured, and the IR drop figures are those of the runs' own sign-off.

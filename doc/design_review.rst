@@ -72,8 +72,8 @@ covers each case, or says that it has not run yet.
      - minor
      - Only ``test_mode`` and ``mbist_mode`` are static, and they change only while both resets are asserted.
      - The scan simulation follows its shift test with one capture edge at ``scan_en`` low and ``test_mode``
-       high, and 1,384 slice flops (placed and routed, run 045) and 5,767 flops of the routed top with its
-       slices (run 048) capture what the RTL gives them. It checks only the pipeline, pin and clock-gated
+       high, and 1,384 flops of the routed slice and 5,767 flops of the routed top with its slices
+       capture what the RTL gives them (release runs 058 and 059). It checks only the pipeline, pin and clock-gated
        flops listed in *Tannate-ACL test note*, section Scan chains, and without delays
    * - R9
      - A macro clock advance of 40 ps set at the slow corner shrinks to about 19 ps at the fast corner. That leaves
@@ -93,9 +93,9 @@ covers each case, or says that it has not run yet.
        past the limit of 600.
      - minor
      - Twelve chains in the top, 44 scan ports in all.
-     - chain length report of the scan stitching: twelve top chains of 578 to 579 flops (run 031) and eight
-       slice chains of 311 to 312 (run 045). The scan shift simulation found the stitcher's lengths at
-       both levels (runs 030 and 045)
+     - chain length report of the scan stitching: twelve top chains of 578 to 579 flops and eight
+       slice chains of 311 to 312. The scan shift simulation of the routed netlists found the
+       stitcher's lengths at both levels (release runs 058 and 059)
    * - R11
      - With one feed point per bump, the top's static IR drop reads 1.5 to 2.2% against its share of 1.5%.
      - minor
@@ -130,5 +130,7 @@ covers each case, or says that it has not run yet.
      - minor
      - The shift constraints set no constant on ``scan_en`` and time shift and capture together, with no
        asynchronous exception between APB registers and core.
-     - the shift-mode constraints leave ``scan_en`` free, and ``signoff`` timed shift mode on the routed top
-       (run 048): setup passes, hold misses by 17.2 ps at SS on an APB input, which stays open
+     - the shift-mode constraints leave ``scan_en`` free, and ``signoff`` timed shift mode on the routed top.
+       Hold missed by 17.2 ps at SS on an APB input in run 048. In release run 058 shift passes setup
+       and hold at SS and FF (hold +16.3 and +8.0 ps), and flat timing in ``shift`` passes setup
+       (+254.7 ps). Closed

@@ -10,11 +10,14 @@ Memory BIST
 -----------
 
 March C- runs on all 40 macros at once in ``mbist`` mode and takes 2,725 cycles from the start
-command to done (limit 4,000). The results below come from the bench run ``test=bist`` on the
-RTL with the project's SRAM models, in ``signoff run signoff/acl_top.toml --only bench`` at
-commit a2fc96b. The clean run has no fault. The second run plants stuck bits in ten macros
-through the bench's fault table, and BIST must report each of them at its lowest faulty
-address. A failing macro reads back with bit 8 of BIST_RESULT set and the address in bits 7:0.
+command to done (limit 4,000). The results below come from the bench run ``test=bist`` of the
+release run 058 (commit 5730b27). The run was made on the RTL with the project's SRAM models
+(``bench``), and on the routed netlists (``gatesim``) from four start states each: the routed
+slice inside the RTL top, and the routed top with its four slices. Each of the nine runs printed
+the same results, line by line. The clean run has no fault. The second run plants stuck bits in
+ten macros through the bench's fault table, and BIST must report each of them at its lowest
+faulty address. A failing macro reads back with bit 8 of BIST_RESULT set and the address in
+bits 7:0.
 
 .. list-table:: BIST result of each macro
    :header-rows: 1
@@ -160,15 +163,15 @@ pattern through.
    * - ``acl_slice`` (each of four)
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
      - 311 to 312
-     - routed, run 045
+     - routed, run 058
    * - ``acl_top`` own
      - 12, ``scan_in[11:0]`` to ``scan_out[11:0]``
      - 578 to 579
-     - routed, run 048
+     - routed, run 058
    * - ``acl_top`` through the slices
      - 32, ``scan_in[43:12]`` to ``scan_out[43:12]``
      - 311 to 312
-     - routed, run 048
+     - routed, run 058
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 579 shift
 cycles to fill the longest chain.
@@ -194,7 +197,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
      - Flops checked
      - Copies of another flop
      - What they cover
-   * - ``acl_slice`` alone, placed and routed, run 045
+   * - ``acl_slice`` alone, routed, run 058
      - 1,384 of 2,492
      - 284
      - The pin flops against held pins (``rst_n`` low), the T12 to T16 control and address
@@ -202,7 +205,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
        ``rs_index``, the BIST log
        through its eight clock gates, and staging beat 2 loading through its gate while the other
        beats hold.
-   * - ``acl_top`` with the four slices, routed, run 048
+   * - ``acl_top`` with the four slices, routed, run 058
      - 5,767 of 16,914
      - 1,707
      - 5,536 of the slices' 9,968 flops: the slice set above in every slice, and the slice pin
@@ -232,53 +235,81 @@ manufacturing test, and it leaves these gaps:
 Timing in each mode
 -------------------
 
-Setup and hold slack in ps from ``signoff`` on the extracted layout, with 5% OCV, 27 ps of setup
-and 8 ps of hold uncertainty, and the SRAM views derated by 10%. The SRAM views are typical
-only, so every path through a macro is an estimate.
+Setup and hold slack in ps at SS and FF, with 5% OCV, 27 ps of setup and 8 ps of hold
+uncertainty, and the SRAM views derated by 10%, from release run 058. The levels' figures come
+from ``signoff`` on the extracted layout, and the top's are timed with the slice's timing views.
+The flat figures come from ``make check-flat-timing``, which reads both routed netlists with
+their extracted parasitics. The SRAM views are typical only, so every path through a macro is an
+estimate.
 
-.. list-table:: Slice, run 045
+.. list-table:: Worst slack in each mode, run 058 (ps)
    :header-rows: 1
 
-   * - Mode
+   * - Level
+     - Mode
      - Setup at SS
+     - Setup at FF
      - Hold at SS
      - Hold at FF
-   * - ``func``
-     - +5.0
-     - +39.2
-     - +14.4
-   * - ``shift``
-     - +2,643.1
-     - +39.2
-     - +14.4
-   * - ``mbist``
-     - +5.0
-     - +39.2
-     - +14.4
+   * - ``acl_slice``
+     - ``func``
+     - +5.2
+     - +137.5
+     - +39.8
+     - +14.1
+   * - ``acl_slice``
+     - ``shift``
+     - +2,649.7
+     - +3,130.6
+     - +39.8
+     - +14.1
+   * - ``acl_slice``
+     - ``mbist``
+     - +5.2
+     - +137.5
+     - +39.8
+     - +14.1
+   * - ``acl_top``, with the slice views
+     - ``func``
+     - +5.5
+     - +244.6
+     - +32.4
+     - +11.7
+   * - ``acl_top``, with the slice views
+     - ``shift``
+     - +1,009.0
+     - +2,450.7
+     - +16.3
+     - +8.0
+   * - ``acl_top``, with the slice views
+     - ``mbist``
+     - +5.5
+     - +246.1
+     - +32.4
+     - +11.7
+   * - flat, both levels
+     - ``func``
+     - +5.5
+     - +230.1
+     - -4.4
+     - +1.0
+   * - flat, both levels
+     - ``shift``
+     - +254.7
+     - +1,946.2
+     - -4.4
+     - +1.0
+   * - flat, both levels
+     - ``mbist``
+     - +5.5
+     - +231.7
+     - -4.4
+     - +1.0
 
-.. list-table:: Top, run 048, timed with the slice's timing views
-   :header-rows: 1
-
-   * - Mode
-     - Setup at SS
-     - Hold at SS
-     - Hold at FF
-   * - ``func``
-     - +5.3
-     - -4.3
-     - -7.8
-   * - ``shift``
-     - +1,322.3
-     - -17.2
-     - -7.8
-   * - ``mbist``
-     - +5.3
-     - -4.3
-     - -7.8
-
-The top misses hold in every mode, and flat timing of both routed levels misses setup by
-152.5 ps at SS in ``func`` and ``mbist`` on the maintenance bus into the east slice pair and
-hold by up to 25.9 ps (run 048). These misses are open.
+Both levels pass setup and hold in every mode. Flat timing passes setup in every mode and hold
+at FF, and misses hold at SS by 4.4 ps on five return paths from ``u_slice1``'s ``mt_rdata``
+outputs into the spine's return flops, in each mode, where the top's own run reads them at
++9.6 ps through the slice's timing view. This miss is open (``signoff/pending``).
 
 Testbench runs and mutants
 --------------------------

@@ -44,3 +44,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 054,2026-12-25,8dcb677,flat,final,0.9,0.0,-2.7,-,-,-,"flat timing with slices of 053: setup passes in all modes, hold at SS passes, hold -2.7 ps at FF on mt_data[29] into slices 0 and 1"
 057,2026-12-25,9a62232,acl_top,cts_built,-161.4,-,-,-,-,-,"tree alone from run 054's placement with guarded late-branch moves: spread 86.3/42.0 ps SS/FF (110.6/54.1 before); -balance_levels and -delay_buffer_derate 0.5 changed nothing"
 057,2026-12-25,c8ad8d2,acl_top,cts_built,-146.4,-,-,-,-,6437.7,"from floorplan with tie cells per pin, late-branch moves and 14 ps spine lag: spread 71.1/51.9 ps SS/FF; result flops -31/+21 ps from the mean; 41331 cells"
+058,2026-12-25,5730b27,acl_slice,final,5.2,0.0,14.1,0,0,2501.3,"release run from a clean checkout: SIGNOFF PASS (29 passed), the figures of run 056; 17228 cells"
+058,2026-12-25,5730b27,acl_top,route,0.7,0.0,-,0,0,7081.0,"global route -70.2 ps, +0.7 after repair (45 slew and 182 hold buffers); detailed route 0 violations in 41 min"
+058,2026-12-25,5730b27,acl_top,final,5.5,0.0,8.0,0,7891,7081.3,"hold ECO func only (4 buffers), setup ECO -36.0 to +5.4 ps (35 swaps); SIGNOFF FAIL on stale pending rows clocks and levels (both pass: port skew 22.7/39.4 ps SS/FF), 10 slew pins at FF (331.5 ps), drc tool row; IR 1.08/1.10%; 48727 cells"
+058,2026-12-25,5730b27,flat,final,5.5,0.0,-4.4,-,-,-,"flat timing: setup passes in every mode, hold at FF +1.0 ps, hold at SS -4.4 ps on five u_slice1 mt_rdata return paths"

@@ -9,43 +9,40 @@ APB3.
 
 ![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the routed top of run 054 in outline: the eight search macros (field and
-level) in the search region at the west, the four slices in two mirrored pairs on the spine,
+The picture shows the routed top of release run 058 in outline: the eight search macros (field
+and level) in the search region at the west, the four slices in two mirrored pairs on the spine,
 and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
-runs/acl_slice-final.png the slice of run 056.
+runs/acl_slice-final.png the slice of the same run.
 
 ## Status
 
-The design is **not signed off**. No `make signoff` run of one commit has been made, so there is
-no release yet. The figures below come from the runs that they name: the slice of run 056
-(commit d0c1276), the top of run 054 (commits ab8f762 to 8dcb677) and the tree trials of run 057
-(up to commit c8ad8d2).
+The design is **not signed off**. The figures below come from release run 058, one `make signoff`
+run of commit 5730b27 from a clean checkout in an empty build folder (runs/058-release-run.rst).
 
-* `acl_slice`: run 056 (commit d0c1276, built from synthesis in a clean folder) passes every
-  check of its `signoff` run. The run ended SIGNOFF FAIL only because two pending rows had
-  nothing left under them (clock slew, now 30.3 ps against 60 ps, and routing); both rows are
-  removed. Its `lock` check stood N/A there, since that run was made outside the project
-  folder; CI runs it.
-* `acl_top`: run 054 (built with commit ab8f762, its ECO, final and view stages with commits
-  e0521a1 to 8dcb677) is routed with no violation. Its `signoff` run passes setup and hold in
-  every mode at every corner (+5.1 ps setup at SS, +8.6 ps hold at FF), static IR drop
-  (1.15% VDD, 1.13% VSS against 1.5%) and 23 other checks. It fails on port skew at SS (the
-  result flops 58.9 ps early against 44.4 ps), on slew (1,084 macro pins on the one tie-low
-  net of synthesis at up to 22 ns, 11 on the tie-high, 12 slice input pins of the east pair
-  over 150 ps) and on `levels`, because it was built against the slice of run 053. DRC stays
-  open on its `tool:` row. Fixes for port skew, the tie nets, the slice input nets (whose
-  buffer the route stage's setup repair had removed) and the flat hold miss are committed
-  and not yet built through routing.
-* Flat timing of run 054 with the slices of run 053 passes setup in every mode (+0.9 ps at SS,
-  where run 048 read -152.5 ps) and hold at SS, and misses hold at FF by 2.7 ps on two slice
-  inputs.
-* The top's tree, built again with every committed fix from the floorplan on (run 057), spreads
-  its registers over 71.1 ps at SS and 51.9 ps at FF, against 110.6 and 54.1 ps in run 054.
+* `acl_slice`: **SIGNOFF PASS**, every check that applies (29) passes.
+* `acl_top`: SIGNOFF FAIL. Setup and hold pass in every mode at every corner (+5.5 ps setup at SS,
+  +8.0 ps hold at FF in shift), as do port skew (22.7 ps at SS, 39.4 ps at FF, against 44.4 ps),
+  static IR drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the other sign-off
+  checks. `clocks` and `levels` failed only because their pending rows had nothing left under
+  them, and both rows are removed. Slew is open on 10 pins at FF (up to 331.5 ps against
+  320 ps, nine on one 44-load net of the search region), and DRC stays open on its `tool:` row.
+* Flat timing across both routed levels passes setup in every mode (+5.5 ps at SS) and hold at FF
+  (+1.0 ps), and misses hold at SS by 4.4 ps on five return paths from one slice.
+* The four-state simulation, the scan shift and capture simulation of both routed netlists, the
+  floorplan, scan and SLVT targets, and the failing case of each project check pass.
+* Two weaknesses stand without a failing check. At SS the spine delivers the lookup and
+  maintenance inputs of the east slice pair up to 667 ps after the slices' registers are
+  clocked, against the 600 ps that the slice constraints allow the top; setup still passes at
+  the slice views and in flat timing. The slice's timing view gives its clock-to-output arcs
+  about 14% longer than flat timing reads them at SS, so the top's hold repair derates them
+  (*Tannate-ACL slice budgets*).
 
-Every miss stands in `signoff/pending` with its figure and cause, and runs/signoff.csv holds
-both levels' recorded runs. The next step is one `make signoff` run of one commit, which
-rebuilds the slice and then the top against it with every committed fix.
+The fixes for the two open classes (slew and capacitance repair on extracted parasitics in the
+hold ECO stage, and a larger derate of the slices' arcs there) are in commit 51f371e and not yet
+built through sign-off. Every miss stands in `signoff/pending` with its figure and cause, and
+runs/signoff.csv holds both levels' recorded runs. There is no release yet, since release 1.0
+waits for a `make signoff` run of a commit that carries these fixes.
 
 RTL freeze is declared at commit d454d21, the last change of `rtl/`. The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
@@ -64,31 +61,32 @@ across 570 um, and its APB side holds the command, staging and result registers.
 cells' names, is 5,572 repeaters and timing-repair buffers, 3,418 hold buffers, 682 clock-tree
 buffers and 151 input port buffers, less the buffers that repair removed.
 
-Closure changed the count. The routed top of run 054 holds 48,772 cells: 33,205 from synthesis,
-7,903 hold buffers, 6,118 repeaters and timing-repair buffers, 1,306 clock-tree buffers and 240
-port buffers. Most of the hold buffers went in after the tree, 5,430 of them in the shift pass
-on scan paths between neighbouring flops at its 25 ps margin (runs 054 and 057). With the slices
-of run 056 (17,228 cells each) the design holds 117,684 placed cells. The design was neither
-padded nor cut to reach a size.
+Closure changed the count. The routed top of release run 058 holds 48,727 cells: 33,224 from
+synthesis, 1,098 tie cells (one for each constant pin, since one tie cell drove 1,084 macro pins
+at up to 22 ns in run 054), 6,933 hold buffers, 5,927 repeaters and timing-repair buffers, 1,311
+clock-tree buffers and 234 port buffers. Most of the hold buffers went in after the tree, 4,994
+of them in the shift pass on scan paths between neighbouring flops at its 25 ps margin. With the
+slices of the same run (17,228 cells each) the design holds 117,639 placed cells. The design was
+neither padded nor cut to reach a size.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | bench, all runs |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass | bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.2 ps, top +5.1 ps (both routed, in `signoff`) | runs 056, 054 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.1 ps at FF; top +8.6 ps at FF, every mode (both routed, in `signoff`) | runs 056, 054 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | both levels' budgets pass in `signoff`; the top's port skew at SS misses (result flops 58.9 ps against 44.4 ps) | runs 056, 054 |
-| Scan capture between APB registers and core | timed in shift mode | worst hold +70.8 ps with ideal clocks | run 020 |
-| SLVT share | at most 32% of cells | slice 0.9%, top 2.9% (both routed) | runs 056, 054 |
-| Starting utilization of a slice | 54% | 53.9% | run 045 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | run 048 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.27% VSS; top 1.15% VDD, 1.13% VSS; at most 1.42% in all (both in `signoff`) | runs 056, 054 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579 (both routed); shift and capture simulation pass on both routed netlists | runs 053, 054 |
-| Flat timing across both levels in func, shift, mbist | no violation | setup +0.9 ps at SS; hold +6.1 ps at SS, -2.7 ps at FF on two slice inputs in every mode | run 054 with the slices of 053 |
-| Cells | about 113,000 placed | 117,684: 4 x 17,228 in the slices and 48,772 in the top (routed) | runs 056, 054 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 058, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 058, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the routed netlists | 058, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.2 ps, top +5.5 ps (both routed, in `signoff`) | 058 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.1 ps at FF; top +8.0 ps at FF in shift (both routed, in `signoff`) | 058 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +5.9 ps at SS, result flops 22.7 and 39.4 ps from the mean at SS and FF against 44.4 ps) | 058 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+16.3 ps hold at SS) | 058 |
+| SLVT share | at most 32% of cells | slice 0.9%, top 2.1% (both routed) | 058 |
+| Starting utilization of a slice | 54% | 53.9% | 058 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 058 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.27% VSS; top 1.08% VDD, 1.10% VSS; at most 1.37% in all (both in `signoff`) | 058 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift and capture simulation pass on both routed netlists | 058 |
+| Flat timing across both levels in func, shift, mbist | no violation | setup +5.5 ps at SS; hold +1.0 ps at FF, -4.4 ps at SS on five slice return paths in every mode | 058 |
+| Cells | about 113,000 placed | 117,639: 4 x 17,228 in the slices and 48,727 in the top (routed) | 058 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
