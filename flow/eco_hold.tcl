@@ -93,10 +93,12 @@ if {$before < $eco_hold_trigger_ps || $electrical_before > 0} {
 
   # Only the new buffers move: every other cell is locked while they are legalized, so that no
   # flop moves away from its clock buffer.
+  # Routing the level again moves wires, so nets within the margin of their limit are buffered
+  # whenever the level is routed again. In run 059 the func pass had no pin over its limit
+  # before its new route and 8 pins on two nets over it at FF afterwards, which cost the shift
+  # pass a second route of the whole level.
   global_route -start_incremental
-  if {$electrical_before > 0} {
-    repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-  }
+  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
   repair_timing -hold -hold_margin $eco_hold_margin_ps
   set locked {}
   foreach inst [$block getInsts] {
