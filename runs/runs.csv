@@ -48,3 +48,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 058,2026-12-25,5730b27,acl_top,route,0.7,0.0,-,0,0,7081.0,"global route -70.2 ps, +0.7 after repair (45 slew and 182 hold buffers); detailed route 0 violations in 41 min"
 058,2026-12-25,5730b27,acl_top,final,5.5,0.0,8.0,0,7891,7081.3,"hold ECO func only (4 buffers), setup ECO -36.0 to +5.4 ps (35 swaps); SIGNOFF FAIL on stale pending rows clocks and levels (both pass: port skew 22.7/39.4 ps SS/FF), 10 slew pins at FF (331.5 ps), drc tool row; IR 1.08/1.10%; 48727 cells"
 058,2026-12-25,5730b27,flat,final,5.5,0.0,-4.4,-,-,-,"flat timing: setup passes in every mode, hold at FF +1.0 ps, hold at SS -4.4 ps on five u_slice1 mt_rdata return paths"
+059,2026-12-26,51f371e,acl_slice,final,5.2,0.0,14.1,0,0,2501.3,"run 058's folder taken on: slice ECO stages ran again with nothing to repair, views unchanged byte for byte; SIGNOFF PASS"
+059,2026-12-26,51f371e,acl_top,eco_hold,-38.8,-,8.2,-,0,-,"hold ECO func with slices' arcs at 0.84: -5.8 to +8.2 ps hold, 55 buffers, route 0 violations in 50 min, then 8 slew pins at FF; shift pass began a second route; stopped at the session's end"

@@ -39,8 +39,10 @@ run of commit 5730b27 from a clean checkout in an empty build folder (runs/058-r
   (*Tannate-ACL slice budgets*).
 
 The fixes for the two open classes (slew and capacitance repair on extracted parasitics in the
-hold ECO stage, and a larger derate of the slices' arcs there) are in commit 51f371e and not yet
-built through sign-off. Every miss stands in `signoff/pending` with its figure and cause, and
+hold ECO stage, and a larger derate of the slices' arcs there) are in commits 51f371e and
+967b8e6. Run 059 took run 058's folder on with the first of them: the top's hold ECO added 55
+buffers and read +8.2 ps, but its new route put 8 pins over their slew limit, and the run was
+stopped in the second route before sign-off (runs/059-hold-eco-slew.rst). Every miss stands in `signoff/pending` with its figure and cause, and
 runs/signoff.csv holds both levels' recorded runs. There is no release yet, since release 1.0
 waits for a `make signoff` run of a commit that carries these fixes.
 
