@@ -81,13 +81,12 @@ covers each case, or says that it has not run yet.
      - minor
      - The advance is set to meet hold at the fast corner, and one hold buffer per macro input is budgeted where it
        falls short.
-     - hold at FF in the top's flat timing (run 054): -2.7 ps on ``mt_data[29]`` into two slices,
-       none at a search macro input. The top's search macros take no advance and rely on hold
-       repair, since 40 ps of advance cost 171 ps of setup on their write data (run 042); the
-       hold ECO stage took the routed top's func hold from -7.3 to +8.6 ps at FF on 11 macro
-       inputs (run 054). The slice's view reads that slice input's hold time 25.8 ps short of flat
-       timing, and the ECO now takes the slices' hold checks 1.3 times as long. Open until flat
-       timing passes on a top built with it
+     - hold at FF in the top's flat timing. The top's search macros take no advance and rely on hold
+       repair, since 40 ps of advance cost 171 ps of setup on their write data (run 042). Flat
+       timing missed hold at FF by 2.7 ps on ``mt_data[29]`` into two slices in run 054, none at
+       a search macro input; with the slices' hold checks taken 1.3 times as long in the hold ECO
+       it passes at +1.0 ps at FF in release run 058. Flat hold at SS misses there by 4.4 ps on
+       slice return paths, which stays open (*Tannate-ACL slice budgets*)
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.
@@ -118,12 +117,11 @@ covers each case, or says that it has not run yet.
        spare 19th cycle stays reserved.
      - Not built as stated. Sign-off counts port budgets from the mean clock arrival at the
        registers and holds the port registers close to that mean, so the result flops are
-       balanced to the mean with the rest of the tree (run 046). On the routed top the result ports
-       meet their 355 ps budget in ``signoff`` (runs 048 and 054). In run 054 the result flops came
-       58.9 ps before the mean at SS, beyond the 44.4 ps port skew limit, and 20.3 ps after it at
-       FF, because the spine trunk's wire slows less from FF to SS than the buffers do; the spine
-       is now balanced 14 ps later (run 057), not yet built. The port budgets and their slacks are
-       tabled in *Tannate-ACL slice budgets*, from run 048
+       balanced to the mean with the rest of the tree (run 046). In run 054 the result flops came
+       58.9 ps before the mean at SS, beyond the 44.4 ps port skew limit, because the spine
+       trunk's wire slows less from FF to SS than the buffers do. With the spine balanced 14 ps
+       later (run 057) they sit 22.7 ps from the mean at SS and 39.4 ps at FF, and the result
+       ports meet their 355 ps budget (+306.2 ps at SS) in ``signoff`` of release run 058. Closed
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.
