@@ -101,8 +101,9 @@ covers each case, or says that it has not run yet.
      - Each bump is fed as points spread under its 16 um pad, and the README states the assumption.
      - the top's IR check with three feed points under each pad: 4.21% VDD and 3.23% VSS with the
        first grid (run 048), 1.15% VDD and 1.13% VSS with the grid sized from the current budget in
-       *Tannate-ACL specification*, section Power grid (run 054). With the slice's 0.20% and 0.27%
-       (run 056) the drop stays under 1.42% on either rail. Closed
+       *Tannate-ACL specification*, section Power grid (run 054), and 1.08% VDD and 1.10% VSS in
+       release run 058. With the slice's 0.20% and 0.27% the drop stays under 1.37% on either
+       rail. Closed
    * - S1
      - Two bits flip in one boundary register. Its overall parity still checks, and a parity-only check passes it,
        and keys compared against the wrong boundary leave with ``res_error`` low.
