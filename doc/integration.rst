@@ -28,6 +28,19 @@ constraints set. For the slice this is 150 ps, and the model gives it to every i
 ``max_transition``, which the top repairs to. The top's constraints set no input edge once the port drivers are
 left out, so its checks hold for an ideal edge.
 
+Each output arc of a model is the late one: OpenSTA's ``write_timing_model`` times the path as a late path, with
+the larger of each pin's rise and fall capacitance and the slower edges, and leaves out the level's derates (a
+model written with them removed is the same to the last digit). A Liberty table holds one value, so the model
+has no early arc. On the routed slice of run 058 at SS (whose views run 060 rebuilt the same), the model gives
+``clk`` to ``mt_rdata[17]`` 376.8 ps falling and 386.4 ps rising at 0.72 fF, where the same path alone in the
+slice takes 355.1 ps falling as an early path without derate (337.3 ps with the 0.95 early derate), and 343 ps
+without derate in flat timing, in the top's clock and load. A hold check read against the slice's model
+therefore sees that output change up to about 9% later than it does; the top's model is written the same way,
+and its own gap has not been measured. The top's hold repair takes the slices' arcs at 0.84 for this reason
+(against the 0.95 early derate elsewhere), and flat timing, not the top's sign-off run, is the hold check across
+the slice boundary. Chip integration that times hold against ``acl_top``'s model needs the same allowance on its
+output arcs.
+
 The kit has one OpenRCX rule set. The SPEF of each corner is extracted in that corner's own session, but the three
 files hold the same values, so wire resistance and capacitance are the same at every corner.
 
