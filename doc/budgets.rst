@@ -8,7 +8,7 @@ long wire in the top and a pin flop in the slice (T10 to T11 and T16 to T17 in *
 specification*, section "Pipeline"). This page derives the budgets that the constraints of both
 levels hold, and compares them with what the routed top gives each slice.
 
-The measured figures come from the release run 058: the routed top, timed with the views of
+The measured figures come from the release run 060: the routed top, timed with the views of
 the slice built in the same run (see `Measuring`_).
 
 Budgets
@@ -101,7 +101,7 @@ FF. Their midpoint stands for the mean arrival at the slice's registers.
 Clock at the slice pins
 -----------------------
 
-.. list-table:: Clock at the ``clk`` pins, run 058 (ps, rising edge, early to late)
+.. list-table:: Clock at the ``clk`` pins, run 060 (ps, rising edge, early to late)
    :header-rows: 1
 
    * - Instances
@@ -110,20 +110,20 @@ Clock at the slice pins
      - FF
      - Registers after the top's, FF
    * - ``u_slice0``, ``u_slice1`` (west pair)
-     - 648.6 to 746.7
-     - -22.9
-     - 353.4 to 404.3
-     - +17.5
+     - 649.5 to 747.8
+     - -20.7
+     - 354.7 to 405.9
+     - +19.6
    * - ``u_slice2``, ``u_slice3`` (east pair)
-     - 652.4 to 748.3
-     - -20.2
-     - 372.5 to 425.7
-     - +37.7
+     - 652.5 to 748.5
+     - -18.8
+     - 373.3 to 426.8
+     - +39.2
 
-The midpoints of the four pins lie within 2.7 ps of each other at SS and 20.2 ps at FF, with an
+The midpoints of the four pins lie within 1.9 ps of each other at SS and 19.7 ps at FF, with an
 edge of 14.7 ps at SS. Adding the view's insertion delay gives the clock at the slice's registers,
-which the table compares with the mean arrival at the top's registers (966.5 ps at SS and
-506.4 ps at FF). The slices are clocked within 23 ps of the top at SS, and the east pair 38 ps
+which the table compares with the mean arrival at the top's registers (965.3 ps at SS and
+505.8 ps at FF). The slices are clocked within 21 ps of the top at SS, and the east pair 39 ps
 after it at FF. ``mbist`` and ``shift`` give the same pin figures, and the top's mean moves by
 less than 1 ps.
 
@@ -135,7 +135,7 @@ arrival at the pin after the slice's registers are clocked, latest and earliest,
 and 0 ps. That of an output is the time that the top takes after the pin, its setup and the
 uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of ``shift``.
 
-.. list-table:: Slice pins, run 058 (ps, fF)
+.. list-table:: Slice pins, run 060 (ps, fF)
    :header-rows: 1
 
    * - Group
@@ -145,55 +145,55 @@ uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of 
      - Top-side delay SS
      - Top-side delay FF
    * - ``lk_*``
-     - 92.5 (0 of 140)
-     - 89.0 (0)
+     - 98.7 (0 of 140)
+     - 95.0 (0)
      - 
-     - 641.4, earliest 83.5
-     - 351.8, earliest 21.9
+     - 650.8, earliest 83.1
+     - 359.2, earliest 21.1
    * - ``mt_*_in``
-     - 86.9 (0 of 204)
-     - 61.3 (0)
+     - 86.7 (0 of 204)
+     - 61.6 (0)
      - 
-     - 667.1, earliest 78.9
-     - 375.5, earliest 16.7
+     - 666.3, earliest 79.2
+     - 374.4, earliest 15.8
    * - ``rst_n``
-     - 57.9 (0 of 4)
-     - 28.0 (0)
+     - 58.3 (0 of 4)
+     - 28.2 (0)
      - 
-     - 632.5, earliest 170.8
-     - 322.3, earliest 61.0
+     - 634.2, earliest 170.4
+     - 322.9, earliest 59.9
    * - ``test``
-     - 78.3 (0 of 12)
+     - 78.4 (0 of 12)
      - 68.6 (0)
      - 
-     - 8,460.2, earliest 2,203.9
-     - 7,182.5, earliest 1,351.2
+     - 8,488.0, earliest 2,226.8
+     - 7,215.3, earliest 1,369.0
    * - ``scan_in``
-     - 96.9 (0 of 32)
-     - 87.5 (0)
+     - 98.0 (0 of 32)
+     - 88.5 (0)
      - 
-     - 5,689.8, earliest 158.7
-     - 5,433.6, earliest 76.3
+     - 5,681.7, earliest 161.8
+     - 5,430.7, earliest 74.0
    * - ``rs_*``
-     - 232.2 (0 of 44)
-     - 108.8 (0)
-     - 18.5 (18 of 44 over 5 fF)
-     - 376.9
-     - 229.3
+     - 232.5 (0 of 44)
+     - 109.0 (0)
+     - 18.6 (18 of 44 over 5 fF)
+     - 382.2
+     - 233.1
    * - ``mt_*_out``
-     - 270.1 (0 of 140)
+     - 270.0 (0 of 140)
      - 127.0 (0)
      - 21.3 (67 of 140 over 5 fF)
-     - 557.2
-     - 428.7
+     - 565.0
+     - 431.5
    * - ``scan_out``
      - 242.8 (0 of 32)
      - 110.1 (0)
      - 37.4 (30 of 32 over 5 fF)
-     - 5,504.7
-     - 5,435.6
+     - 5,511.3
+     - 5,437.0
 
-.. list-table:: Worst slack at the slice pins, run 058 (ps, setup / hold)
+.. list-table:: Worst slack at the slice pins, run 060 (ps, setup / hold)
    :header-rows: 1
 
    * - Group
@@ -202,20 +202,20 @@ uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of 
      - ``shift`` SS
      - ``shift`` FF
    * - ``lk_*``
-     - 46.2 / 105.1
-     - 407.7 / 43.9
-     - 9,157.4 / 105.1
-     - 9,518.9 / 43.9
+     - 45.5 / 104.6
+     - 402.8 / 42.6
+     - 9,156.7 / 104.6
+     - 9,514.0 / 42.6
    * - ``mt_*_in``
-     - 25.1 / 112.2
-     - 379.0 / 38.8
-     - 9,136.3 / 112.2
-     - 9,490.2 / 38.8
+     - 25.8 / 111.8
+     - 379.9 / 37.8
+     - 9,137.0 / 111.8
+     - 9,491.1 / 37.8
    * - ``rst_n``
-     - 41.8 / 225.9
-     - 427.5 / 91.4
-     - 9,153.0 / 225.9
-     - 9,538.7 / 91.4
+     - 39.9 / 225.5
+     - 426.7 / 90.1
+     - 9,151.1 / 225.5
+     - 9,537.9 / 90.1
    * - ``test``
      - cut
      - cut
@@ -227,39 +227,44 @@ uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of 
      - cut
      - cut
    * - ``rs_*``
-     - 227.8 / 56.7
-     - 514.5 / 22.0
-     - 9,339.0 / 56.7
-     - 9,625.7 / 22.0
+     - 224.0 / 78.0
+     - 520.4 / 33.5
+     - 9,335.2 / 78.0
+     - 9,631.6 / 33.5
    * - ``mt_*_out``
-     - 86.2 / 36.0
-     - 331.8 / 24.3
-     - 9,197.4 / 36.0
-     - 9,443.0 / 24.3
+     - 70.9 / 52.4
+     - 328.4 / 32.8
+     - 9,182.1 / 52.4
+     - 9,439.6 / 32.8
    * - ``scan_out``
      - cut
      - cut
-     - 4,227.4 / 369.0
-     - 4,438.2 / 226.6
+     - 4,222.7 / 366.2
+     - 4,436.6 / 228.1
 
 ``mbist`` reads as ``func``. The test pins and ``scan_in`` have no slack in any mode, because the
 views are written in ``func``, where these pins are constant, and hold no check on them.
 
-Every input now reaches its slice with an edge well inside the 150 ps limit (96.9 ps at most),
+Every input now reaches its slice with an edge well inside the 150 ps limit (98.7 ps at most),
 where the top of run 048 gave up to 950 ps on the maintenance bus and 2.6 ns on ``test_mode``.
-Three things remain. First, the lookup and maintenance inputs reach the east pair up to 667.1 ps
-after its registers are clocked at SS, so the top takes 67 ps more than its 600 ps. Setup still
-passes at the view (+25.1 ps) and in flat timing (+5.5 ps at worst, on another path), because
+Three things remain. First, the lookup and maintenance inputs reach the east pair up to 666.3 ps
+after its registers are clocked at SS, so the top takes 66 ps more than its 600 ps. Setup still
+passes at the view (+25.8 ps) and in flat timing (+5.5 ps at worst, on another path), because
 the slice's own input paths are shorter than its 262 ps. The budget is thus not met as written,
 and the slice's input paths carry the difference.
 
 Second, in ``shift`` ``scan_en`` reaches the slices 8.5 ns after their registers are clocked at
 SS, 2.5 ns beyond its 6 ns. No view check sees it, and only flat timing covers the scan paths
-into the slices (setup +254.7 ps at SS in ``shift``). Third, the slice outputs carry 18 to 37 fF
-against the 5 fF of the slice constraints, and hold at the slice outputs is thin at FF (22.0 ps on
-``rs_*``). Flat timing read the return paths from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps
-short of hold at SS, where the view gives +36.0 ps, because the view's clock-to-output arc is
-about 14% longer than the flat path (run 058).
+into the slices (setup +223.9 ps at SS in ``shift``). Third, the slice outputs carry 19 to 37 fF
+against the 5 fF of the slice constraints, and hold at the slice outputs is thin at FF (32.8 ps on
+``mt_*_out``). The view also gives these outputs their late clock-to-output arc, since OpenSTA
+writes each arc from the late path: on ``clk`` to ``mt_rdata[17]`` 376.8 ps falling at SS, where
+the same path timed early in the slice alone takes 355.1 ps without derate, and flat timing
+of run 058 read 343 ps in the top's clock and load (*Tannate-ACL integration notes*, Hand-off). Flat
+timing of that run thus read the return paths from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps
+short of hold at SS, where the top's run read them at +9.6 ps. The top's hold repair now takes
+the slices' arcs at 0.84, and flat timing of run 060 reads the same paths at +11.5 ps at worst,
+where the view gives +52.4 ps on these outputs.
 
 Static IR drop
 --------------
@@ -267,7 +272,7 @@ Static IR drop
 The drops of the two levels add, so the 2% limit of each rail is shared out as 0.5% inside a slice
 and 1.5% in the top (*Tannate-ACL specification*, section "Power grid"). Both levels meet their
 share. The first grid of the top read 4.21% VDD and 3.23% VSS (run 048), and the grid sized from
-the current budget reads 1.08% and 1.10% (run 058).
+the current budget reads 1.08% and 1.10% (release run 060, as in run 058).
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -281,17 +286,17 @@ the current budget reads 1.08% and 1.10% (run 058).
      - 0.5%
      - 0.20%
      - 0.27%
-     - 058
+     - 060
    * - top
      - 1.5%
      - 1.08%
      - 1.10%
-     - 058
+     - 060
    * - both
      - 2%
      - 1.28%
      - 1.37%
-     - 058
+     - 060
 
 Top ports
 ---------
@@ -327,7 +332,7 @@ The top's port budgets count from the mean clock arrival at its registers (``pcl
      - constant inputs, outputs cut
      - 5 ns
 
-.. list-table:: Worst slack at the top ports, run 058 (ps, setup / hold)
+.. list-table:: Worst slack at the top ports, run 060 (ps, setup / hold)
    :header-rows: 1
 
    * - Group
@@ -336,44 +341,44 @@ The top's port budgets count from the mean clock arrival at its registers (``pcl
      - ``shift`` SS
      - ``shift`` FF
    * - ``key_*``
-     - 5.9 / 47.9
-     - 244.6 / 16.5
-     - 4,514.1 / 46.5
-     - 4,755.5 / 16.9
+     - 7.4 / 51.1
+     - 242.3 / 19.0
+     - 4,520.1 / 54.5
+     - 4,751.9 / 18.0
    * - ``res_*``
-     - 306.2 / 92.5
-     - 371.0 / 78.3
-     - 4,775.4 / 93.9
-     - 4,837.5 / 77.9
+     - 304.1 / 93.0
+     - 369.1 / 77.4
+     - 4,768.4 / 89.5
+     - 4,837.0 / 78.4
    * - ``apb_*_in``
-     - 4,109.6 / 128.5
-     - 4,464.6 / 62.0
-     - 4,024.0 / 16.3
-     - 4,422.8 / 8.0
+     - 4,102.2 / 129.8
+     - 4,455.6 / 63.0
+     - 4,022.4 / 22.7
+     - 4,414.0 / 8.9
    * - ``apb_*_out``
-     - 4,537.8 / 96.5
-     - 4,732.3 / 46.5
-     - 4,734.2 / 107.0
-     - 4,856.4 / 50.9
+     - 4,537.6 / 96.6
+     - 4,732.6 / 46.6
+     - 4,729.2 / 102.0
+     - 4,856.8 / 51.0
    * - ``scan_*_in``
      - cut
      - cut
-     - 1,009.0 / 108.2
-     - 2,450.7 / 42.0
+     - 981.4 / 112.2
+     - 2,417.1 / 42.7
    * - ``scan_*_out``
      - cut
      - cut
-     - 4,227.4 / 117.5
-     - 4,438.2 / 55.0
+     - 4,222.7 / 112.2
+     - 4,436.6 / 54.9
    * - ``irq``
-     - 4,606.0 / 212.4
-     - 4,776.8 / 103.3
-     - 4,668.3 / 222.9
-     - 4,816.8 / 107.6
+     - 4,602.2 / 212.5
+     - 4,774.3 / 103.2
+     - 4,662.8 / 217.9
+     - 4,817.2 / 107.6
 
-``mbist`` reads as ``func`` to within 1.5 ps. Every port group meets its budget in every mode
-and corner. The closest are the setup of ``key_*`` at SS (+5.9 ps into the boundary comparators'
-value registers) and the hold of the APB inputs in ``shift`` at FF (+8.0 ps).
+``mbist`` reads as ``func`` to within 4.6 ps. Every port group meets its budget in every mode
+and corner. The closest are the setup of ``key_*`` at SS (+7.4 ps into the boundary comparators'
+value registers) and the hold of the APB inputs in ``shift`` at FF (+8.9 ps).
 
 Measuring
 ---------
@@ -382,9 +387,9 @@ Measuring
 mode and corner. Each reads the top's ``final.odb`` and ``final.spef``, the slice views of its
 corner and the constraints of the checkout, and writes its section of the report with the tables
 of this page in the same order. A session that stops, or leaves its section incomplete, fails the
-script. The figures above came from the build folder of run 058::
+script. The figures above came from the build folder of run 060::
 
-   BUDGET_TOP=build/acl_top BUILD=build BUDGET_RUN=058 flow/checks/boundary_budgets.sh
+   BUDGET_TOP=build/acl_top BUILD=build BUDGET_RUN=060 flow/checks/boundary_budgets.sh
 
 It writes ``build/budgets/budgets.txt`` in about ten minutes on 12 threads (six sessions of two). The TT corner is
 not measured, and the IR drop figures are those of the runs' own sign-off.

@@ -73,7 +73,7 @@ covers each case, or says that it has not run yet.
      - Only ``test_mode`` and ``mbist_mode`` are static, and they change only while both resets are asserted.
      - The scan simulation follows its shift test with one capture edge at ``scan_en`` low and ``test_mode``
        high, and 1,384 flops of the routed slice and 5,767 flops of the routed top with its slices
-       capture what the RTL gives them (release runs 058 and 059). It checks only the pipeline, pin and clock-gated
+       capture what the RTL gives them (release runs 058 and 060). It checks only the pipeline, pin and clock-gated
        flops listed in *Tannate-ACL test note*, section Scan chains, and without delays
    * - R9
      - A macro clock advance of 40 ps set at the slow corner shrinks to about 19 ps at the fast corner. That leaves
@@ -85,8 +85,10 @@ covers each case, or says that it has not run yet.
        repair, since 40 ps of advance cost 171 ps of setup on their write data (run 042). Flat
        timing missed hold at FF by 2.7 ps on ``mt_data[29]`` into two slices in run 054, none at
        a search macro input; with the slices' hold checks taken 1.3 times as long in the hold ECO
-       it passes at +1.0 ps at FF in release run 058. Flat hold at SS misses there by 4.4 ps on
-       slice return paths, which stays open (*Tannate-ACL slice budgets*)
+       it passes at +1.0 ps at FF in release run 058. Flat hold at SS missed there by 4.4 ps on
+       slice return paths, since the slice view gives its late clock-to-output arc; with the
+       slices' arcs taken at 0.84 in the hold ECO, flat timing of release run 060 passes hold in
+       every mode (+11.5 ps at SS, +8.4 ps at FF). Closed
    * - R10
      - The top holds some 6,000 flops, and ten chains come to about 600 each, and the 10% balance would push some
        past the limit of 600.
@@ -94,7 +96,7 @@ covers each case, or says that it has not run yet.
      - Twelve chains in the top, 44 scan ports in all.
      - chain length report of the scan stitching: twelve top chains of 578 to 579 flops and eight
        slice chains of 311 to 312. The scan shift simulation of the routed netlists found the
-       stitcher's lengths at both levels (release runs 058 and 059)
+       stitcher's lengths at both levels (release runs 058 and 060)
    * - R11
      - With one feed point per bump, the top's static IR drop reads 1.5 to 2.2% against its share of 1.5%.
      - minor
@@ -102,8 +104,8 @@ covers each case, or says that it has not run yet.
      - the top's IR check with three feed points under each pad: 4.21% VDD and 3.23% VSS with the
        first grid (run 048), 1.15% VDD and 1.13% VSS with the grid sized from the current budget in
        *Tannate-ACL specification*, section Power grid (run 054), and 1.08% VDD and 1.10% VSS in
-       release run 058. With the slice's 0.20% and 0.27% the drop stays under 1.37% on either
-       rail. Closed
+       release runs 058 and 060. With the slice's 0.20% and 0.27% the drop stays under 1.37% on
+       either rail. Closed
    * - S1
      - Two bits flip in one boundary register. Its overall parity still checks, and a parity-only check passes it,
        and keys compared against the wrong boundary leave with ``res_error`` low.
@@ -121,8 +123,9 @@ covers each case, or says that it has not run yet.
        balanced to the mean with the rest of the tree (run 046). In run 054 the result flops came
        58.9 ps before the mean at SS, beyond the 44.4 ps port skew limit, because the spine
        trunk's wire slows less from FF to SS than the buffers do. With the spine balanced 14 ps
-       later (run 057) they sit 22.7 ps from the mean at SS and 39.4 ps at FF, and the result
-       ports meet their 355 ps budget (+306.2 ps at SS) in ``signoff`` of release run 058. Closed
+       later (run 057) they sit 22.7 ps from the mean at SS and 39.4 ps at FF in release run 058,
+       and 21.5 and 40.0 ps in release run 060, where the result ports meet their 355 ps budget
+       (+304.1 ps at SS) in ``signoff``. Closed
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.
@@ -130,6 +133,6 @@ covers each case, or says that it has not run yet.
      - The shift constraints set no constant on ``scan_en`` and time shift and capture together, with no
        asynchronous exception between APB registers and core.
      - the shift-mode constraints leave ``scan_en`` free, and ``signoff`` timed shift mode on the routed top.
-       Hold missed by 17.2 ps at SS on an APB input in run 048. In release run 058 shift passes setup
-       and hold at SS and FF (hold +16.3 and +8.0 ps), and flat timing in ``shift`` passes setup
-       (+254.7 ps). Closed
+       Hold missed by 17.2 ps at SS on an APB input in run 048. In release run 060 shift passes setup
+       and hold at SS and FF (hold +22.7 and +8.4 ps), and flat timing in ``shift`` passes setup
+       and hold (+223.9 ps, +8.4 ps). Closed

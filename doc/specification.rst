@@ -547,7 +547,7 @@ bumps (estimates; the signed-off figure comes from the sign-off run):
      - centre line of the east slices
 
 Built with the chosen grid, the routed top of run 054 reads 1.15% on VDD and 1.13% on VSS in sign-off, and that of
-release run 058 1.08% and 1.10%. With the slice's 0.20% and 0.27% the two levels stay under 1.37% on either rail.
+release runs 058 and 060 1.08% and 1.10%. With the slice's 0.20% and 0.27% the two levels stay under 1.37% on either rail.
 
 Timing budgets
 --------------

@@ -11,7 +11,7 @@ Memory BIST
 
 March C- runs on all 40 macros at once in ``mbist`` mode and takes 2,725 cycles from the start
 command to done (limit 4,000). The results below come from the bench run ``test=bist`` of the
-release run 058 (commit 5730b27). The run was made on the RTL with the project's SRAM models
+release run 060 (commit 2af90a7). The run was made on the RTL with the project's SRAM models
 (``bench``), and on the routed netlists (``gatesim``) from four start states each: the routed
 slice inside the RTL top, and the routed top with its four slices. Each of the nine runs printed
 the same results, line by line. The clean run has no fault. The second run plants stuck bits in
@@ -163,15 +163,15 @@ pattern through.
    * - ``acl_slice`` (each of four)
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
      - 311 to 312
-     - routed, run 058
+     - routed, run 060
    * - ``acl_top`` own
      - 12, ``scan_in[11:0]`` to ``scan_out[11:0]``
      - 578 to 579
-     - routed, run 058
+     - routed, run 060
    * - ``acl_top`` through the slices
      - 32, ``scan_in[43:12]`` to ``scan_out[43:12]``
      - 311 to 312
-     - routed, run 058
+     - routed, run 060
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 579 shift
 cycles to fill the longest chain.
@@ -197,7 +197,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
      - Flops checked
      - Copies of another flop
      - What they cover
-   * - ``acl_slice`` alone, routed, run 058
+   * - ``acl_slice`` alone, routed, run 060
      - 1,384 of 2,492
      - 284
      - The pin flops against held pins (``rst_n`` low), the T12 to T16 control and address
@@ -205,7 +205,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
        ``rs_index``, the BIST log
        through its eight clock gates, and staging beat 2 loading through its gate while the other
        beats hold.
-   * - ``acl_top`` with the four slices, routed, run 058
+   * - ``acl_top`` with the four slices, routed, run 060
      - 5,767 of 16,914
      - 1,707
      - 5,536 of the slices' 9,968 flops: the slice set above in every slice, and the slice pin
@@ -236,13 +236,13 @@ Timing in each mode
 -------------------
 
 Setup and hold slack in ps at SS and FF, with 5% OCV, 27 ps of setup and 8 ps of hold
-uncertainty, and the SRAM views derated by 10%, from release run 058. The levels' figures come
+uncertainty, and the SRAM views derated by 10%, from release run 060. The levels' figures come
 from ``signoff`` on the extracted layout, and the top's are timed with the slice's timing views.
 The flat figures come from ``make check-flat-timing``, which reads both routed netlists with
 their extracted parasitics. The SRAM views are typical only, so every path through a macro is an
 estimate.
 
-.. list-table:: Worst slack in each mode, run 058 (ps)
+.. list-table:: Worst slack in each mode, run 060 (ps)
    :header-rows: 1
 
    * - Level
@@ -272,44 +272,43 @@ estimate.
    * - ``acl_top``, with the slice views
      - ``func``
      - +5.5
-     - +244.6
-     - +32.4
-     - +11.7
+     - +242.3
+     - +30.7
+     - +11.0
    * - ``acl_top``, with the slice views
      - ``shift``
-     - +1,009.0
-     - +2,450.7
-     - +16.3
-     - +8.0
+     - +981.4
+     - +2,417.1
+     - +22.7
+     - +8.4
    * - ``acl_top``, with the slice views
      - ``mbist``
      - +5.5
-     - +246.1
-     - +32.4
-     - +11.7
+     - +246.9
+     - +30.7
+     - +11.0
    * - flat, both levels
      - ``func``
      - +5.5
-     - +230.1
-     - -4.4
-     - +1.0
+     - +225.1
+     - +11.5
+     - +11.0
    * - flat, both levels
      - ``shift``
-     - +254.7
-     - +1,946.2
-     - -4.4
-     - +1.0
+     - +223.9
+     - +1,912.3
+     - +8.7
+     - +8.4
    * - flat, both levels
      - ``mbist``
      - +5.5
-     - +231.7
-     - -4.4
-     - +1.0
+     - +229.7
+     - +11.5
+     - +11.0
 
-Both levels pass setup and hold in every mode. Flat timing passes setup in every mode and hold
-at FF, and misses hold at SS by 4.4 ps on five return paths from ``u_slice1``'s ``mt_rdata``
-outputs into the spine's return flops, in each mode, where the top's own run reads them at
-+9.6 ps through the slice's timing view. This miss is open (``signoff/pending``).
+Both levels and flat timing pass setup and hold in every mode at SS and FF. Flat hold at SS
+on the return paths from the slices' ``mt_rdata`` outputs, which missed by 4.4 ps in run 058,
+passes at +11.5 ps.
 
 Testbench runs and mutants
 --------------------------

@@ -50,3 +50,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 058,2026-12-25,5730b27,flat,final,5.5,0.0,-4.4,-,-,-,"flat timing: setup passes in every mode, hold at FF +1.0 ps, hold at SS -4.4 ps on five u_slice1 mt_rdata return paths"
 059,2026-12-26,51f371e,acl_slice,final,5.2,0.0,14.1,0,0,2501.3,"run 058's folder taken on: slice ECO stages ran again with nothing to repair, views unchanged byte for byte; SIGNOFF PASS"
 059,2026-12-26,51f371e,acl_top,eco_hold,-38.8,-,8.2,-,0,-,"hold ECO func with slices' arcs at 0.84: -5.8 to +8.2 ps hold, 55 buffers, route 0 violations in 50 min, then 8 slew pins at FF; shift pass began a second route; stopped at the session's end"
+060,2026-12-26,2af90a7,acl_slice,final,5.2,0.0,14.1,0,0,2501.3,"release run (make signoff of 2af90a7 from a clean checkout): slice views the same byte for byte as run 058; SIGNOFF PASS (29 passed)"
+060,2026-12-26,2af90a7,acl_top,eco_hold,-31.2,-,9.7,-,0,7085.3,"hold ECO func with the slices' arcs at 0.84: -5.8 to +9.7 ps with 55 hold buffers and one buffer within the 5% slew margin, one route of 47 min with 0 violations and 0 slew or capacitance violations after; shift and mbist added nothing"
+060,2026-12-26,2af90a7,acl_top,final,5.5,0.0,8.4,0,7891,7085.3,"setup ECO -31.2 to +5.5 ps; SIGNOFF FAIL only on the stale electrical pending row (slew passes everywhere, worst 301.2 ps at FF) and OPEN drc tool row; IR 1.08/1.10%; 48779 cells"
+060,2026-12-26,2af90a7,flat,final,5.5,0.0,8.4,-,-,-,"flat timing passes in every mode at SS and FF: setup +5.5 ps, hold +8.4 ps (shift FF), hold SS +11.5 ps (run 058: -4.4)"
+060,2026-12-26,2af90a7,acl_top,final,5.5,0.0,8.4,0,7891,7085.3,"signoff run again on the same build folder with the empty electrical pending row removed: SIGNOFF OPEN, 29 passed, open only on the drc tool row"

@@ -9,42 +9,69 @@ APB3.
 
 ![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the routed top of release run 058 in outline: the eight search macros (field
+The picture shows the routed top of release run 060 in outline: the eight search macros (field
 and level) in the search region at the west, the four slices in two mirrored pairs on the spine,
 and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
 
+## Release 1.0
+
+Release 1.0 rests on release run 060: one `make signoff` run of commit 2af90a7 from a clean
+checkout in an empty build folder, which rebuilt both levels from the RTL to GDS and hand-off
+views (runs/060-release-run.rst). The commits after 2af90a7 up to this release change only
+documents, run records, pictures and `signoff/pending` (the row that run 060 left empty is
+removed); no RTL, constraint, flow script or sign-off configuration file.
+
+| Level or check | Verdict in run 060 |
+|---|---|
+| `acl_slice` sign-off | **SIGNOFF PASS**, 29 checks passed |
+| `acl_top` sign-off | SIGNOFF FAIL in the run itself, only because the `electrical` pending row had nothing left under it (slew passes at every corner); with that row removed, `signoff run` on the same build folder gives SIGNOFF OPEN (29 passed; open only on the `drc` `tool:` row) |
+| Flat timing across both levels, func, shift and mbist at SS and FF | pass: setup +5.5 ps, hold +8.4 ps |
+| Four-state simulation | pass, and its failing case fails |
+| Scan shift and capture on both routed netlists | pass, and the failing cases fail |
+| Floorplan, scan and SLVT targets | pass, and the failing case fails |
+| Static IR drop split between the levels | slice 0.20% / 0.27%, top 1.08% / 1.10% (VDD / VSS), at most 1.37% in all against 2% |
+
+Open items, from `signoff/pending`:
+
+* `acl_top:drc` (a `tool:` row): inside the slice's GDS the deck has no shapes for the nested
+  `fakeram_256x128` macros, which have no layout, and takes LEF pins only for black boxes at the
+  top's own level, so the slice's supply vias on those macro pins stand alone. All 7,871 M4.W.3
+  and 20 M4.S.2 markers of run 060 lie inside the 32 bitmap macro outlines. The slice's own
+  sign-off DRC, which has the macro pins, passes and stands in for these places; the markers
+  were located against the outlines by a scratch script, which is not part of the repository.
+
 ## Status
 
-The design is **not signed off**. The figures below come from release run 058, one `make signoff`
-run of commit 5730b27 from a clean checkout in an empty build folder (runs/058-release-run.rst).
+The slice is signed off and the top is **not**: its sign-off is open on the DRC `tool:` row
+above. The figures below come from release run 060.
 
-* `acl_slice`: **SIGNOFF PASS**, every check that applies (29) passes.
-* `acl_top`: SIGNOFF FAIL. Setup and hold pass in every mode at every corner (+5.5 ps setup at SS,
-  +8.0 ps hold at FF in shift), as do port skew (22.7 ps at SS, 39.4 ps at FF, against 44.4 ps),
-  static IR drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the other sign-off
-  checks. `clocks` and `levels` failed only because their pending rows had nothing left under
-  them, and both rows are removed. Slew is open on 10 pins at FF (up to 331.5 ps against
-  320 ps, nine on one 44-load net of the search region), and DRC stays open on its `tool:` row.
-* Flat timing across both routed levels passes setup in every mode (+5.5 ps at SS) and hold at FF
-  (+1.0 ps), and misses hold at SS by 4.4 ps on five return paths from one slice.
+* `acl_slice`: **SIGNOFF PASS**, every check that applies (29) passes: setup +5.2 ps at SS,
+  hold +14.1 ps at FF, IR 0.20% / 0.27%, 17,228 cells.
+* `acl_top`: every check but `drc` passes. Setup and hold pass in every mode at every corner
+  (+5.5 ps setup at SS, +8.4 ps hold at FF in shift), as do port skew (21.5 ps at SS, 40.0 ps at
+  FF, against 44.4 ps), slew and capacitance (worst 301.2 ps at FF against 320 ps), static IR
+  drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the rest.
+* Flat timing across both routed levels passes in every mode at SS and FF (setup +5.5 ps, hold
+  +8.4 ps; hold at SS, -4.4 ps in run 058, is +11.5 ps).
 * The four-state simulation, the scan shift and capture simulation of both routed netlists, the
   floorplan, scan and SLVT targets, and the failing case of each project check pass.
-* Two weaknesses stand without a failing check. At SS the spine delivers the lookup and
-  maintenance inputs of the east slice pair up to 667 ps after the slices' registers are
-  clocked, against the 600 ps that the slice constraints allow the top; setup still passes at
-  the slice views and in flat timing. The slice's timing view gives its clock-to-output arcs
-  about 14% longer than flat timing reads them at SS, so the top's hold repair derates them
-  (*Tannate-ACL slice budgets*).
+* Weaknesses that no check fails:
+  * At SS the spine delivers the lookup and maintenance inputs of the east slice pair up to
+    666 ps after the slices' registers are clocked, against the 600 ps that the slice
+    constraints allow the top; setup still passes at the slice views and in flat timing
+    (*Tannate-ACL slice budgets*).
+  * The level views hold late arcs only: OpenSTA writes each clock-to-output arc from the late
+    path, and a Liberty table holds one value. The slice's arcs are thus up to about 9% longer
+    than their early value, the top's sign-off reads hold on the slice outputs as better than it
+    is, and the top's hold repair derates the slice arcs to 0.84 to stand for it. Flat timing is
+    the hold check across the slice boundary (*Tannate-ACL integration notes*, Hand-off).
+  * The hold ECO buffers nets within 5% of their slew or capacitance limit before it routes the
+    level again. That covered run 060's one new route; it is not a bound for other routes.
 
-The fixes for the two open classes (slew and capacitance repair on extracted parasitics in the
-hold ECO stage, and a larger derate of the slices' arcs there) are in commits 51f371e and
-967b8e6. Run 059 took run 058's folder on with the first of them: the top's hold ECO added 55
-buffers and read +8.2 ps, but its new route put 8 pins over their slew limit, and the run was
-stopped in the second route before sign-off (runs/059-hold-eco-slew.rst). Every miss stands in `signoff/pending` with its figure and cause, and
-runs/signoff.csv holds both levels' recorded runs. There is no release yet, since release 1.0
-waits for a `make signoff` run of a commit that carries these fixes.
+Every run is in runs/runs.csv with its record in runs/, and runs/signoff.csv holds both levels'
+recorded sign-off figures.
 
 RTL freeze is declared at commit d454d21, the last change of `rtl/`. The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
@@ -63,32 +90,32 @@ across 570 um, and its APB side holds the command, staging and result registers.
 cells' names, is 5,572 repeaters and timing-repair buffers, 3,418 hold buffers, 682 clock-tree
 buffers and 151 input port buffers, less the buffers that repair removed.
 
-Closure changed the count. The routed top of release run 058 holds 48,727 cells: 33,224 from
+Closure changed the count. The routed top of release run 060 holds 48,779 cells: 33,224 from
 synthesis, 1,098 tie cells (one for each constant pin, since one tie cell drove 1,084 macro pins
-at up to 22 ns in run 054), 6,933 hold buffers, 5,927 repeaters and timing-repair buffers, 1,311
+at up to 22 ns in run 054), 6,984 hold buffers, 5,928 repeaters and timing-repair buffers, 1,311
 clock-tree buffers and 234 port buffers. Most of the hold buffers went in after the tree, 4,994
 of them in the shift pass on scan paths between neighbouring flops at its 25 ps margin. With the
-slices of the same run (17,228 cells each) the design holds 117,639 placed cells. The design was
+slices of the same run (17,228 cells each) the design holds 117,691 placed cells. The design was
 neither padded nor cut to reach a size.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | 058, bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | 058, every bench run |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the routed netlists | 058, bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.2 ps, top +5.5 ps (both routed, in `signoff`) | 058 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.1 ps at FF; top +8.0 ps at FF in shift (both routed, in `signoff`) | 058 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +5.9 ps at SS, result flops 22.7 and 39.4 ps from the mean at SS and FF against 44.4 ps) | 058 |
-| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+16.3 ps hold at SS) | 058 |
-| SLVT share | at most 32% of cells | slice 0.9%, top 2.1% (both routed) | 058 |
-| Starting utilization of a slice | 54% | 53.9% | 058 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | 058 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.27% VSS; top 1.08% VDD, 1.10% VSS; at most 1.37% in all (both in `signoff`) | 058 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift and capture simulation pass on both routed netlists | 058 |
-| Flat timing across both levels in func, shift, mbist | no violation | setup +5.5 ps at SS; hold +1.0 ps at FF, -4.4 ps at SS on five slice return paths in every mode | 058 |
-| Cells | about 113,000 placed | 117,639: 4 x 17,228 in the slices and 48,727 in the top (routed) | 058 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 060, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 060, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the routed netlists | 060, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.2 ps, top +5.5 ps (both routed, in `signoff`) | 060 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.1 ps at FF; top +8.4 ps at FF in shift (both routed, in `signoff`) | 060 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +7.4 ps at SS, result flops 21.5 and 40.0 ps from the mean at SS and FF against 44.4 ps) | 060 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+22.7 ps hold at SS) | 060 |
+| SLVT share | at most 32% of cells | slice 0.9%, top 2.1% (both routed) | 060 |
+| Starting utilization of a slice | 54% | 53.9% | 060 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 060 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.27% VSS; top 1.08% VDD, 1.10% VSS; at most 1.37% in all (both in `signoff`) | 060 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift and capture simulation pass on both routed netlists | 060 |
+| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.5 ps at SS, hold +8.4 ps at FF in shift, +11.5 ps at SS | 060 |
+| Cells | about 113,000 placed | 117,691: 4 x 17,228 in the slices and 48,779 in the top (routed) | 060 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
