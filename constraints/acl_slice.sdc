@@ -55,9 +55,13 @@ if {$acl_mode eq "func"} {
 
 # Every pin but the clock is driven from the top's spine, which holds each net into a slice
 # pin to a 150 ps edge at SS. A BUFx2 driving 19 fF of wire besides the pin gives that edge
-# (147 ps rising at SS). The timing views are written at the edge itself, without drivers, so
-# that the top reads the input checks that its own limit guarantees.
+# (147 ps rising at SS). Its own delay, 70 ps at SS and 25 ps at FF, comes on top of an input
+# delay, so the input delays below are the arrival times at the pin less that delay. The
+# timing views are written at the edge itself, without drivers, so that the top reads the
+# input checks that its own limit guarantees.
 set pin_transition 150
+set driver_late 70
+set driver_early 25
 set spine_driven [all_inputs -no_clocks]
 if {$::port_drivers} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -65,33 +69,46 @@ if {$::port_drivers} {
 } else {
   set_input_transition $pin_transition $spine_driven
 }
-set_load 5 [all_outputs]
+
+# The routed top loads the result and return outputs with up to 21 fF of spine wire and the
+# scan outputs with up to 37 fF.
+set spine_load 25
+set scan_load 45
+set_load $spine_load [get_ports {rs_* mt_r*}]
+set_load $scan_load [get_ports scan_out*]
 
 # Port budgets count from the mean clock arrival at the slice's registers.
 source /opt/signoff/sdc.tcl
 set clk_at [at_mean_arrival clk]
 
 # Spine ports. Every input is registered at the pins (T11) from a T10 spine flop of the top,
-# and every output leaves a T16 flop for a T17 spine flop. The top takes 600 ps for its flop
-# and the spine wire, and the slice keeps the rest of the cycle for its pin buffer, wire and
-# setup (inputs) or its flop and pin buffer (outputs).
-set spine_budget 600
-set spine_inputs [get_ports -filter "direction == input" {rst_n lk_* mt_*}]
+# and every output leaves a T16 flop for a T17 spine flop. The routed top brings an input to
+# the pin within 680 ps of the slice's register clock at SS and no earlier than 10 ps at FF
+# (40 ps for rst_n), and takes at most 600 ps after an output.
+set spine_pin_late 680
+set spine_pin_early 10
+set reset_pin_early 40
+set spine_output_late 600
+set spine_inputs [get_ports -filter "direction == input" {lk_* mt_*}]
 set spine_outputs [get_ports -filter "direction == output" {rs_* mt_*}]
-set_input_delay {*}$clk_at -max $spine_budget $spine_inputs
-set_input_delay {*}$clk_at -min 0 $spine_inputs
-set_output_delay {*}$clk_at -max $spine_budget $spine_outputs
+set_input_delay {*}$clk_at -max [expr {$spine_pin_late - $driver_late}] $spine_inputs
+set_input_delay {*}$clk_at -min [expr {$spine_pin_early - $driver_early}] $spine_inputs
+set_input_delay {*}$clk_at -max [expr {$spine_pin_late - $driver_late}] [get_ports rst_n]
+set_input_delay {*}$clk_at -min [expr {$reset_pin_early - $driver_early}] [get_ports rst_n]
+set_output_delay {*}$clk_at -max $spine_output_late $spine_outputs
 set_output_delay {*}$clk_at -min 0 $spine_outputs
 
 # Scan ports, in every mode. The chains run through the spine straight to the west-edge
-# ports, whose budget is 5 ns, and the spine wire may take 1 ns more.
-set scan_budget 6000
-set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$clk_at -min 0 [get_ports scan_in*]
-set_output_delay {*}$clk_at -max $scan_budget [get_ports scan_out*]
+# ports, whose budget is 5 ns, and the spine wire may take 1 ns more. The top brings scan_in
+# to the pin no earlier than 50 ps at FF.
+set scan_late 6000
+set scan_in_pin_early 50
+set_input_delay {*}$clk_at -max $scan_late [get_ports scan_in*]
+set_input_delay {*}$clk_at -min [expr {$scan_in_pin_early - $driver_early}] [get_ports scan_in*]
+set_output_delay {*}$clk_at -max $scan_late [get_ports scan_out*]
 set_output_delay {*}$clk_at -min 0 [get_ports scan_out*]
 if {$acl_mode eq "shift"} {
-  set_input_delay {*}$clk_at -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$clk_at -max $scan_late [get_ports scan_en]
   set_input_delay {*}$clk_at -min 0 [get_ports scan_en]
 } else {
   # scan_out only repeats a functional flop that nothing reads outside scan test

@@ -14,17 +14,43 @@ the slice built in the same run (see `Measuring`_).
 Budgets
 -------
 
-The clock period is 888.8 ps, and setup carries 27 ps of uncertainty and 5% OCV. The slice
-constraints give the top 600 ps of each spine path, counted from the mean clock arrival at the
-slice's registers. It is the input delay of the lookup, maintenance and reset inputs and the
-output delay of the result and return outputs. The top's share covers a spine flop's
-clock-to-output or setup, the spine wire with its repeaters, and any difference between the clock
-of the spine flop and that of the slice's registers. The longest wire runs from the search region,
-which ends at x 190 um, to the last input pin of the east pair at x 613.2 um (*Tannate-ACL spine
-pin order*), about 423 um. The slice keeps 888.8 - 27 - 600 = 262 ps, less OCV, for its pin
-buffer, wire and setup on an input, or its flop and pin buffer on an output. The minimum delay is
-0 ps on both sides, so the top must not change a slice input before the slice's registers are
-clocked, and a slice output may change as soon as they are.
+The clock period is 888.8 ps, and setup carries 27 ps of uncertainty and 5% OCV. A spine path
+is shared at the slice pin. The top's part covers a spine flop's clock-to-output or setup, the
+spine wire with its repeaters, and any difference between the clock of the spine flop and that
+of the slice's registers. The slice's part covers its pin buffer, wire and setup on an input, or
+its flop and pin buffer on an output. Every figure counts from the mean clock arrival at the
+slice's registers.
+
+The first budgets split the cycle at 600 ps for the top, with a minimum of 0 ps. Release run 060
+showed where the routed design actually splits it, and the budgets of release 1.1 follow it:
+
+* The lookup and maintenance inputs reached the east pair's pins up to 666.3 ps after the
+  slice's registers were clocked at SS, behind four LVT repeaters of 80 to 130 ps each on the
+  423 um from the search region. The slice's own input path, a pin buffer into the T11 flop,
+  took about 110 ps at SS once the hold buffers that a 0 ps minimum had put there are gone. The
+  pin budget is therefore 680 ps, 13.7 ps above the measured figure, and the slice keeps the
+  rest.
+* The same inputs arrived no earlier than 15.8 ps at FF (21.1 ps for ``lk_*``, 59.9 ps for
+  ``rst_n``, 74.0 ps for ``scan_in``). The minimum arrival at the pin is that figure less at least
+  5 ps: 10 ps on the lookup and maintenance inputs, 40 ps on ``rst_n`` and 50 ps on ``scan_in``.
+  The top's sign-off, through the slice's timing views, and flat timing then hold the top to it.
+* The outputs loaded the slice with up to 18.6 fF (``rs_*``), 21.3 fF (``mt_*`` outputs) and
+  37.4 fF (``scan_out``) of spine wire and pins, against the 5 fF that the slice assumed. The
+  budgets are 25 fF and 45 fF.
+* The top took at most 565.0 ps after an output, its setup and uncertainty included, so the
+  600 ps output delay stays.
+* In ``shift`` ``scan_en`` reached the slices 8.5 ns after their registers' clock at SS, against
+  6 ns. The slice cannot give 2.5 ns of its 10 ns cycle, since its own scan-enable tree takes
+  1.2 ns to reach 2,500 flops. The top changes instead. Its scan-enable net fed the slices last,
+  behind 40 buffers and the top's 6,000 flops, and now the slices' four pins hang on a net of
+  their own from the port buffer, which repair buffers as a line along the spine.
+
+In the constraints an input delay counts to the input of the ``BUFx2_ASAP7_75t_R`` that stands
+for the top's last repeater, and that buffer's own delay into the pin's 19 fF of wire (70 ps at
+SS and 25 ps at FF) brings the arrival to the pin. The slice constraints therefore give the
+pin budgets less those delays: an input delay of 610 ps at most, and of -15 ps (the lookup and
+maintenance inputs), 15 ps (``rst_n``) and 25 ps (``scan_in``) at least. The sign-off
+configuration of the slice lists the same figures as its port budgets.
 
 Scan shifts on a 10 ns clock. The west-edge scan ports have 5 ns, and the slice's ``scan_in``,
 ``scan_out`` and, in ``shift``, ``scan_en`` have 6 ns, which leaves 1 ns for the wire along the
@@ -39,64 +65,66 @@ repeater every 140 um or so, three on the 423 um to the east pair, and it leaves
 library's 320 ps limit for OCV and the slower edges of smaller drivers. The
 slice constraints apply that edge to every input, so that the slice is timed and its views are
 written at it. The views carry it as the ``max_transition`` of each input, so that the top's
-repair holds the spine nets to it. Every output is loaded with 5 fF in the slice constraints. The
-top gives it the spine net instead, and the view's tables give the delay at that load. Each input
-presents 0.8 to 3.6 fF and ``clk`` 2.3 fF at SS. The view gives ``test_mode`` no capacitance at
-all, since that pin is constant where the view is written.
+repair holds the spine nets to it. Each input presents 0.8 to 3.6 fF and ``clk`` 2.3 fF at SS.
+The view gives ``test_mode`` no capacitance at all, since that pin is constant where the view is
+written.
 
 The top balances each slice's ``clk`` pin against the slice's own insertion delay. The view gives
-it as a minimum and a maximum clock tree path, 211.6 and 280.3 ps at SS and 118.3 and 171.8 ps at
-FF. Their midpoint stands for the mean arrival at the slice's registers.
+it as a minimum and a maximum clock tree path. Their midpoint stands for the mean arrival at the
+slice's registers.
 
 .. list-table:: Budgets at the slice pins
    :header-rows: 1
 
    * - Group
      - Pins
-     - Delay, from the slice's register clock
+     - Arrival at the pin, or time in the top
      - Edge
      - Load
    * - ``lk_*``
      - ``lk_valid``, ``lk_interval[31:0]``, ``lk_word_en[1:0]``
-     - arrives 0 to 600 ps after it
+     - 10 to 680 ps
      - 150 ps
      - the pin
    * - ``mt_*`` inputs
      - ``mt_valid``, ``mt_op[3:0]``, ``mt_select``, ``mt_macro[2:0]``, ``mt_addr[7:0]``,
        ``mt_beat[1:0]``, ``mt_data[31:0]``
-     - arrives 0 to 600 ps after it
+     - 10 to 680 ps
      - 150 ps
      - the pin
    * - ``rst_n``
      - ``rst_n``
-     - arrives 0 to 600 ps after it
+     - 40 to 680 ps
      - 150 ps
      - the pin
    * - test pins
      - ``test_mode``, ``mbist_mode``, ``scan_en``
-     - ``scan_en`` arrives 0 to 6 ns after it in ``shift`` and is constant otherwise
+     - ``scan_en`` 25 ps to 6.07 ns in ``shift``, constant otherwise
      - 150 ps
      - the pin
    * - ``scan_in``
      - ``scan_in[7:0]``
-     - arrives 0 to 6 ns after it in ``shift`` and is constant otherwise
+     - 50 ps to 6.07 ns in ``shift``, constant otherwise
      - 150 ps
      - the pin
    * - ``rs_*``
      - ``rs_valid``, ``rs_hit``, ``rs_index[7:0]``, ``rs_error``
-     - valid 262 ps after it, and the top needs at most 600 ps after the pin
+     - the top needs at most 600 ps after the pin
      - top limit 320 ps
-     - 5 fF
+     - 25 fF
    * - ``mt_*`` outputs
      - ``mt_rvalid``, ``mt_rce``, ``mt_rue``, ``mt_rdata[31:0]``
-     - valid 262 ps after it, and the top needs at most 600 ps after the pin
+     - the top needs at most 600 ps after the pin
      - top limit 320 ps
-     - 5 fF
+     - 25 fF
    * - ``scan_out``
      - ``scan_out[7:0]``
      - the top needs at most 6 ns after the pin in ``shift``, and the path is cut otherwise
      - top limit 320 ps
-     - 5 fF
+     - 45 fF
+
+The latest arrival of ``scan_in`` and ``scan_en`` at the pin is their 6 ns input delay with the
+driver's 70 ps.
 
 Clock at the slice pins
 -----------------------

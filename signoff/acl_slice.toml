@@ -23,14 +23,20 @@ name = "mbist"
 sdc = ["constraints/acl_slice.sdc"]
 vars = { mode = "mbist" }
 
-# Port budgets of the slice, counted from the mean clock arrival at its registers. Every
-# lookup and maintenance input is registered at the pins (T11) from a T10 spine flop of the
-# top, and every output leaves a T16 flop for a T17 spine flop. Of the 888.8 ps cycle less
-# 27 ps of uncertainty, the top takes 600 ps for its flop and the spine wire, and the slice
-# keeps 261.8 ps for its pin buffer, wire and setup, or for its flop and pin buffer.
+# Port budgets of the slice, counted from the mean clock arrival at its registers, from the
+# routed top of release run 060 (Tannate-ACL slice budgets). Every lookup and maintenance input
+# is registered at the pins (T11) from a T10 spine flop of the top, and every output leaves a
+# T16 flop for a T17 spine flop. An input reaches the pin within 680 ps at SS and no earlier
+# than 10 ps at FF (rst_n 40 ps), and the input delays are those times less the 70 ps and 25 ps
+# of the BUFx2 that stands for the top's last repeater. The top takes at most 600 ps after an
+# output.
 [[timing.port]]
-name = ["rst_n", "lk_*", "mt_valid", "mt_op*", "mt_select", "mt_macro*", "mt_addr*", "mt_data*", "mt_beat*"]
-input_ns = [0.0, 0.600]
+name = ["lk_*", "mt_valid", "mt_op*", "mt_select", "mt_macro*", "mt_addr*", "mt_data*", "mt_beat*"]
+input_ns = [-0.015, 0.610]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.015, 0.610]
 
 [[timing.port]]
 name = ["rs_*", "mt_rvalid", "mt_rdata*", "mt_rce", "mt_rue"]
@@ -38,9 +44,14 @@ output_ns = [0.0, 0.600]
 
 # The slice chains reach the west-edge scan ports of the top (5 ns) through the spine, whose
 # wire may take 1 ns, so the slice sees 6 ns outside; scan_en fans out from the same edge.
-# Outside shift mode scan_en is held low, and the SDC cuts the chains once they are stitched.
+# scan_in reaches the pin no earlier than 50 ps at FF. Outside shift mode scan_en is held low,
+# and the SDC cuts the chains once they are stitched.
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
+name = "scan_in*"
+input_ns = [0.025, 6.0]
+
+[[timing.port]]
+name = "scan_en"
 input_ns = [0.0, 6.0]
 
 [[timing.port]]

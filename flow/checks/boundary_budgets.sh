@@ -1,5 +1,6 @@
 #!/bin/sh
-# Slice boundary budgets of the routed top, one session for each mode and corner
+# Slice boundary budgets of the routed top, one session for each mode and corner. It fails where
+# a session fails or a slice pin lies outside its budget.
 set -u
 
 # the top's folder, the folder that holds acl_slice/views, the output and the run's name
@@ -8,6 +9,8 @@ build=${BUILD:-build}
 out=${BUDGET_OUT:-build/budgets}
 run=${BUDGET_RUN:-unnamed}
 timeout=${BUDGET_TIMEOUT:-1800}
+modes=${BUDGET_MODES:-func shift mbist}
+slice_sdc=${BUDGET_SLICE_SDC:-constraints/acl_slice.sdc}
 report=$out/budgets.txt
 mkdir -p "$out"
 rm -f "$report"
@@ -16,10 +19,10 @@ rm -f "$report"
 session() {
   rm -f "$out/$1_$2.txt"
   LEVEL=acl_top OUT=$top BUILD=$build THREADS=2 SDC=constraints/acl_top.sdc MODE=$1 CORNER=$2 \
-    BUDGET_REPORT=$out/$1_$2.txt timeout "$timeout" \
+    BUDGET_REPORT=$out/$1_$2.txt BUDGET_SLICE_SDC=$slice_sdc timeout "$timeout" \
     openroad -no_init -no_splash -threads 2 -exit flow/checks/boundary_budgets.tcl > "$out/$1_$2.log" 2>&1
 }
-for mode in func shift mbist; do
+for mode in $modes; do
   session "$mode" SS &
   session "$mode" FF &
   wait
@@ -31,7 +34,7 @@ failed=0
   echo "boundary budgets of acl_top, run $run"
   echo "none: no timed path or no value, as at a constant pin, a cut path or a pin without a check in the view"
   echo
-  for mode in func shift mbist; do
+  for mode in $modes; do
     for corner in SS FF; do
       section=$out/${mode}_$corner.txt
       if [ -s "$section" ] && grep -q "^budgets $mode $corner: complete$" "$section"; then
@@ -45,7 +48,9 @@ failed=0
       echo
     done
   done
-  echo "budgets: $failed of 6 sessions failed"
+  echo "budgets: $failed sessions failed"
 } > "$report"
-echo "budgets: report in $report, $failed of 6 sessions failed"
-[ "$failed" -eq 0 ]
+outside=$(awk '/^slice pins outside their budgets:/ { n += $NF } END { print n + 0 }' "$report")
+echo "budgets: $outside slice pins outside their budgets" >> "$report"
+echo "budgets: report in $report, $failed sessions failed, $outside slice pins outside their budgets"
+[ "$failed" -eq 0 ] && [ "$outside" -eq 0 ]

@@ -28,11 +28,12 @@ proc constraint {file pattern} {
   }
   return $value
 }
-set slice_sdc constraints/acl_slice.sdc
-set slice_edge [constraint $slice_sdc {^set pin_transition (\S+)$}]
-set slice_load [constraint $slice_sdc {^set_load (\S+) \[all_outputs\]$}]
-set spine_budget [constraint $slice_sdc {^set spine_budget (\S+)$}]
-set scan_budget [constraint $slice_sdc {^set scan_budget (\S+)$}]
+set slice_sdc $::env(BUDGET_SLICE_SDC)
+foreach name {pin_transition driver_late driver_early spine_pin_late spine_pin_early reset_pin_early
+    spine_output_late scan_late scan_in_pin_early spine_load scan_load} {
+  set $name [constraint $slice_sdc "^set $name (\\S+)\$"]
+}
+set slice_edge $pin_transition
 set top_edge [constraint $::env(SDC) {^set_max_transition (\S+) \[current_design\]$}]
 set setup_uncertainty [constraint $::env(SDC) {^set_clock_uncertainty -setup (\S+) \[get_clocks clk\]$}]
 set period [get_property [get_clocks clk] period]
@@ -108,17 +109,21 @@ table {instance early late mid edge registers "registers - top mean"} $rows
 puts $report "clock spread among the slice pins [number [expr {[tcl::mathfunc::max {*}$mids] - [tcl::mathfunc::min {*}$mids]}]] ps, top register mean [number $top_mean] ps, view insertion min [number $internal(min)] max [number $internal(max)] ps"
 puts $report ""
 
-# pin groups of the slice: patterns, direction, budget of the slice's port delay in ps. Of the
-# test pins only scan_en is timed, in shift; the mode pins are constants.
+# pin groups of the slice: patterns, direction, and the budgets at the pin: latest and earliest
+# arrival of an input, each its input delay with the driver's delay, or the time that the top
+# takes after an output and its load. Of the test pins only scan_en is timed, in shift; the mode
+# pins are constants.
+set spine_late [expr {$spine_pin_late}]
+set scan_pin_late [expr {$scan_late + $driver_late}]
 set slice_groups [list \
-  lk_* {lk_*} input $spine_budget \
-  mt_*_in {mt_*} input $spine_budget \
-  rst_n {rst_n} input $spine_budget \
-  test {test_mode mbist_mode scan_en} input $scan_budget \
-  scan_in {scan_in*} input $scan_budget \
-  rs_* {rs_*} output $spine_budget \
-  mt_*_out {mt_*} output $spine_budget \
-  scan_out {scan_out*} output $scan_budget]
+  lk_* {lk_*} input $spine_late $spine_pin_early - \
+  mt_*_in {mt_*} input $spine_late $spine_pin_early - \
+  rst_n {rst_n} input $spine_late $reset_pin_early - \
+  test {test_mode mbist_mode scan_en} input $scan_pin_late $driver_early - \
+  scan_in {scan_in*} input $scan_pin_late $scan_in_pin_early - \
+  rs_* {rs_*} output $spine_output_late - $spine_load \
+  mt_*_out {mt_*} output $spine_output_late - $spine_load \
+  scan_out {scan_out*} output $scan_late - $scan_load]
 proc group_pins {patterns direction} {
   set pins {}
   foreach slice $::slices {
@@ -137,11 +142,13 @@ proc worst_edge {pin} {
 }
 
 # An input's top-side delay is its arrival at the pin after the slice's registers are clocked,
-# late and early, against the slice's input delay. An output's is the time that the top takes
-# after the pin, setup and uncertainty included, against the slice's output delay.
+# late and early, against the latest and earliest arrival that the slice allows. An output's is
+# the time that the top takes after the pin, setup and uncertainty included, against the slice's
+# output delay. Each pin outside a budget is counted.
 set edge_rows {}
 set delay_rows {}
-foreach {group patterns direction budget} $slice_groups {
+set outside_total 0
+foreach {group patterns direction late_budget early_budget load_budget} $slice_groups {
   set pins [group_pins $patterns $direction]
   set limit [expr {$direction eq "input" ? $slice_edge : $top_edge}]
   set edge none
@@ -153,6 +160,7 @@ foreach {group patterns direction budget} $slice_groups {
   set late {}
   set late_pin -
   set early {}
+  set outside 0
   foreach pin $pins {
     set name [get_full_name $pin]
     set registers [dict get $clock_at [lindex [split $name /] 0]]
@@ -174,6 +182,9 @@ foreach {group patterns direction budget} $slice_groups {
             set late_pin $name
           }
           lappend $list $delay
+          if {($side eq "max" && $delay > $late_budget) || ($side eq "min" && $delay < $early_budget)} {
+            incr outside
+          }
         }
       }
       continue
@@ -183,7 +194,7 @@ foreach {group patterns direction budget} $slice_groups {
       set load $capacitance
       set load_pin $name
     }
-    if {$capacitance > $slice_load} {
+    if {$capacitance > $load_budget} {
       incr loaded
     }
     set arrival [worst_of [list [number [get_property $pin arrival_max_rise]] [number [get_property $pin arrival_max_fall]]] max]
@@ -194,17 +205,24 @@ foreach {group patterns direction budget} $slice_groups {
         set late_pin $name
       }
       lappend late $delay
+      if {$delay > $late_budget} {
+        incr outside
+      }
     }
   }
+  incr outside_total [expr {$outside + $over + ($direction eq "input" ? 0 : $loaded)}]
   lappend edge_rows [list $group $direction [llength $pins] $edge [number $limit] $over $edge_pin $load \
-    [expr {$direction eq "input" ? "-" : $loaded}] $load_pin]
+    $load_budget [expr {$direction eq "input" ? "-" : $loaded}] $load_pin]
   lappend delay_rows [list $group $direction [number [worst_of $late max]] \
-    [expr {$direction eq "input" ? [number [worst_of $early min]] : "-"}] $budget $late_pin]
+    [expr {$direction eq "input" ? [number [worst_of $early min]] : "-"}] [number $late_budget] \
+    [expr {$direction eq "input" ? [number $early_budget] : "-"}] $outside $late_pin]
 }
-puts $report "edge and load at the slice pins (ps, fF), worst of the four copies, the slice assuming $slice_load fF on each output"
-table [list group direction pins edge limit over "worst edge at" load "over $slice_load fF" "worst load at"] $edge_rows
+puts $report "edge and load at the slice pins (ps, fF), worst of the four copies"
+table [list group direction pins edge limit over "worst edge at" load "load budget" over "worst load at"] $edge_rows
 puts $report "top-side delay at the slice pins (ps), from the mean clock at the slice's registers"
-table {group direction late early budget "latest at"} $delay_rows
+table {group direction late early "late budget" "early budget" outside "latest at"} $delay_rows
+puts $report "slice pins outside their budgets: $outside_total"
+puts $report ""
 
 # worst setup and hold slack of the paths that end at, start at or cross each group
 proc worst_slack {side selection} {
@@ -233,7 +251,7 @@ proc slack_rows {groups} {
 
 puts $report "slack at the slice pin groups (ps)"
 set groups {}
-foreach {group patterns direction budget} $slice_groups {
+foreach {group patterns direction late_budget early_budget load_budget} $slice_groups {
   set pins [group_pins $patterns $direction]
   lappend groups $group [list [expr {$direction eq "input" ? "-to" : "-through"}] $pins]
 }

@@ -47,3 +47,21 @@ check-shift-capture-fails:
 	  > build/checks/shift_capture_cut.log 2>&1; then echo "check-shift-capture-fails: the check passed cut paths"; exit 1; fi
 	grep -q "^FAIL apb_to_core/max: no timed path" build/checks/shift_capture_cut.log
 	echo "check-shift-capture-fails: the cut paths fail as expected"
+
+# Slice budgets against the routed top, and the check's failing case: a slice whose inputs allow
+# the spine only 300 ps, timed in func.
+BUDGETS_BAD_CASE = tests/cases/budgets_late_inputs.sed
+
+.PHONY: check-budgets check-budgets-fails
+check-budgets:
+	BUDGET_TOP=$(BUILD)/acl_top BUILD=$(BUILD) BUDGET_OUT=$(BUILD)/budgets BUDGET_RUN=$(or $(RUN),unnamed) \
+	  flow/checks/boundary_budgets.sh
+
+check-budgets-fails:
+	mkdir -p $(BUILD)/budgets_fails
+	sed -f $(BUDGETS_BAD_CASE) constraints/acl_slice.sdc > $(BUILD)/budgets_fails/acl_slice.sdc
+	if BUDGET_TOP=$(BUILD)/acl_top BUILD=$(BUILD) BUDGET_OUT=$(BUILD)/budgets_fails BUDGET_MODES=func \
+	  BUDGET_SLICE_SDC=$(BUILD)/budgets_fails/acl_slice.sdc flow/checks/boundary_budgets.sh \
+	  > $(BUILD)/budgets_fails/run.log 2>&1; then echo "check-budgets-fails: the check passed late inputs"; exit 1; fi
+	grep -q "^lk_\* .* [1-9][0-9]* *u_slice" $(BUILD)/budgets_fails/func_SS.txt
+	echo "check-budgets-fails: the late inputs fail as expected"
