@@ -586,7 +586,10 @@ them are estimates and are marked so below.
    * - SRAM hold
      - 55 ps, estimate
      - 50 ps in the typical view, plus 10%
-   * - slice input and output delay
+   * - slice input arrival at the pin
+     - 10 to 680 ps
+     - derived below
+   * - slice output delay
      - 600 ps
      - derived below
    * - APB, ``irq`` and scan ports
@@ -612,13 +615,74 @@ The slice port budgets follow from the pipeline. A slice registers every input a
 from a flop. The slice's side of a port path is then one flop and at most a buffer. The spine's side is a spine
 flop's clock-to-output and the spine wire for an input, or the spine wire and a spine flop's setup for an output.
 The wire is long, since a lookup covers up to about 430 um from the search region to the east pair's pins in its two
-transport cycles. A slice port therefore gets the period less the spine wire and the spine flop's clock-to-output
-and setup. The slice constraints give the spine 600 ps as input delay on the lookup, maintenance and reset inputs
-and as output delay on the result and return outputs, counted from the mean clock arrival at the slice's registers.
-That leaves the slice 888.8 - 27 - 600 = 262 ps, less OCV, for its pin buffer, wire and setup on an input, or its
-flop and pin buffer on an output. The slice's scan ports get 6 ns in ``shift``, which is the 5 ns of the west-edge
-scan ports plus 1 ns for the spine wire. Sign-off checks the budgets at the slice level, and flat timing checks
-the whole paths.
+transport cycles. The first budgets gave the spine 600 ps of input and output delay and the slice the remaining
+888.8 - 27 - 600 = 262 ps. The routed top of release run 060 brought the lookup and maintenance inputs to the east
+pair's pins up to 666.3 ps after the slice's registers were clocked at SS, and no earlier than 15.8 ps at FF, while
+the slice's own input path, a pin buffer and a flop, needs about 110 ps at SS. The budgets of release 1.1 therefore
+follow the routed top, with a margin of at least 5 ps on each side: an input reaches its pin 10 to 680 ps after the
+slice's registers are clocked (40 ps at the earliest for ``rst_n``), and an output has 600 ps in the top, of which
+the routed top used 565 ps. The slice's scan ports get 6 ns in ``shift``, which is the 5 ns of the west-edge scan
+ports plus 1 ns for the spine wire, and ``scan_in`` arrives no earlier than 50 ps. *Tannate-ACL slice budgets*
+gives the derivation pin by pin. Sign-off checks the budgets at the slice level, the top's sign-off checks its side
+through the slice's timing views, and flat timing checks the whole paths.
+
+Hold margins
+~~~~~~~~~~~~
+
+Sign-off holds every path to 8 ps of hold uncertainty with 5% OCV, and that is the margin of the design. The flow
+repairs hold three times on its way to the routed layout: after the clock tree on placement parasitics, at global
+route on its parasitics (``func`` only), and in the hold ECO stage on extracted parasitics, mode by mode. A stage's
+own margin, on top of the 8 ps, covers only the fall of hold slack from that stage's parasitics to the extracted
+ones. We measured it on the routed levels of release run 060, at every endpoint within 50 ps of a violation, with the
+placement, global-route and extracted parasitics of the same netlist, in each mode that the stage repairs. SS loses
+at most a few ps, and FF decides. The table gives the mode that falls most: ``shift`` after the tree, and ``func``,
+the only mode repaired there, at global route.
+
+.. list-table:: Fall of hold slack at FF to the extracted parasitics, run 060 (ps)
+   :header-rows: 1
+
+   * - Level and parasitics
+     - Endpoints
+     - 1% fall further
+     - 0.1% fall further
+     - Worst
+     - Stage margin
+   * - slice, placement
+     - 3,049
+     - 5.2
+     - 18.9
+     - 22.6
+     - 6
+   * - slice, global route
+     - 3,008
+     - 4.5
+     - 7.0
+     - 12.8
+     - 5
+   * - top, placement
+     - 9,970
+     - 10.9
+     - 17.5
+     - 19.7
+     - 11
+   * - top, global route
+     - 9,348
+     - 7.8
+     - 15.5
+     - 23.5
+     - 8
+
+Each stage takes the 1% figure, rounded up. The 1% of endpoints that fall further are left to the hold ECO stage,
+which times them on extracted parasitics. Its own margin is 4 ps, which covers flat timing: flat timing read hold
+paths inside the top 3.6 ps worse than the top's own sign-off did (run 048). A larger stage margin would buy the
+tail with buffers at every endpoint near the margin. In run 060 the shift passes after the tree took 30 ps in the
+slice and 25 ps at the top, and so 2,634 hold buffers in each slice and 4,994 at the top, where shift paths can
+take delay freely but nothing needed most of them.
+
+An input port whose paths fall further than its level's margin gets a margin of its own in the repair, never a
+larger level-wide one. In ``shift`` the APB registers are clocked from ``clk`` through the clock mux, and the paths
+from the APB inputs fell by up to 26.7 ps at SS and 18.9 ps at FF in run 060. They take 27 ps in the ``shift``
+repair after the tree. The slice's inputs need none, since their minimum arrival is part of the slice budgets.
 
 Area
 ----

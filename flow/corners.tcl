@@ -32,6 +32,7 @@ proc open_corners {odb mode corners tree_built} {
     }
   }
   set_dont_use $::dont_use_cells
+  unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
   read_mode_constraints $mode 0
   set_parasitics_model
   set_wire_rc -clock -layer $clock_wire_layer
@@ -113,4 +114,28 @@ proc append_figures {stage slew_corner} {
     puts $handle "$name $value"
   }
   close $handle
+}
+
+# Hold repair after the tree with the level's margin in a mode. An input named in
+# port_hold_margin_ps takes its own margin: its earliest arrival moves earlier by the difference
+# for the repair alone, and the constraints are then read again.
+proc repair_mode_hold {mode} {
+  global level mode_hold_margin_ps port_hold_margin_ps
+  set margin $mode_hold_margin_ps($level,$mode)
+  set ports_moved 0
+  if {[info exists port_hold_margin_ps($level,$mode)]} {
+    foreach {pattern clock port_margin} $port_hold_margin_ps($level,$mode) {
+      set ports [get_ports -filter "direction == input" $pattern]
+      if {![llength $ports]} {
+        error "repair: no input port matches $pattern"
+      }
+      set_input_delay {*}[at_mean_arrival $clock] -min [expr {$margin - $port_margin}] $ports
+      puts "repair: [llength $ports] inputs $pattern with a hold margin of $port_margin ps"
+      set ports_moved 1
+    }
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$ports_moved} {
+    read_mode_constraints $mode 1
+  }
 }

@@ -94,6 +94,30 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $output_port_buffers buffers at outputs"
 
+# Enables that a level's blocks share with its own registers reach the blocks on a net of their
+# own from the port buffer, which repair then buffers as a line.
+foreach port $block_enable_ports($level) {
+  set net [[$block findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match input_port_buffer_* [[$iterm getInst] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {![llength $loads]} {
+    error "cts: $port reaches no block pin"
+  }
+  insert_buffer -buffer_cell $block_enable_buffer -load_pins $loads \
+    -location [pin_location [$block findBTerm $port]] -buffer_name ${port}_block_buffer \
+    -net_name ${port}_block
+  puts "cts: $port reaches [llength $loads] block pins on a net of their own"
+}
+
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -482,7 +506,7 @@ if {$buffer_every_port($level)} {
   set_case_analysis 0 [get_ports {test_mode mbist_mode}]
 }
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps {*}$setup_repair_args
-repair_timing -hold -hold_margin $cts_hold_margin_ps
+repair_mode_hold func
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,7 +11,7 @@ open_corners $out/$::env(INPUT).odb $mode [concat $repair_corners TT] 1
 
 repair_design -slew_margin $repair_slew_margin_pct -cap_margin $repair_slew_margin_pct
 repair_timing -setup -repair_tns 100 -setup_margin $cts_setup_margin_ps {*}$setup_repair_args
-repair_timing -hold -hold_margin $mode_hold_margin_ps($level,$mode)
+repair_mode_hold $mode
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -38,7 +38,6 @@ set macro_tap_choices(acl_top) 4
 
 # repair after the tree, at placement parasitics
 set cts_setup_margin_ps 10
-set cts_hold_margin_ps 10
 
 # Setup repair from the tree on prints its progress: at the top an iteration takes a few
 # seconds, and without -verbose the log showed nothing for a quarter of an hour.
@@ -49,14 +48,25 @@ set setup_repair_args {-verbose}
 # 12% over its repaired 288 ps, to 321.7 ps (run 051).
 set repair_slew_margin_pct 20
 
-# Hold margin of the test-mode passes. Shift paths run at 10 ns and can take delay freely, and
-# after routing, where only func is repaired, a scan input of the slice missed hold by 12 ps at
-# SS. That margin cost the slice 2,300 hold buffers. At the top an APB input missed shift hold
-# by 17 ps at SS on the routed layout with 10 ps here (run 048).
-set mode_hold_margin_ps(acl_slice,shift) 30
-set mode_hold_margin_ps(acl_slice,mbist) 10
-set mode_hold_margin_ps(acl_top,shift) 25
-set mode_hold_margin_ps(acl_top,mbist) 10
+# Hold margins of the repair after the tree, at placement parasitics, on top of the 8 ps of hold
+# uncertainty in the constraints. Each covers the fall of hold slack from placement to extracted
+# parasitics that 99% of the endpoints within 50 ps of a violation stay within, at FF on the
+# routed layout of run 060: 5.3 ps in the slice and 10.9 ps at the top. The hold ECO stage
+# repairs the rest on extracted parasitics. The shift passes took 30 ps and 25 ps until then,
+# which cost 2,634 hold buffers in each slice and 4,994 at the top.
+set mode_hold_margin_ps(acl_slice,func) 6
+set mode_hold_margin_ps(acl_slice,shift) 6
+set mode_hold_margin_ps(acl_slice,mbist) 6
+set mode_hold_margin_ps(acl_top,func) 11
+set mode_hold_margin_ps(acl_top,shift) 11
+set mode_hold_margin_ps(acl_top,mbist) 11
+
+# An input whose paths fall further gets a margin of its own, given with the clock of its port
+# delay: its earliest arrival is moved earlier by the difference for the repair alone. In shift
+# the APB registers are clocked through the clock mux, and their paths from the APB inputs fell
+# by up to 26.7 ps at SS and 18.9 ps at FF (run 060). One such input missed hold by 17 ps at SS
+# in run 048, which had led to the level-wide 25 ps.
+set port_hold_margin_ps(acl_top,shift) {apb_* clk 27}
 
 # At the top every port but the clocks gets a buffer at its pin, the slices' scan ports and the
 # outputs included, and the mode pins' nets are repaired with their constants lifted. Sign-off
@@ -64,6 +74,13 @@ set mode_hold_margin_ps(acl_top,mbist) 10
 # read data leaving straight from its flops (run 048). The slice passed those checks (run 045).
 set buffer_every_port(acl_slice) 0
 set buffer_every_port(acl_top) 1
+
+# The slices' scan_en pins hang on a net of their own from the port buffer. On the top's
+# scan-enable net they came last, behind 40 buffers, and scan_en reached them 8.5 ns after
+# their registers' clock at SS in shift, against their 6 ns budget (run 060).
+set block_enable_ports(acl_slice) {}
+set block_enable_ports(acl_top) {scan_en}
+set block_enable_buffer BUFx4f_ASAP7_75t_R
 
 # buffer at an input pin that reaches logic directly; the clock ports get their trees instead
 set input_port_buffer BUFx2_ASAP7_75t_R

@@ -3,14 +3,13 @@
 # setup repair on extracted parasitics
 set eco_setup_margin_ps 5
 
-# Hold repair on extracted parasitics, in each mode, to this margin at SS and FF. Flat timing
-# read hold paths inside the top 3.6 ps worse than the top's own run (shift, run 048).
-set eco_hold_margin_ps 10
+# Hold repair on extracted parasitics, in each mode, at SS and FF. The constraints' 8 ps of hold
+# uncertainty is the margin there, and these 4 ps cover flat timing, which read hold paths
+# inside the top 3.6 ps worse than the top's own run (shift, run 048).
+set eco_hold_margin_ps 4
 
 # A mode is repaired only where its worst hold is under this figure, since the repair routes the
-# whole level again (55 minutes at the top). Above it lie the 3.6 ps by which flat timing read
-# the top's own paths worse. At 10 ps the top's shift mode, at +8.6 ps after the func repair,
-# took two buffers and a new route (run 054).
+# whole level again (47 minutes at the top in run 060).
 set eco_hold_trigger_ps 4
 
 # Early derate of a hardened block's arcs in the hold repair, against 0.95 elsewhere. Flat

@@ -7,14 +7,12 @@
 set route_layer_adjustment 0.25
 set route_top_layer_adjustment 0.10
 
-# repair at global-route parasitics; the margins cover the step to extracted parasitics. At the
-# top hold read 7.8 ps short at FF after extraction with 10 ps (run 048). The slice read +5.8 ps
-# after extraction with 10 ps (run 053), under the hold ECO's 10 ps, and the ECO's router then
-# could not reach a bitmap macro's address pin past a new buffer beside it, so the slice takes
-# its hold buffers here, before detailed routing.
+# Repair at global-route parasitics, in func. The hold margins cover the fall of hold slack from
+# global-route to extracted parasitics that 99% of the endpoints within 50 ps of a violation stay
+# within, at FF on the routed layout of run 060: 4.6 ps in the slice and 7.8 ps at the top.
 set route_setup_margin_ps 10
-set route_hold_margin_ps(acl_slice) 15
-set route_hold_margin_ps(acl_top) 20
+set route_hold_margin_ps(acl_slice) 5
+set route_hold_margin_ps(acl_top) 8
 
 # At the top, setup repair at global route took 570 moves in ten minutes and then six a minute
 # on one result flop (-63.6 ps, run 047), so it stops after 600 moves there.
