@@ -72,6 +72,7 @@ proc clock_sources {net} {
 # scan flops and their centres
 set flops {}
 set through_mux 0
+set behind_mux [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -90,6 +91,7 @@ foreach inst [$block getInsts] {
   # APB registers reach clk through the test clock mux, which selects it in test mode
   if {"pclk" in $sources} {
     incr through_mux
+    dict set behind_mux $inst 1
   }
   set box [$inst getBBox]
   lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -207,6 +209,26 @@ foreach chain $chain_order strip $strips {
     set order [concat [serpentine $low 0] [serpentine $high 1]]
   } else {
     set order [concat [serpentine $high 0] [serpentine $low 1]]
+  }
+
+  # Flops behind the test clock mux follow each other where the first of them stands. In shift
+  # their tree and the register tree differ by up to 120 ps, and each link between the trees
+  # took a chain of hold buffers (run 060).
+  set first_behind -1
+  set behind {}
+  set rest {}
+  foreach member $order {
+    if {[dict exists $behind_mux [lindex $member 0]]} {
+      if {$first_behind < 0} {
+        set first_behind [llength $rest]
+      }
+      lappend behind $member
+    } else {
+      lappend rest $member
+    }
+  }
+  if {$first_behind >= 0} {
+    set order [linsert $rest $first_behind {*}$behind]
   }
 
   # no chain ends on a synchronizer's first stage
