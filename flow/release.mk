@@ -6,7 +6,7 @@
 
 # the steps and their order are in flow/release.sh
 signoff:
-	MAKE="$(MAKE)" BUILD=$(BUILD) flow/release.sh
+	MAKE="$(MAKE)" BUILD=$(BUILD) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" flow/release.sh
 
 # The top's run reads the slice's from build/signoff/acl_slice, for the check levels.
 release-slice:

@@ -2,14 +2,16 @@
 # Release run: every level from the checkout to GDS and views, the sign-off command on each level,
 # and the project's checks on the routed design. Steps that do not depend on each other run side
 # by side; each writes its own log under BUILD/release/, and the run fails at the end if any step
-# failed. Called by 'make signoff' with MAKE and BUILD set.
+# failed. Called by 'make signoff' with MAKE and BUILD set; SIGNOFF_ARGS, if set, goes to each
+# sign-off run (--record after a change that moves the recorded figures).
 #   slice views ─┬─ slice sign-off ───────────────────────────────┐
 #                └─ top views ─┬─ top sign-off ─ flat timing (after the slice's sign-off)
 #                              ├─ scan simulation of the routed netlists
-#                              └─ floorplan, scan and SLVT targets
+#                              └─ floorplan, scan and SLVT targets, slice budgets
 #   four-state simulation (RTL) runs beside all of them.
 set -u
 : "${MAKE:?}" "${BUILD:?}"
+signoff_args=${SIGNOFF_ARGS:-}
 logs=$BUILD/release
 mkdir -p "$logs"
 rm -f "$logs"/*.log "$logs"/*.status
@@ -32,14 +34,14 @@ mk() { $MAKE --no-print-directory "$@"; }
 four=$!
 
 step slice-views mk slice-views
-( step slice-signoff signoff run signoff/acl_slice.toml ) &
+( step slice-signoff signoff run signoff/acl_slice.toml $signoff_args ) &
 slice_so=$!
 if ok slice-views; then
   step top-views mk top-views
 else
   echo "release: top-views not started: the slice's views failed"; echo 1 >"$logs/top-views.status"
 fi
-( step top-signoff signoff run signoff/acl_top.toml
+( step top-signoff signoff run signoff/acl_top.toml $signoff_args
   while [ ! -f "$logs/slice-signoff.status" ]; do sleep 20; done
   step check-flat-timing mk -j3 check-flat-timing
   step check-flat-timing-fails mk check-flat-timing-fails ) &
@@ -48,7 +50,9 @@ top_so=$!
   step check-scan-fails mk check-scan-fails ) &
 scan=$!
 ( step release-targets mk release-targets
-  step check-floorplan-fails mk check-floorplan-fails ) &
+  step check-floorplan-fails mk check-floorplan-fails
+  step check-budgets mk check-budgets
+  step check-budgets-fails mk check-budgets-fails ) &
 targets=$!
 wait "$slice_so" "$top_so" "$scan" "$targets" "$four"
 
@@ -57,7 +61,7 @@ status=0
 echo "release: summary"
 for name in check-four-state check-four-state-fails slice-views slice-signoff top-views top-signoff \
   check-flat-timing check-flat-timing-fails release-scan check-scan-fails release-targets \
-  check-floorplan-fails; do
+  check-floorplan-fails check-budgets check-budgets-fails; do
   if ok "$name"; then echo "  passed  $name"; else echo "  FAILED  $name"; status=1; fi
 done
 exit $status
