@@ -26,14 +26,17 @@ showed where the routed design actually splits it, and the budgets of release 1.
 
 * The lookup and maintenance inputs reached the east pair's pins up to 666.3 ps after the
   slice's registers were clocked at SS, behind four LVT repeaters of 80 to 130 ps each on the
-  423 um from the search region. The slice's own input path, a pin buffer into the T11 flop,
-  took about 110 ps at SS once the hold buffers that a 0 ps minimum had put there are gone. The
-  pin budget is therefore 680 ps, 13.7 ps above the measured figure, and the slice keeps the
-  rest.
+  423 um from the search region. The pin budget is 680 ps, 13.7 ps above the measured figure,
+  and the slice keeps the rest for its pin buffer into the T11 flop.
 * The same inputs arrived no earlier than 15.8 ps at FF (21.1 ps for ``lk_*``, 59.9 ps for
-  ``rst_n``, 74.0 ps for ``scan_in``). The minimum arrival at the pin is that figure less at least
-  5 ps: 10 ps on the lookup and maintenance inputs, 40 ps on ``rst_n`` and 50 ps on ``scan_in``.
-  The top's sign-off, through the slice's timing views, and flat timing then hold the top to it.
+  ``rst_n``, 74.0 ps for ``scan_in``). A slice built for 10 ps on the lookup and maintenance
+  inputs missed hold at its T11 flops by up to 4.5 ps on extracted parasitics, and a hold buffer
+  there no longer fitted under the 680 ps at SS. Such a buffer would also sit in each of the four
+  copies, while on the top's side it sits on the branch to the west pair, whose inputs arrive
+  hundreds of ps inside the 680 ps. The earliest arrival at these pins is therefore 30 ps, which
+  the top must raise from 15.8 ps, and the top's sign-off, through the slice's timing views, and
+  flat timing hold it to that. ``rst_n`` and ``scan_in`` take the measured figure less about a
+  third: 40 ps and 50 ps.
 * The outputs loaded the slice with up to 18.6 fF (``rs_*``), 21.3 fF (``mt_*`` outputs) and
   37.4 fF (``scan_out``) of spine wire and pins, against the 5 fF that the slice assumed. The
   budgets are 25 fF and 45 fF.
@@ -48,7 +51,7 @@ showed where the routed design actually splits it, and the budgets of release 1.
 In the constraints an input delay counts to the input of the ``BUFx2_ASAP7_75t_R`` that stands
 for the top's last repeater, and that buffer's own delay into the pin's 19 fF of wire (70 ps at
 SS and 25 ps at FF) brings the arrival to the pin. The slice constraints therefore give the
-pin budgets less those delays: an input delay of 610 ps at most, and of -15 ps (the lookup and
+pin budgets less those delays: an input delay of 610 ps at most, and of 5 ps (the lookup and
 maintenance inputs), 15 ps (``rst_n``) and 25 ps (``scan_in``) at least. The sign-off
 configuration of the slice lists the same figures as its port budgets.
 
@@ -83,13 +86,13 @@ slice's registers.
      - Load
    * - ``lk_*``
      - ``lk_valid``, ``lk_interval[31:0]``, ``lk_word_en[1:0]``
-     - 10 to 680 ps
+     - 30 to 680 ps
      - 150 ps
      - the pin
    * - ``mt_*`` inputs
      - ``mt_valid``, ``mt_op[3:0]``, ``mt_select``, ``mt_macro[2:0]``, ``mt_addr[7:0]``,
        ``mt_beat[1:0]``, ``mt_data[31:0]``
-     - 10 to 680 ps
+     - 30 to 680 ps
      - 150 ps
      - the pin
    * - ``rst_n``

@@ -587,7 +587,7 @@ them are estimates and are marked so below.
      - 55 ps, estimate
      - 50 ps in the typical view, plus 10%
    * - slice input arrival at the pin
-     - 10 to 680 ps
+     - 30 to 680 ps
      - derived below
    * - slice output delay
      - 600 ps
@@ -617,12 +617,12 @@ flop's clock-to-output and the spine wire for an input, or the spine wire and a 
 The wire is long, since a lookup covers up to about 430 um from the search region to the east pair's pins in its two
 transport cycles. The first budgets gave the spine 600 ps of input and output delay and the slice the remaining
 888.8 - 27 - 600 = 262 ps. The routed top of release run 060 brought the lookup and maintenance inputs to the east
-pair's pins up to 666.3 ps after the slice's registers were clocked at SS, and no earlier than 15.8 ps at FF, while
-the slice's own input path, a pin buffer and a flop, needs about 110 ps at SS. The budgets of release 1.1 therefore
-follow the routed top, with a margin of at least 5 ps on each side: an input reaches its pin 10 to 680 ps after the
-slice's registers are clocked (40 ps at the earliest for ``rst_n``), and an output has 600 ps in the top, of which
-the routed top used 565 ps. The slice's scan ports get 6 ns in ``shift``, which is the 5 ns of the west-edge scan
-ports plus 1 ns for the spine wire, and ``scan_in`` arrives no earlier than 50 ps. *Tannate-ACL slice budgets*
+pair's pins up to 666.3 ps after the slice's registers were clocked at SS, and no earlier than 15.8 ps at FF. The
+budgets of release 1.1 follow the routed top: an input reaches its pin 30 to 680 ps after the slice's registers are
+clocked (40 ps at the earliest for ``rst_n``), and an output has 600 ps in the top, of which the routed top used
+565 ps. The earliest arrival is above what run 060 gave, because a hold buffer fits on the top's branch to the west
+pair and not in front of the slice's T11 flops. The slice's scan ports get 6 ns in ``shift``, which is the 5 ns of
+the west-edge scan ports plus 1 ns for the spine wire, and ``scan_in`` arrives no earlier than 50 ps. *Tannate-ACL slice budgets*
 gives the derivation pin by pin. Sign-off checks the budgets at the slice level, the top's sign-off checks its side
 through the slice's timing views, and flat timing checks the whole paths.
 
@@ -654,9 +654,9 @@ the only mode repaired there, at global route.
      - 22.6
      - 6
    * - slice, global route
-     - 3,008
+     - 2,995
      - 4.5
-     - 7.0
+     - 7.1
      - 12.8
      - 5
    * - top, placement

@@ -27,12 +27,12 @@ vars = { mode = "mbist" }
 # routed top of release run 060 (Tannate-ACL slice budgets). Every lookup and maintenance input
 # is registered at the pins (T11) from a T10 spine flop of the top, and every output leaves a
 # T16 flop for a T17 spine flop. An input reaches the pin within 680 ps at SS and no earlier
-# than 10 ps at FF (rst_n 40 ps), and the input delays are those times less the 70 ps and 25 ps
+# than 30 ps at FF (rst_n 40 ps), and the input delays are those times less the 70 ps and 25 ps
 # of the BUFx2 that stands for the top's last repeater. The top takes at most 600 ps after an
 # output.
 [[timing.port]]
 name = ["lk_*", "mt_valid", "mt_op*", "mt_select", "mt_macro*", "mt_addr*", "mt_data*", "mt_beat*"]
-input_ns = [-0.015, 0.610]
+input_ns = [0.005, 0.610]
 
 [[timing.port]]
 name = "rst_n"
