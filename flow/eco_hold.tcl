@@ -1,7 +1,8 @@
 # Stage eco_hold: hold and slew repair on the routed database with extracted parasitics, in one
 # mode a session (MODE, with INPUT and OUTPUT naming the databases). Buffers go in only where the
 # mode's worst hold at SS or FF is under a trigger or a pin is over its slew or capacitance
-# limit, and the level is then routed again.
+# limit. The first session (FIRST=1) extracts the routed database. The level is routed again
+# once, in the last session (ROUTE=1), if any session of the stage added cells.
 source flow/open.tcl
 source flow/corners.tcl
 source flow/report.tcl
@@ -16,19 +17,58 @@ open_corners $out/$::env(INPUT).odb $mode $corners 1
 set block [ord::get_db_block]
 file mkdir $out/logs
 
+# Nets that earlier sessions of the stage changed, whose wires wait for the last session's
+# route, one name a line, and the routed database's parasitics
+set touched_file $out/reports/eco_hold_touched.txt
+set routed_spef $out/eco_hold_routed.spef
+
 # Parasitics of a database file, extracted in a session of its own, so that the database in
 # this session keeps the router's patches.
-proc extract_and_read {database name} {
-  global out corners mode
+proc extract_and_read {database spef} {
+  global out
   set ::env(DATABASE) $database
-  set ::env(SPEF) $out/$name.spef
+  set ::env(SPEF) $spef
   exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/extract.tcl \
-    > $out/logs/$name.log 2>@ stderr
+    > $out/logs/[file rootname [file tail $spef]].log 2>@ stderr
+  read_parasitics $spef
+}
+
+proc read_parasitics {spef} {
+  global corners mode
   foreach corner $corners {
-    read_spef -corner $corner $out/$name.spef
+    read_spef -corner $corner $spef
   }
   read_mode_constraints $mode 1
   block_hold_margin
+}
+
+proc touched_nets {} {
+  global touched_file
+  if {![file exists $touched_file]} {
+    return {}
+  }
+  set handle [open $touched_file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  return [lsearch -all -inline -not $names {}]
+}
+
+# Parasitics while earlier sessions' changes wait for their route: the nets that they changed
+# take the estimate from their global routes, and every other net its extracted parasitics,
+# from a copy of the routed database's file without the changed nets.
+proc read_waiting_parasitics {spef} {
+  global routed_spef touched_file
+  estimate_parasitics -global_routing
+  exec awk -v touched=$touched_file {
+    BEGIN { while ((getline name < touched) > 0) { drop[name] = 1 } }
+    /^\*NAME_MAP/ { mapping = 1 }
+    /^\*PORTS/ || /^\*D_NET/ { mapping = 0 }
+    mapping && /^\*[0-9]+ / { name = $2; gsub(/\\/, "", name); if (name in drop) { skip_index[$1] = 1 } }
+    /^\*D_NET / { skipping = ($2 in skip_index) }
+    !skipping { print }
+    /^\*END/ { skipping = 0 }
+  } $routed_spef > $spef
+  read_parasitics $spef
 }
 
 # Flat timing read a hold path launched inside a slice up to 17 ps shorter than the top did
@@ -64,7 +104,23 @@ proc worst_hold {} {
   return $worst
 }
 
-extract_and_read $out/$::env(INPUT).odb ${stage}_before
+# A session reading the final layout in one more mode (REPORT=1) gives its figures alone.
+if {[info exists ::env(REPORT)]} {
+  read_parasitics $out/eco_hold_after.spef
+  report_stage ${stage}_after
+  append_figures ${stage}_after TT
+  puts [format "eco_hold: %s worst hold %.1f ps at SS and FF on the final layout" $mode [worst_hold]]
+  exit
+}
+
+if {$::env(FIRST)} {
+  file delete -force $touched_file
+  extract_and_read $out/$::env(INPUT).odb $routed_spef
+} elseif {[llength [touched_nets]]} {
+  read_waiting_parasitics $out/${stage}_before.spef
+} else {
+  read_parasitics $routed_spef
+}
 report_stage ${stage}_before
 append_figures ${stage}_before TT
 set before [worst_hold]
@@ -133,26 +189,38 @@ if {$before < $eco_hold_trigger_ps || $electrical_before > 0} {
       lappend touched $net
     }
   }
-  # Every signal net is routed again along the new guides. Routing only the touched nets left the
-  # old wires of the others, and on the top the router then stopped on untouched scan-enable pins
-  # with DRT-1231 (a pin without an access point, which pin_access alone finds) and, after three
-  # attempts that took those nets' wires, still left 242 violations (run 054).
+  set added [expr {[llength [$block getInsts]] - $count_before}]
+  global_route -end_incremental
+  set handle [open $touched_file a]
+  foreach net $touched {
+    puts $handle [$net getName]
+  }
+  close $handle
+  puts "eco_hold: $mode added $added cells and changed [llength $touched] nets"
+}
+
+# Every signal net is routed again along the new guides, once for the stage. Routing only the
+# touched nets left the old wires of the others, and on the top the router then stopped on
+# untouched scan-enable pins with DRT-1231 (a pin without an access point, which pin_access alone
+# finds) and, after three attempts that took those nets' wires, still left 242 violations (run
+# 054). One route for all three modes saves one or two routes of the level, 47 minutes each at
+# the top in run 060.
+set routed 0
+if {$::env(ROUTE) && [llength [touched_nets]]} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set added [expr {[llength [$block getInsts]] - $count_before}]
-  puts "eco_hold: $mode added $added cells, changed [llength $touched] nets, and routes every net again"
-  global_route -end_incremental
+  puts "eco_hold: [llength [lsort -unique [touched_nets]]] nets changed in the stage, every net routed again"
 
   # A violation that the router leaves loses the wires of its nets, which are routed once more.
   set_thread_count $detailed_route_threads($level)
-  file delete -force $out/reports/${stage}_drc.rpt
-  detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+  file delete -force $out/reports/eco_hold_drc.rpt
+  detailed_route -output_drc $out/reports/eco_hold_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
   set violations ""
-  if {[file exists $out/reports/${stage}_drc.rpt]} {
-    set handle [open $out/reports/${stage}_drc.rpt]
+  if {[file exists $out/reports/eco_hold_drc.rpt]} {
+    set handle [open $out/reports/eco_hold_drc.rpt]
     set violations [read $handle]
     close $handle
   }
@@ -174,27 +242,40 @@ if {$before < $eco_hold_trigger_ps || $electrical_before > 0} {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    detailed_route -output_drc $out/reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+    detailed_route -output_drc $out/reports/eco_hold_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
     set left 0
-    if {[file exists $out/reports/${stage}_drc.rpt]} {
-      set handle [open $out/reports/${stage}_drc.rpt]
+    if {[file exists $out/reports/eco_hold_drc.rpt]} {
+      set handle [open $out/reports/eco_hold_drc.rpt]
       set left [regexp -all -line {^\s*violation type:} [read $handle]]
       close $handle
     }
   }
-  puts "eco_hold: $mode leaves $left routing violations"
+  puts "eco_hold: $left routing violations left"
   set_thread_count $::env(THREADS)
+  set routed 1
 }
 write_db $out/$::env(OUTPUT).odb
 
-if {$added} {
-  extract_and_read $out/$::env(OUTPUT).odb ${stage}_after
+# Once routed, the layout is extracted and timed in this mode, and in a session of its own in
+# each other mode.
+if {$routed} {
+  extract_and_read $out/$::env(OUTPUT).odb $out/eco_hold_after.spef
+  foreach other $repair_modes {
+    if {$other ne $mode} {
+      exec env MODE=$other INPUT=$::env(OUTPUT) REPORT=1 FIRST=0 ROUTE=0 \
+        openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/eco_hold.tcl \
+        > $out/logs/eco_hold_${other}_after.log 2>@ stderr
+    }
+  }
 }
 set after [worst_hold]
-puts [format "eco_hold: %s worst hold %.1f ps at SS and FF after, %d cells added" $mode $after $added]
+set parasitics [expr {$routed || ![llength [touched_nets]] ? "extracted" : "waiting"}]
+puts [format "eco_hold: %s worst hold %.1f ps at SS and FF after, %d cells added, %s parasitics" \
+  $mode $after $added $parasitics]
 puts "eco_hold: $mode has [electrical_violations] slew and capacitance violations after"
 report_stage $stage
 set handle [open $out/reports/$stage.metrics a]
 puts $handle "hold_buffers $added"
+puts $handle "parasitics $parasitics"
 close $handle
 append_figures $stage TT

@@ -1,5 +1,5 @@
-# Clock tree, routing, ECO repair, fill and hand-off views of each level, after placement,
-# with the same content stamps as the stages before. Each stage leaves build/LEVEL/STAGE.odb; final also
+# Clock tree, routing, ECO repair, fill and hand-off views of each level, after placement, with the same content stamps as the stages before. Each stage leaves
+# build/LEVEL/STAGE.odb; final also
 # leaves final.gds, final.def, final.v and final.spef, and views the level's GDS, LEF, netlist,
 # Liberty and SPEF at each corner and SDC of each mode in build/LEVEL/views.
 
@@ -53,16 +53,16 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/cts.odb FORCE
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,flow/route.tcl)
 
-# Hold repair on extracted parasitics in each mode, each in a session of its own. A mode that
-# adds buffers routes the level again.
+# Hold repair on extracted parasitics in each mode, each in a session of its own. The last
+# session routes the level again if any of them added buffers.
 $(BUILD)/$(1)/eco_hold.stamp: $(BUILD)/$(1)/route.odb FORCE
 	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(ECO_HOLD_SCRIPTS) \
 	  $(call sdc,$(1)) $(call block_views,$(1))
 
 $(BUILD)/$(1)/eco_hold.odb: $(BUILD)/$(1)/eco_hold.stamp
-	$$(call run_openroad,$(1),eco_hold_func,flow/eco_hold.tcl,MODE=func INPUT=route OUTPUT=eco_hold_func)
-	$$(call run_openroad,$(1),eco_hold_shift,flow/eco_hold.tcl,MODE=shift INPUT=eco_hold_func OUTPUT=eco_hold_shift)
-	$$(call run_openroad,$(1),eco_hold_mbist,flow/eco_hold.tcl,MODE=mbist INPUT=eco_hold_shift OUTPUT=eco_hold)
+	$$(call run_openroad,$(1),eco_hold_func,flow/eco_hold.tcl,MODE=func INPUT=route OUTPUT=eco_hold_func FIRST=1 ROUTE=0)
+	$$(call run_openroad,$(1),eco_hold_shift,flow/eco_hold.tcl,MODE=shift INPUT=eco_hold_func OUTPUT=eco_hold_shift FIRST=0 ROUTE=0)
+	$$(call run_openroad,$(1),eco_hold_mbist,flow/eco_hold.tcl,MODE=mbist INPUT=eco_hold_shift OUTPUT=eco_hold FIRST=0 ROUTE=1)
 
 # Setup repair on extracted parasitics by threshold-voltage swaps, which keep the routing, last
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/eco_hold.odb FORCE
