@@ -32,7 +32,6 @@ proc open_corners {odb mode corners tree_built} {
     }
   }
   set_dont_use $::dont_use_cells
-  unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
   read_mode_constraints $mode 0
   set_parasitics_model
   set_wire_rc -clock -layer $clock_wire_layer

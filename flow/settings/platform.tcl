@@ -43,8 +43,3 @@ set hold_buffer BUFx2_ASAP7_75t_R
 
 # fractional-drive cells crowd the pins; DFFHQx4 has no scan twin
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDFL* DFFLQN*}
-
-# From the clock tree on, hold repair may use the RVT delay cells, which the pattern above bars.
-# On the slice's shift pass at a 6 ps margin they served 86 endpoints with 86 cells, where
-# BUFx2 took 133 (run 060's tree).
-set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
