@@ -142,13 +142,16 @@ if {$before < $eco_hold_trigger_ps || $electrical_before > 0} {
     }
   }
   set places [dict create]
+  set masters [dict create]
   foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   set count_before [llength [$block getInsts]]
 
-  # Only the new buffers move: every other cell is locked while they are legalized, so that no
-  # flop moves away from its clock buffer.
+  # Only the new buffers and the cells that repair resized move: every other cell is locked while
+  # they are legalized, so that no flop moves away from its clock buffer. A flop that repair took
+  # from SDFHx1 to SDFHx2 overlapped a tap cell while locked (trial 061).
   # Routing the level again moves wires, so nets within the margin of their limit are buffered
   # whenever the level is routed again. In run 059 the func pass had no pin over its limit
   # before its new route and 8 pins on two nets over it at FF afterwards, which cost the shift
@@ -158,7 +161,9 @@ if {$before < $eco_hold_trigger_ps || $electrical_before > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin_ps
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $places [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
