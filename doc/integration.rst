@@ -21,6 +21,12 @@ Chip integration needs the top's files. The top's netlist holds the slices as fo
 signed off, so the slice's files come with them. To time the block flat, read both netlists, link ``acl_top``, read
 the top's SPEF of the corner, and then the slice's once for each instance with ``-path``.
 
+The slice's views hold for the budgets of *Tannate-ACL slice budgets*: a level built around ``acl_slice`` must
+bring each lookup and maintenance input to its pin between 30 and 680 ps after the slice's registers are clocked,
+load each output with at most 25 fF (45 fF on ``scan_out``), and take at most 600 ps after it. The views are
+written after the threshold-voltage recovery stage, which takes LVT cells back to RVT where every mode keeps its
+margins at SS, FF and TT, so they carry the final cells.
+
 Each timing model is written in ``func`` at one corner (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at
 0.77 V and 0 C), with the clock tree propagated on the extracted parasitics. Output delays are tables against
 the load. Setup and hold of each input are single values, characterized at the input edge that the level's

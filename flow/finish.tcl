@@ -7,7 +7,7 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 
 set corners [concat $repair_corners TT]
-open_corners $out/eco.odb func $corners 1
+open_corners $out/vt.odb func $corners 1
 
 filler_placement $fill_cells
 global_connect

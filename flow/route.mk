@@ -1,7 +1,8 @@
-# Clock tree, routing, ECO repair, fill and hand-off views of each level, after placement, with the same content stamps as the stages before. Each stage leaves
-# build/LEVEL/STAGE.odb; final also
-# leaves final.gds, final.def, final.v and final.spef, and views the level's GDS, LEF, netlist,
-# Liberty and SPEF at each corner and SDC of each mode in build/LEVEL/views.
+# Clock tree, routing, ECO repair, threshold-voltage recovery, fill and hand-off views of each
+# level, after placement, with the same content stamps as the stages before. Each stage leaves
+# build/LEVEL/STAGE.odb; final also leaves final.gds, final.def, final.v and final.spef, and
+# views the level's GDS, LEF, netlist, Liberty and SPEF at each corner and SDC of each mode in
+# build/LEVEL/views.
 
 CTS_SCRIPTS := flow/cts.tcl flow/repair_modes.tcl flow/corners.tcl flow/report.tcl \
   flow/settings/cts.tcl flow/settings/floorplan.tcl
@@ -11,6 +12,8 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/report.tcl 
   flow/settings/eco.tcl
 ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/extract.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
+VT_SCRIPTS := flow/vt_recover.tcl flow/extract.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
+  flow/settings/vt.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/gds_block_copy.py flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
 VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings/cts.tcl
@@ -73,7 +76,16 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_openroad,$(1),eco,flow/eco.tcl)
 	$$(call run_openroad,$(1),eco_apply,flow/eco_apply.tcl)
 
-$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/eco.odb $(call block_layouts,$(1)) FORCE
+# Threshold-voltage recovery: LVT cells go back to RVT where every mode keeps its margins at SS,
+# FF and TT. The session checks the other modes in sessions of its own.
+$(BUILD)/$(1)/vt.stamp: $(BUILD)/$(1)/eco.odb FORCE
+	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(VT_SCRIPTS) \
+	  $(call sdc,$(1)) $(call block_views,$(1))
+
+$(BUILD)/$(1)/vt.odb: $(BUILD)/$(1)/vt.stamp
+	$$(call run_openroad,$(1),vt,flow/vt_recover.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/vt.odb $(call block_layouts,$(1)) FORCE
 	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(FINAL_SCRIPTS) \
 	  $(call sdc,$(1)) $(call block_views,$(1))
 
@@ -94,11 +106,12 @@ $(call level_views,$(1)) &: $(BUILD)/$(1)/views.stamp
 	for view in $(call level_views,$(1)); do test -s $$$$view || { echo "views: $$$$view missing"; exit 1; }; done
 	touch $(call level_views,$(1))
 
-.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-eco-hold $(2)-final $(2)-views
+.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-eco-hold $(2)-vt $(2)-final $(2)-views
 $(2)-cts: $(BUILD)/$(1)/cts.odb
 $(2)-route: $(BUILD)/$(1)/route.odb
 $(2)-eco: $(BUILD)/$(1)/eco.odb
 $(2)-eco-hold: $(BUILD)/$(1)/eco_hold.odb
+$(2)-vt: $(BUILD)/$(1)/vt.odb
 $(2)-final: $(BUILD)/$(1)/final.odb
 $(2)-views: $(call level_views,$(1))
 endef
