@@ -451,8 +451,8 @@ puts "vt: $mode has [dict size $tight_before] pins within the slew and capacitan
 puts "vt: $mode has [dict size $clock_cells] cells on or before a clock network"
 
 if {$search} {
-  # Cells that may move: no pin on a clock network, not kept from change, and a twin of the
-  # same size in both the layout and the timing views
+  # Cells that may move: not on or before a clock network, not kept from change, and with a
+  # twin of the same size in both the layout and the timing views
   set movable {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
