@@ -55,3 +55,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 060,2026-12-26,2af90a7,acl_top,final,5.5,0.0,8.4,0,7891,7085.3,"setup ECO -31.2 to +5.5 ps; SIGNOFF FAIL only on the stale electrical pending row (slew passes everywhere, worst 301.2 ps at FF) and OPEN drc tool row; IR 1.08/1.10%; 48779 cells"
 060,2026-12-26,2af90a7,flat,final,5.5,0.0,8.4,-,-,-,"flat timing passes in every mode at SS and FF: setup +5.5 ps, hold +8.4 ps (shift FF), hold SS +11.5 ps (run 058: -4.4)"
 060,2026-12-26,2af90a7,acl_top,final,5.5,0.0,8.4,0,7891,7085.3,"signoff run again on the same build folder with the empty electrical pending row removed: SIGNOFF OPEN, 29 passed, open only on the drc tool row"
+061,2026-12-26,e18753a,acl_slice,eco_hold,-20.8,-65.2,4.4,0,0,2331.7,"trial: slice budgets from run 060 (inputs 30 to 680 ps at the pin), hold margins 6 / 5 / 4 ps, BUFx2 hold buffers; at 10 ps earliest the T11 flops missed hold by 4.5 ps with no room under setup; hold ECO 2 buffers and one route of the level"
+061,2026-12-26,30b7daf,acl_slice,final,5.1,0.0,4.2,0,0,2331.7,"trial: SIGNOFF PASS (27 passed, lock not applicable outside the project folder), 14856 cells, 309 hold buffers (run 060: 2776), LVT 2048 (11517), power 55.24 mW (55.30), IR 0.23%"
+061,2026-12-26,9a2df9a,acl_top,route,-,-,-,0,-,-,"trial with run 060's slice views: shift pass after the tree 582 hold buffers (run 060: 4994), func pass 2008 (1874); scan_en reaches the slices 895 ps after the port at SS on the placed tree (3488 ps)"

@@ -2,18 +2,18 @@ name,figure,value
 acl_slice,bench_keys_per_cycle,0.96875
 acl_slice,bench_latency_cycles,18
 acl_slice,bench_mbist_cycles,2725
-acl_slice,cell_area_um2,2501.34
+acl_slice,cell_area_um2,2331.74
 acl_slice,core_area_um2,24667.5
 acl_slice,die_area_um2,24964.7
 acl_slice,excepted_endpoints,16
 acl_slice,exceptions,11
-acl_slice,hold_slack_ns,0.014145
+acl_slice,hold_slack_ns,0.004207
 acl_slice,period_ns,0.8888
-acl_slice,power_mw,55.3002
-acl_slice,setup_slack_ns,0.005214
+acl_slice,power_mw,55.2406
+acl_slice,setup_slack_ns,0.005111
 acl_slice,synth_cells,12560
 acl_slice,timed_endpoints,20931
-acl_slice,wire_length_um,212545
+acl_slice,wire_length_um,210409
 acl_top,bench_keys_per_cycle,0.96875
 acl_top,bench_latency_cycles,18
 acl_top,bench_mbist_cycles,2725

@@ -17,13 +17,22 @@ set stages {
   eco_hold_shift "hold ECO, shift"
   eco_hold       "hold ECO, mbist"
   eco            "setup ECO, swaps only"
+  vt             "threshold-voltage recovery"
   final          "fill"
 }
+
+# The threshold-voltage recovery stage came with release 1.1, so a build of release 1.0 has no
+# database of it, and the report says so.
+set left_out {}
 foreach {stage label} $stages {
   if {![file exists $out/$stage.odb]} {
-    error "recovery: $out/$stage.odb is missing"
+    if {$stage ne "vt"} {
+      error "recovery: $out/$stage.odb is missing"
+    }
+    lappend left_out $stage
   }
 }
+set stages [dict remove $stages {*}$left_out]
 
 read_db $out/final.odb
 set block [ord::get_db_block]
@@ -72,6 +81,9 @@ proc hold_names {block} {
 set report [open $report_file.partial w]
 puts $report "== $level"
 puts $report "databases [file normalize $out]"
+if {[llength $left_out]} {
+  puts $report "stages without a database in this build, left out: [join $left_out {, }]"
+}
 puts $report ""
 
 # Hold buffers by stage
