@@ -15,6 +15,47 @@ and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
 
+## Release 1.1, in progress
+
+Release 1.1 is the block's first power and area recovery, with no change of function: the RTL stays
+at its freeze and the testbench is locked. It is not cut yet. Main holds its flow, which run 061
+tried in full on the slice and through routing on the top, and the release run, one
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout, has not been made. Until then the
+signed-off state is release 1.0, below. What changed against release 1.0:
+
+* Slice budgets from the routed top of run 060 (*Tannate-ACL slice budgets*): the lookup,
+  maintenance and reset inputs reach the pin 30 to 680 ps after the slice's registers are clocked
+  (40 ps for `rst_n`, 50 ps for `scan_in`), and outputs carry 25 fF (45 fF on `scan_out`). The
+  top gives the slices' `scan_en` pins a net of their own, since through the top's scan-enable
+  tree it reached them 3.5 ns after the port. `make check-budgets` fails on any pin outside its
+  budget and runs in the release run.
+* Hold margins from their cause (*Tannate-ACL specification*, section "Hold margins"): each
+  repair stage covers the fall of hold slack to the extracted parasitics that 99% of endpoints
+  stay within in run 060 (6 ps in the slice and 11 ps at the top after the tree, 5 and 8 ps at
+  global route, 4 ps in the hold ECO), in place of 25 to 30 ps in the shift passes. The top's APB
+  inputs take their own 27 ps in `shift`. The hold ECO repairs all three modes and routes the
+  level once.
+* Scan chains keep the flops behind the test clock mux together, since each link between that
+  tree and the register tree took a chain of hold buffers in `shift`.
+* A threshold-voltage recovery stage between the setup ECO and the final stage takes LVT cells
+  back to RVT, and SLVT to LVT, where every mode keeps its margins at SS, FF and TT.
+
+| Figure | Release 1.0 (run 060) | Run 061 trial |
+|---|---|---|
+| Slice sign-off | PASS | PASS |
+| Hold buffers in a slice | 2,776 | 309 |
+| Hold buffers at the top after the tree's `shift` pass | 4,994 | 582 (with run 060's slice views) |
+| Placed cells of a slice | 17,228 | 14,856 |
+| LVT cells of a slice | 11,517 (66.9%) | 2,048 (13.8%) |
+| Slice `power_mw` and its leakage, workload at TT | 55.30 and 1.052 mW | 55.24 and 1.037 mW |
+
+The slice's power moves little because its eight macros take 49.27 mW of it; the cells' own part
+fell from 6.03 to 5.97 mW and their leakage from 21 to 6 uW (the rest of the 1.04 mW is the SRAM
+views' own). Run 060's figures are in runs/060-recovery-baseline.rst, and the trials in
+runs/061-recovery-trials.rst. Open for release 1.1: the release run itself, the top built around
+the new slice and its sign-off, flat timing and the scan simulation of both routed netlists on it,
+and the budgets table of *Tannate-ACL slice budgets* from that run.
+
 ## Release 1.0
 
 Release 1.0 rests on release run 060: one `make signoff` run of commit 2af90a7 from a clean
@@ -44,8 +85,8 @@ Open items, from `signoff/pending`:
 
 ## Status
 
-The slice is signed off and the top is **not**: its sign-off is open on the DRC `tool:` row
-above. The figures below come from release run 060.
+The status of release 1.0, from release run 060. The slice is signed off and the top is **not**:
+its sign-off is open on the DRC `tool:` row above.
 
 * `acl_slice`: **SIGNOFF PASS**, every check that applies (29) passes: setup +5.2 ps at SS,
   hold +14.1 ps at FF, IR 0.20% / 0.27%, 17,228 cells.
