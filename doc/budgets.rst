@@ -161,10 +161,12 @@ less than 1 ps.
 Edge, load and delay at the slice pins
 --------------------------------------
 
-The table gives the worst figure of the four copies. The top-side delay of an input is its
-arrival at the pin after the slice's registers are clocked, latest and earliest, against 600 ps
-and 0 ps. That of an output is the time that the top takes after the pin, its setup and the
-uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of ``shift``.
+The table gives the worst figure of the four copies, measured on the routed top of release run
+060, which was built for the first budgets (600 ps and 0 ps at the input delay, 5 fF on each
+output). The top-side delay of an input is its arrival at the pin after the slice's registers are
+clocked, latest and earliest. That of an output is the time that the top takes after the pin, its
+setup and the uncertainty included. Scan and ``scan_en`` figures are those of ``shift``. These
+are the figures from which the budgets above were derived.
 
 .. list-table:: Slice pins, run 060 (ps, fF)
    :header-rows: 1
@@ -276,26 +278,25 @@ uncertainty included, against 600 ps. Scan and ``scan_en`` figures are those of 
 ``mbist`` reads as ``func``. The test pins and ``scan_in`` have no slack in any mode, because the
 views are written in ``func``, where these pins are constant, and hold no check on them.
 
-Every input now reaches its slice with an edge well inside the 150 ps limit (98.7 ps at most),
+Every input reaches its slice with an edge well inside the 150 ps limit (98.7 ps at most),
 where the top of run 048 gave up to 950 ps on the maintenance bus and 2.6 ns on ``test_mode``.
-Three things remain. First, the lookup and maintenance inputs reach the east pair up to 666.3 ps
-after its registers are clocked at SS, so the top takes 66 ps more than its 600 ps. Setup still
-passes at the view (+25.8 ps) and in flat timing (+5.5 ps at worst, on another path), because
-the slice's own input paths are shorter than its 262 ps. The budget is thus not met as written,
-and the slice's input paths carry the difference.
+Against the budgets of release 1.1, run 060 leaves two things outside. The lookup and maintenance
+inputs arrive as early as 15.8 ps at FF against the 30 ps that the slice now assumes, and in
+``shift`` ``scan_en`` reaches the slices 8.5 ns after their registers are clocked at SS against
+6.07 ns at the pin. Both are the top's to change: hold buffers on the branches to the west pair,
+and the net of its own for the slices' ``scan_en``. The check was run on run 060's build while the
+earliest arrival of these inputs was still budgeted at 10 ps, and it failed on the four
+``scan_en`` pins alone.
 
-Second, in ``shift`` ``scan_en`` reaches the slices 8.5 ns after their registers are clocked at
-SS, 2.5 ns beyond its 6 ns. No view check sees it, and only flat timing covers the scan paths
-into the slices (setup +223.9 ps at SS in ``shift``). Third, the slice outputs carry 19 to 37 fF
-against the 5 fF of the slice constraints, and hold at the slice outputs is thin at FF (32.8 ps on
-``mt_*_out``). The view also gives these outputs their late clock-to-output arc, since OpenSTA
-writes each arc from the late path: on ``clk`` to ``mt_rdata[17]`` 376.8 ps falling at SS, where
-the same path timed early in the slice alone takes 355.1 ps without derate, and flat timing
-of run 058 read 343 ps in the top's clock and load (*Tannate-ACL integration notes*, Hand-off). Flat
-timing of that run thus read the return paths from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps
-short of hold at SS, where the top's run read them at +9.6 ps. The top's hold repair now takes
-the slices' arcs at 0.84, and flat timing of run 060 reads the same paths at +11.5 ps at worst,
-where the view gives +52.4 ps on these outputs.
+The slice outputs carry 19 to 37 fF, which the new load budgets cover, and hold at the slice
+outputs is thin at FF (32.8 ps on ``mt_*_out``). The view also gives these outputs their late
+clock-to-output arc, since OpenSTA writes each arc from the late path: on ``clk`` to
+``mt_rdata[17]`` 376.8 ps falling at SS, where the same path timed early in the slice alone takes
+355.1 ps without derate, and flat timing of run 058 read 343 ps in the top's clock and load
+(*Tannate-ACL integration notes*, Hand-off). Flat timing of that run thus read the return paths
+from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps short of hold at SS, where the top's run read
+them at +9.6 ps. The top's hold repair now takes the slices' arcs at 0.84, and flat timing of run
+060 reads the same paths at +11.5 ps at worst, where the view gives +52.4 ps on these outputs.
 
 Static IR drop
 --------------
@@ -417,8 +418,11 @@ Measuring
 ``flow/checks/boundary_budgets.sh`` measures a routed top in six OpenROAD sessions, one for each
 mode and corner. Each reads the top's ``final.odb`` and ``final.spef``, the slice views of its
 corner and the constraints of the checkout, and writes its section of the report with the tables
-of this page in the same order. A session that stops, or leaves its section incomplete, fails the
-script. The figures above came from the build folder of run 060::
+of this page in the same order. It reads the budgets from the slice constraints and counts every
+pin outside them, and a pin outside its budget, a session that stops or a section left incomplete
+fails the script. ``make check-budgets`` runs it on the build folder, and the release run runs it
+with its failing case (``make check-budgets-fails``: the lookup and maintenance inputs allowed
+only 300 ps, timed in ``func``). The figures above came from the build folder of run 060::
 
    BUDGET_TOP=build/acl_top BUILD=build BUDGET_RUN=060 flow/checks/boundary_budgets.sh
 
