@@ -68,7 +68,12 @@ repeater every 140 um or so, three on the 423 um to the east pair, and it leaves
 library's 320 ps limit for OCV and the slower edges of smaller drivers. The
 slice constraints apply that edge to every input, so that the slice is timed and its views are
 written at it. The views carry it as the ``max_transition`` of each input, so that the top's
-repair holds the spine nets to it. Each input presents 0.8 to 3.6 fF and ``clk`` 2.3 fF at SS.
+repair holds the spine nets to it. In the same way each lookup, maintenance and reset input's
+hold check in the views is raised to its earliest arrival, counted from the clock pin through
+the midpoint of the slice's insertion delay: 181.0 ps at FF for the 30 ps of the lookup and
+maintenance inputs, where the model's own checks ask for 106 to 117 ps. The model's checks come
+without the slice's OCV, uncertainty and driver, and asked the top for about 40 ps less than
+the slice's own sign-off assumed, so the top's repair would not have held the budget from them. Each input presents 0.8 to 3.6 fF and ``clk`` 2.3 fF at SS.
 The view gives ``test_mode`` no capacitance at all, since that pin is constant where the view is
 written.
 

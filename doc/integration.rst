@@ -31,7 +31,8 @@ Each timing model is written in ``func`` at one corner (SS at 0.63 V and 100 C, 
 0.77 V and 0 C), with the clock tree propagated on the extracted parasitics. Output delays are tables against
 the load. Setup and hold of each input are single values, characterized at the input edge that the level's
 constraints set. For the slice this is 150 ps, and the model gives it to every input but ``clk`` as its
-``max_transition``, which the top repairs to. The top's constraints set no input edge once the port drivers are
+``max_transition``, which the top repairs to. The hold checks of the slice's lookup, maintenance and reset inputs
+are raised to the earliest arrival of its budgets, so they are stricter than the slice's logic needs. The top's constraints set no input edge once the port drivers are
 left out, so its checks hold for an ideal edge.
 
 Each output arc of a model is the late one: OpenSTA's ``write_timing_model`` times the path as a late path, with

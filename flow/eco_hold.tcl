@@ -72,13 +72,13 @@ proc read_waiting_parasitics {spef} {
 }
 
 # Flat timing read a hold path launched inside a slice up to 17 ps shorter than the top did
-# through the slice's timing view (run 048), and a slice input's hold time 25.8 ps longer (run
-# 054), so the blocks' arcs are taken earlier and their hold checks longer here.
+# through the slice's timing view (run 048), so the blocks' arcs are taken earlier here. Their
+# input hold checks need no such allowance, since the views raise them to the earliest arrival
+# of the budgets, some 65 ps above the checks of the model alone at FF.
 proc block_hold_margin {} {
-  global blocks level eco_block_early_derate eco_block_hold_check_derate
+  global blocks level eco_block_early_derate
   foreach block $blocks($level) {
     set_timing_derate -early -cell_delay $eco_block_early_derate [get_lib_cells */$block]
-    set_timing_derate -early -cell_check $eco_block_hold_check_derate [get_lib_cells */$block]
   }
 }
 

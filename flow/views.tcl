@@ -54,20 +54,56 @@ read_mode_constraints func 1
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
 # The input checks hold only for the edge that the SDC gives the pins, so each signal input but
-# the clock carries it as its limit, which the level above then repairs to.
+# the clock carries it as its limit, which the level above then repairs to. Likewise an input
+# with an earliest arrival in the level's budgets holds no earlier than that: its hold check is
+# raised to the budget, counted from the clock pin through the midpoint of the level's own
+# insertion delay. The checks of the model alone asked the top for about 40 ps less than the
+# slice's own sign-off assumed (trial 061).
 if {[info exists ::pin_transition]} {
   set lib_file $views/${level}_$corner.lib
   set handle [open $lib_file]
   set text [read $handle]
   close $handle
+  foreach type {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
+    if {![regexp $pattern $text -> insertion($type)]} {
+      error "views: no ${type}_clock_tree_path in $lib_file"
+    }
+  }
+  set insertion_mid [expr {($insertion(min) + $insertion(max)) / 2}]
+  set earliest [dict create]
+  foreach {patterns variable} {{lk_* mt_*} spine_pin_early {rst_n} reset_pin_early {scan_in*} scan_in_pin_early} {
+    if {[info exists ::$variable]} {
+      foreach pattern $patterns {
+        dict set earliest $pattern [set ::$variable]
+      }
+    }
+  }
   set limited 0
+  set raised 0
   set lines {}
   set pin ""
+  set floor ""
+  set hold 0
   foreach line [split $text "\n"] {
-    lappend lines $line
     if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
       set pin $name
+      set floor ""
+      dict for {pattern budget} $earliest {
+        if {[string match $pattern $pin]} {
+          set floor [expr {$budget + $insertion_mid}]
+        }
+      }
     }
+    if {[regexp {timing_type : (\S+);} $line -> type]} {
+      set hold [expr {$type eq "hold_rising"}]
+    }
+    if {$hold && $floor ne "" && [regexp {^(\s*)values\("([-0-9.]+)"\);} $line -> indent value]
+        && $value < $floor} {
+      set line "${indent}values(\"[format %.5f $floor]\");"
+      incr raised
+    }
+    lappend lines $line
     if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {clk VDD VSS}} {
       lappend lines "${indent}max_transition : [format %.1f $::pin_transition];"
       incr limited
@@ -77,5 +113,7 @@ if {[info exists ::pin_transition]} {
   puts -nonewline $handle [join $lines "\n"]
   close $handle
   puts "views: max_transition $::pin_transition ps on $limited input pins"
+  puts [format "views: %d hold checks raised to the earliest arrival of the budgets, insertion %.1f ps" \
+    $raised $insertion_mid]
 }
 puts [format "views: %s at %s, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]

@@ -22,8 +22,3 @@ set eco_block_early_derate 0.84
 # Slew and capacitance repair on extracted parasitics, where a pin is over its limit. The margin
 # covers the change of wires when the level is routed again.
 set eco_slew_margin_pct 5
-
-# Derate of a hardened block's hold checks in the hold repair. Flat timing read the hold of
-# mt_data[29] into a slice at FF 25.8 ps worse than the top did (-2.7 against +23.1 ps), where
-# the slice's view gives a hold time of 93.9 ps (run 054); 1.3 times that covers the gap.
-set eco_block_hold_check_derate 1.3
