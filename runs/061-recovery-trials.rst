@@ -114,5 +114,18 @@ take about 200 ps of that.
      - 182
      - 96
 
-The top's run was still in detailed routing when this record was written; its hold ECO,
-threshold-voltage stage and sign-off were not reached, and nothing of it rests on the new slice.
+The top routed with no violation in 68 minutes, with 96 hold buffers from the global-route
+repair. On its extracted parasitics it read -23.7 ps of setup at SS (TNS -119.6 ps) and -34.9 ps
+of hold, which the hold ECO's ``func`` session took to +4.1 ps with 156 hold buffers and 2 slew
+buffers, from 79 endpoints. The ``shift`` session read -3.6 ps before its repair and +4.1 ps
+after it with no cell added, and its repair found no violation: it ran on the global-route
+estimate of the nets that the ``func`` session had changed, and the resizer's own estimate of
+them differs from the one the session reports. The ``mbist`` session read the same and routed the
+level once, with no violation, in 42 minutes. On the final layout every mode reads +2.0 ps of
+hold, so the -3.6 ps was an estimate of the changed nets, not a miss that the repair passed
+over. The route left 8 pins of one net over their slew limit at FF (up to 327.2 ps against
+320 ps), which no later session repairs; the hold ECO's slew margin is now 10%, since these pins
+moved by 7% or more in the route.
+
+The top's run was stopped there, at the end of the session, before its setup ECO, its
+threshold-voltage stage and its sign-off; nothing of it rests on the new slice.

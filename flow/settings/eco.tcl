@@ -20,5 +20,7 @@ set eco_hold_trigger_ps 4
 set eco_block_early_derate 0.84
 
 # Slew and capacitance repair on extracted parasitics, where a pin is over its limit. The margin
-# covers the change of wires when the level is routed again.
-set eco_slew_margin_pct 5
+# covers the change of wires when the level is routed again: at 5% the top's one route of the
+# stage left 8 pins of one net up to 327.2 ps at FF against 320 ps, 7% or more from where they
+# had stood (trial 061).
+set eco_slew_margin_pct 10
