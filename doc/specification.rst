@@ -673,8 +673,10 @@ the only mode repaired there, at global route.
      - 8
 
 Each stage takes the 1% figure, rounded up. The 1% of endpoints that fall further are left to the hold ECO stage,
-which times them on extracted parasitics. Its own margin is 4 ps, which covers flat timing: flat timing read hold
-paths inside the top 3.6 ps worse than the top's own sign-off did (run 048). A larger stage margin would buy the
+which times them on extracted parasitics in all three modes and then routes the level once. Its own margin is 6 ps:
+4 ps cover flat timing, which read hold paths inside the top 3.6 ps worse than the top's own sign-off did (run 048),
+and 2 ps the stage's own route, after which the top's worst hold fell from 4.1 to 2.0 ps (trial 061). A larger
+stage margin would buy the
 tail with buffers at every endpoint near the margin. In run 060 the shift passes after the tree took 30 ps in the
 slice and 25 ps at the top, and so 2,634 hold buffers in each slice and 4,994 at the top, where shift paths can
 take delay freely but nothing needed most of them.

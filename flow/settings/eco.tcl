@@ -4,9 +4,10 @@
 set eco_setup_margin_ps 5
 
 # Hold repair on extracted parasitics, in each mode, at SS and FF. The constraints' 8 ps of hold
-# uncertainty is the margin there, and these 4 ps cover flat timing, which read hold paths
-# inside the top 3.6 ps worse than the top's own run (shift, run 048).
-set eco_hold_margin_ps 4
+# uncertainty is the margin there. Of these 6 ps, 4 cover flat timing, which read hold paths
+# inside the top 3.6 ps worse than the top's own run (shift, run 048), and 2 the stage's own
+# route, after which the top's worst hold fell from 4.1 to 2.0 ps (trial 061).
+set eco_hold_margin_ps 6
 
 # A mode is repaired only where its worst hold is under this figure, since the repair routes the
 # whole level again (47 minutes at the top in run 060).

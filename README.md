@@ -32,7 +32,7 @@ signed-off state is release 1.0, below. What changed against release 1.0:
 * Hold margins from their cause (*Tannate-ACL specification*, section "Hold margins"): each
   repair stage covers the fall of hold slack to the extracted parasitics that 99% of endpoints
   stay within in run 060 (6 ps in the slice and 11 ps at the top after the tree, 5 and 8 ps at
-  global route, 4 ps in the hold ECO), in place of 25 to 30 ps in the shift passes. The top's APB
+  global route, 6 ps in the hold ECO for flat timing and its own route), in place of 25 to 30 ps in the shift passes. The top's APB
   inputs take their own 27 ps in `shift`. The hold ECO repairs all three modes and routes the
   level once.
 * Scan chains keep the flops behind the test clock mux together, since each link between that
