@@ -11,7 +11,7 @@ set vt_moves {L R SL L}
 # Margins kept at every corner in every mode: setup as the setup ECO's, hold as the hold ECO's.
 # An endpoint already under a margin before the stage keeps its own figure instead.
 set vt_setup_margin_ps 5
-set vt_hold_margin_ps 4
+set vt_hold_margin_ps 6
 
 # An RVT cell is weaker than its LVT twin, and with every LVT cell of the slice taken to RVT,
 # 36 pins went over the 320 ps slew limit. Pins are held this far inside their slew and
