@@ -127,5 +127,6 @@ over. The route left 8 pins of one net over their slew limit at FF (up to 327.2 
 320 ps), which no later session repairs; the hold ECO's slew margin is now 10%, since these pins
 moved by 7% or more in the route.
 
-The top's run was stopped there, at the end of the session, before its setup ECO, its
+The setup ECO then took setup at SS from -29.9 ps (TNS -232.5 ps) to +5.1 ps with
+threshold-voltage swaps alone. The top's run ended there, at the end of the session, before its
 threshold-voltage stage and its sign-off; nothing of it rests on the new slice.

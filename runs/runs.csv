@@ -58,3 +58,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 061,2026-12-26,e18753a,acl_slice,eco_hold,-20.8,-65.2,4.4,0,0,2331.7,"trial: slice budgets from run 060 (inputs 30 to 680 ps at the pin), hold margins 6 / 5 / 4 ps, BUFx2 hold buffers; at 10 ps earliest the T11 flops missed hold by 4.5 ps with no room under setup; hold ECO 2 buffers and one route of the level"
 061,2026-12-26,30b7daf,acl_slice,final,5.1,0.0,4.2,0,0,2331.7,"trial: SIGNOFF PASS (27 passed, lock not applicable outside the project folder), 14856 cells, 309 hold buffers (run 060: 2776), LVT 2048 (11517), power 55.24 mW (55.30), IR 0.23%"
 061,2026-12-26,9a2df9a,acl_top,route,-,-,-,0,-,-,"trial with run 060's slice views: shift pass after the tree 582 hold buffers (run 060: 4994), func pass 2008 (1874); scan_en reaches the slices 895 ps after the port at SS on the placed tree (3488 ps)"
+061,2026-12-26,9a2df9a,acl_top,eco,5.1,0.0,3.0,0,0,-,"trial with run 060's slice views: routed clean in 68 min; hold ECO 156 hold buffers in func and one route of the level, every mode +2.0 ps after it, 8 pins over the slew limit at FF (327.2 ps); setup ECO -29.9 to +5.1 ps at SS"
