@@ -8,8 +8,9 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Tools run on a fixed number of threads, so that runs repeat.
-THREADS := 6
+# Tools run on a fixed number of threads, so that runs repeat. The levels build one after the
+# other, so each stage takes 12 of the machine's 15 cores.
+THREADS := 12
 BUILD := build
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 YOSYS := yosys -q
