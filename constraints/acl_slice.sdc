@@ -70,9 +70,9 @@ if {$::port_drivers} {
   set_input_transition $pin_transition $spine_driven
 }
 
-# The routed top loads the result and return outputs with up to 21 fF of spine wire and the
-# scan outputs with up to 37 fF.
-set spine_load 25
+# The routed top loads the result and return outputs with up to 28.3 fF of spine wire and pins
+# at FF (run 062) and the scan outputs with up to 43.4 fF.
+set spine_load 32
 set scan_load 45
 set_load $spine_load [get_ports {rs_* mt_r*}]
 set_load $scan_load [get_ports scan_out*]

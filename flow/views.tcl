@@ -59,6 +59,8 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # raised to the budget, counted from the clock pin through the midpoint of the level's own
 # insertion delay. The checks of the model alone asked the top for about 40 ps less than the
 # slice's own sign-off assumed (trial 061).
+# Outputs carry their load budget as a capacitance limit, which the top's sign-off then checks.
+# The top's repair does not buffer a net that a block drives, so the limit only reports.
 if {[info exists ::pin_transition]} {
   set lib_file $views/${level}_$corner.lib
   set handle [open $lib_file]
@@ -79,34 +81,53 @@ if {[info exists ::pin_transition]} {
       }
     }
   }
+  set loads [dict create]
+  foreach {patterns variable} {{rs_* mt_r*} spine_load {scan_out*} scan_load} {
+    if {[info exists ::$variable]} {
+      foreach pattern $patterns {
+        dict set loads $pattern [set ::$variable]
+      }
+    }
+  }
   set limited 0
   set raised 0
+  set loaded 0
   set lines {}
   set pin ""
   set floor ""
-  set hold 0
+  set type ""
   foreach line [split $text "\n"] {
     if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
       set pin $name
       set floor ""
+      set load ""
+      set type ""
       dict for {pattern budget} $earliest {
         if {[string match $pattern $pin]} {
           set floor [expr {$budget + $insertion_mid}]
         }
       }
+      dict for {pattern budget} $loads {
+        if {[string match $pattern $pin]} {
+          set load $budget
+        }
+      }
     }
-    if {[regexp {timing_type : (\S+);} $line -> type]} {
-      set hold [expr {$type eq "hold_rising"}]
-    }
-    if {$hold && $floor ne "" && [regexp {^(\s*)values\("([-0-9.]+)"\);} $line -> indent value]
-        && $value < $floor} {
-      set line "${indent}values(\"[format %.5f $floor]\");"
-      incr raised
+    regexp {timing_type : (\S+);} $line -> type
+    if {[regexp {^(\s*)values\("([-0-9.]+)"\);} $line -> indent value]} {
+      if {$type eq "hold_rising" && $floor ne "" && $value < $floor} {
+        set line "${indent}values(\"[format %.5f $floor]\");"
+        incr raised
+      }
     }
     lappend lines $line
     if {[regexp {^(\s*)direction : input;} $line -> indent] && $pin ni {clk VDD VSS}} {
       lappend lines "${indent}max_transition : [format %.1f $::pin_transition];"
       incr limited
+    }
+    if {[regexp {^(\s*)direction : output;} $line -> indent] && $load ne ""} {
+      lappend lines "${indent}max_capacitance : [format %.1f $load];"
+      incr loaded
     }
   }
   set handle [open $lib_file w]
@@ -115,5 +136,6 @@ if {[info exists ::pin_transition]} {
   puts "views: max_transition $::pin_transition ps on $limited input pins"
   puts [format "views: %d hold checks raised to the earliest arrival of the budgets, insertion %.1f ps" \
     $raised $insertion_mid]
+  puts "views: max_capacitance on $loaded output pins"
 }
 puts [format "views: %s at %s, mean clock arrival %.1f ps" $level $corner [mean_clock_arrival clk]]

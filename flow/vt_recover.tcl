@@ -451,8 +451,27 @@ puts "vt: $mode has [dict size $tight_before] pins within the slew and capacitan
 puts "vt: $mode has [dict size $clock_cells] cells on or before a clock network"
 
 if {$search} {
-  # Cells that may move: not on or before a clock network, not kept from change, and with a
-  # twin of the same size in both the layout and the timing views
+  # cells before a budgeted block input
+  set block_inputs {}
+  foreach master $vt_fixed_block_inputs {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {![sta::is_clock $pin]} {
+          lappend block_inputs $pin
+        }
+      }
+    }
+  }
+  set fixed [dict create]
+  if {[llength $block_inputs]} {
+    foreach inst [get_fanin -to $block_inputs -flat -only_cells] {
+      dict set fixed [get_full_name $inst] 1
+    }
+  }
+  puts "vt: [dict size $fixed] cells before [llength $block_inputs] block inputs keep their threshold voltage"
+
+  # Cells that may move: not on or before a clock network, not before a block input, not kept
+  # from change, and with a twin of the same size in both the layout and the timing views
   set movable {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -466,7 +485,7 @@ if {$search} {
         || [$twin getHeight] != [$master getHeight] || ![llength [get_lib_cells -quiet */$target]]} {
       continue
     }
-    if {[dict exists $clock_cells [$inst getName]]} {
+    if {[dict exists $clock_cells [$inst getName]] || [dict exists $fixed [$inst getName]]} {
       continue
     }
     lappend movable [list [$inst getName] $target]

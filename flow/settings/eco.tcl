@@ -13,12 +13,12 @@ set eco_hold_margin_ps 6
 # whole level again (47 minutes at the top in run 060).
 set eco_hold_trigger_ps 4
 
-# Early derate of a hardened block's arcs in the hold repair, against 0.95 elsewhere. Flat
-# timing read the slices' clock-to-output paths at SS 14% shorter than their timing views did
-# (clk to mt_rdata[17] of u_slice1 at 325.9 ps flat with the 0.95 derate, 380 ps in the view),
-# and hold into the return flops missed by 4.4 ps flat where the top read +9.6 ps at 0.89
-# (run 058).
-set eco_block_early_derate 0.84
+# Early derate of a hardened block's arcs in the hold repair, against 0.95 elsewhere. The view
+# gives each output the late arc through the slice's latest clock, and flat timing read the
+# path from clk to rs_index[5] of u_slice3 at SS in 376.5 ps against 481 ps in the view, so
+# hold into the T17 flops missed by 3.5 ps flat at 0.84 (run 062; 0.86 in run 058 on
+# mt_rdata[17]). At 0.76 that arc reads 11 ps under the flat one.
+set eco_block_early_derate 0.76
 
 # Slew and capacitance repair on extracted parasitics, where a pin is over its limit. The margin
 # covers the change of wires when the level is routed again: at 5% the top's one route of the

@@ -4,6 +4,12 @@
 set vt_modes {func shift mbist}
 set vt_corners {SS FF TT}
 
+# Cells before the inputs of these hardened blocks keep their threshold voltage. A block's view
+# checks setup at its pins against its own short paths, which allow more than its budget, and
+# swaps on the spine took the slice inputs from about 600 to 700.6 ps at SS against the
+# 680 ps budget (run 062).
+set vt_fixed_block_inputs {acl_slice}
+
 # Moves by threshold-voltage suffix. An LVT cell goes to RVT and an SLVT cell to LVT, one step
 # per cell and run.
 set vt_moves {L R SL L}
