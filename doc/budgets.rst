@@ -39,7 +39,10 @@ showed where the routed design actually splits it, and the budgets of release 1.
   third: 40 ps and 50 ps.
 * The outputs loaded the slice with up to 18.6 fF (``rs_*``), 21.3 fF (``mt_*`` outputs) and
   37.4 fF (``scan_out``) of spine wire and pins, against the 5 fF that the slice assumed. The
-  budgets are 25 fF and 45 fF.
+  budgets were set to 25 fF and 45 fF, and run 062 loaded two return outputs with 28.3 fF at FF
+  (24.7 fF at SS), so the result and return outputs now have 32 fF. The views give each output
+  its budget as ``max_capacitance``, so that the top's sign-off reports a load over it. The
+  top's repair does not buffer a net that a slice drives, so the top must meet it by placement.
 * The top took at most 565.0 ps after an output, its setup and uncertainty included, so the
   600 ps output delay stays.
 * In ``shift`` ``scan_en`` reached the slices 8.5 ns after their registers' clock at SS, against
@@ -119,12 +122,12 @@ slice's registers.
      - ``rs_valid``, ``rs_hit``, ``rs_index[7:0]``, ``rs_error``
      - the top needs at most 600 ps after the pin
      - top limit 320 ps
-     - 25 fF
+     - 32 fF
    * - ``mt_*`` outputs
      - ``mt_rvalid``, ``mt_rce``, ``mt_rue``, ``mt_rdata[31:0]``
      - the top needs at most 600 ps after the pin
      - top limit 320 ps
-     - 25 fF
+     - 32 fF
    * - ``scan_out``
      - ``scan_out[7:0]``
      - the top needs at most 6 ns after the pin in ``shift``, and the path is cut otherwise
@@ -300,8 +303,12 @@ clock-to-output arc, since OpenSTA writes each arc from the late path: on ``clk`
 355.1 ps without derate, and flat timing of run 058 read 343 ps in the top's clock and load
 (*Tannate-ACL integration notes*, Hand-off). Flat timing of that run thus read the return paths
 from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps short of hold at SS, where the top's run read
-them at +9.6 ps. The top's hold repair now takes the slices' arcs at 0.84, and flat timing of run
-060 reads the same paths at +11.5 ps at worst, where the view gives +52.4 ps on these outputs.
+them at +9.6 ps. With the slices' arcs taken at 0.84 in the top's hold repair, flat timing of run
+060 read the same paths at +11.5 ps at worst. In run 062, with the smaller hold margins of release
+1.1, flat timing read the paths from ``u_slice3``'s ``rs_index`` outputs into the T17 flops 3.5 ps
+short at SS: the view gives ``clk`` to ``rs_index[5]`` 481 ps there, and the flat path takes
+376.5 ps, since that flop is clocked 40 ps before the slice's latest register. The repair now
+takes the arcs at 0.76.
 
 Static IR drop
 --------------

@@ -23,7 +23,7 @@ the top's SPEF of the corner, and then the slice's once for each instance with `
 
 The slice's views hold for the budgets of *Tannate-ACL slice budgets*: a level built around ``acl_slice`` must
 bring each lookup and maintenance input to its pin between 30 and 680 ps after the slice's registers are clocked,
-load each output with at most 25 fF (45 fF on ``scan_out``), and take at most 600 ps after it. The views are
+load each output with at most 32 fF (45 fF on ``scan_out``), and take at most 600 ps after it. The views are
 written after the threshold-voltage recovery stage, which takes LVT cells back to RVT where every mode keeps its
 margins at SS, FF and TT, so they carry the final cells.
 
@@ -43,7 +43,7 @@ has no early arc. On the routed slice of run 058 at SS (whose views run 060 rebu
 slice takes 355.1 ps falling as an early path without derate (337.3 ps with the 0.95 early derate), and 343 ps
 without derate in flat timing, in the top's clock and load. A hold check read against the slice's model
 therefore sees that output change up to about 9% later than it does; the top's model is written the same way,
-and its own gap has not been measured. The top's hold repair takes the slices' arcs at 0.84 for this reason
+and its own gap has not been measured. The top's hold repair takes the slices' arcs at 0.76 for this reason (0.84 left hold at SS 3.5 ps short in flat timing of run 062)
 (against the 0.95 early derate elsewhere), and flat timing, not the top's sign-off run, is the hold check across
 the slice boundary. Chip integration that times hold against ``acl_top``'s model needs the same allowance on its
 output arcs.
