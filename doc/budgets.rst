@@ -305,9 +305,9 @@ clock-to-output arc, since OpenSTA writes each arc from the late path: on ``clk`
 from ``u_slice1``'s ``mt_rdata`` outputs 4.4 ps short of hold at SS, where the top's run read
 them at +9.6 ps. With the slices' arcs taken at 0.84 in the top's hold repair, flat timing of run
 060 read the same paths at +11.5 ps at worst. In run 062, with the smaller hold margins of release
-1.1, flat timing read the paths from ``u_slice3``'s ``rs_index`` outputs into the T17 flops 3.5 ps
+1.1, flat timing read the paths from the east pair's ``rs_index`` outputs into the T17 flops 3.5 ps
 short at SS: the view gives ``clk`` to ``rs_index[5]`` 481 ps there, and the flat path takes
-376.5 ps, since that flop is clocked 40 ps before the slice's latest register. The repair now
+376.5 ps, partly since that flop is clocked about 40 ps before the slice's latest register. The repair now
 takes the arcs at 0.76.
 
 Static IR drop

@@ -12,8 +12,8 @@ afterwards. Both sign-off runs recorded their figures in runs/signoff.csv.
 
 Release 1.1 is not cut from this run. The slice signs off and the top is open only on its DRC
 ``tool:`` row, but two of the project's checks fail: flat timing misses hold at SS by 3.5 ps,
-and 162 slice pins lie outside their budgets. Both have a cause and a fix on main, which a
-second release run has yet to try.
+and slice pins lie outside their budgets (52 at SS and 2 at FF in each mode, 162 figures). Both
+have a cause and a fix on main, which a second release run has yet to try.
 
 Results
 -------
@@ -30,8 +30,9 @@ Results
        SS, hold +6.2 ps at FF, port skew 25.7 ps at SS and 29.6 ps at FF against 44.4 ps, worst
        slew 304.0 ps at FF against 320 ps, IR 1.08% / 1.10%
    * - flat timing
-     - **fails** hold at SS in every mode: -3.5 ps, 9 endpoints, all of them T17 flops of the
-       top fed from ``u_slice3``'s ``rs_index`` outputs; setup +5.0 ps, hold at FF +3.7 ps
+     - **fails** hold at SS in every mode: -3.5 ps, 9 endpoints; the five that the report lists
+       are T17 flops of the top fed from ``rs_index`` outputs of ``u_slice2`` and ``u_slice3``;
+       setup +5.0 ps, hold at FF +3.7 ps
    * - slice budgets (``make check-budgets``)
      - **fails**: 52 pins at SS in each mode over their latest arrival, 2 at FF over their load
    * - four-state simulation, scan shift and capture on the routed netlists, floorplan, scan
@@ -129,8 +130,9 @@ in the slice and 26,650 at the top, with setup at SS at +5.0 and +5.1 ps after i
 Flat hold at SS
 ---------------
 
-The nine paths run from ``rs_index`` flops of ``u_slice3`` straight into the T17 flops of the
-top beside the slice pins, with no cell of the top between them::
+The report lists the five worst of the nine paths. They run from ``rs_index`` flops of the east
+pair (``u_slice2`` bits 5 and 6, ``u_slice3`` bits 4 to 6) straight into the T17 flops of the top
+beside the slice pins, with no cell of the top between them::
 
    flat timing func SS: FAIL setup_ps 5.0 ... hold_ps -3.5 hold_tns_ps -11.3 hold_violations 9
    u_slice3/rs_index[5]$_SDFF_PN0_/CLK   922.9   (slice pin at 667.1)
@@ -138,9 +140,11 @@ top beside the slice pins, with no cell of the top between them::
 
 The top times these paths through the slice's view, whose clock-to-output arc is the late path
 through the slice's latest clock: 479 to 483 ps from ``clk`` to ``rs_index[5]`` at SS, where the
-flat path takes 376.5 ps with the early derate (the flop sits 40 ps early in the slice's tree).
-The hold ECO took the slices' arcs at 0.84, which left 404 ps; 0.76 leaves 365.6 ps, 11 ps under the flat figure. The boundary
-report read the same paths at +61.2 ps through the view.
+flat path takes 376.5 ps with the early derate (partly since the flop is clocked about 40 ps
+before the slice's latest register).
+The hold ECO took the slices' arcs at 0.84, which left 404 ps; 0.76 leaves 365.6 ps, 11 ps
+under the flat figure. The boundary report read the worst of these paths at +61.2 ps through
+the view.
 
 Slice budgets
 -------------
@@ -150,8 +154,9 @@ At SS the lookup and maintenance inputs reached the pins up to 696.1 ps (``lk_*`
 680 ps. The top's path to ``u_slice3/lk_interval[6]`` shows the cause. Its five spine repeaters
 were LVT and SLVT after the setup ECO, with the pin reached 1574.4 ps after the clock edge, and
 the threshold-voltage stage took them to RVT and LVT, reaching the pin at 1668.0 ps. The stage
-judges setup at a slice pin by the view's check, which allows about 750 ps there, since the
-slice's own path from the pin to its T11 flop is short. The earliest arrivals (66.8 ps at FF
+judges setup at a slice pin by the view's check, which allowed 709.2 ps at that pin (required
+at 1681.1 ps, with the slice's registers clocked at 971.9 ps), since the slice's own path from
+the pin to its T11 flop is short. The earliest arrivals (66.8 ps at FF
 against 30 ps) and ``scan_en`` in ``shift`` (5,993 ps against 6,070 ps) are inside their budgets.
 
 Two return outputs, ``mt_rvalid`` of ``u_slice0`` and ``u_slice1``, were loaded with 28.3 fF at FF
@@ -164,8 +169,7 @@ Fixes on main after this run, not yet run in a release
 * The threshold-voltage stage keeps every cell before a slice input as it is (762 cells before
   392 pins). It was run again so on this run's setup-ECO database with this run's views, in a
   scratch folder. It kept 26,319 swaps (26,650 in the run), with setup +5.1 ps at SS and hold
-  +3.4 ps at FF in every mode (+6.2 ps in the run, where swaps before the slice inputs slowed
-  the fastest paths into them). The budget report on that database, in ``func`` without the
+  +3.4 ps at FF in every mode (+6.2 ps in the run). The budget report on that database, in ``func`` without the
   fill, read no pin outside its budget: ``lk_*`` at 678.8 ps (``u_slice2/lk_interval[10]``),
   ``mt_*`` inputs at 660.1 ps and ``rst_n`` at 622.4 ps at SS. The lookup inputs thus sit 1.2 ps
   inside the budget on the top's own repair alone, which does not aim at the budget, and a
@@ -173,7 +177,10 @@ Fixes on main after this run, not yet run in a release
 * The slice's output load budget is 32 fF on the result and return outputs, over the 28.3 fF
   that the top gives, and the views carry each output's load budget as its capacitance limit,
   so the top's sign-off reports a load over budget.
-* The hold ECO takes the slices' arcs at 0.76.
+* The hold ECO takes the slices' arcs at 0.76. Its ``func`` session alone, run again on this
+  run's routed database in the scratch folder, read -45.6 ps of hold before (-21.3 ps at 0.84),
+  added 173 cells (82 at 0.84) and read +6.1 ps after them. The level was not routed again, and
+  neither sign-off nor flat timing has read that database.
 
 A first try that raised the views' setup checks at the spine inputs to the 680 ps budget was
 dropped: the top's setup check takes the capture clock at the slice pin with its early derate,

@@ -61,4 +61,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 061,2026-12-26,9a2df9a,acl_top,eco,5.1,0.0,3.0,0,0,-,"trial with run 060's slice views: routed clean in 68 min; hold ECO 156 hold buffers in func and one route of the level, every mode +2.0 ps after it, 8 pins over the slew limit at FF (327.2 ps); setup ECO -29.9 to +5.1 ps at SS"
 062,2026-12-26,e1b37ad,acl_slice,final,5.0,0.0,6.4,0,0,2332.6,"release run: SIGNOFF PASS (27 passed, lock not applicable outside the project folder), 14866 cells, 316 hold buffers (run 060: 2776), LVT 2098 (11517), power 55.24 mW (55.30), IR 0.20%/0.23%"
 062,2026-12-26,e1b37ad,acl_top,route,2.1,-,-,0,0,-,"release run: hold buffers after the tree 2411 func, 554 shift (run 060: 4994), 15 mbist; 84 at global route; detailed route 0 violations"
-062,2026-12-26,e1b37ad,acl_top,final,5.1,0.0,6.2,0,7973,6801.2,"release run: SIGNOFF OPEN (27 passed, open only on the drc tool row, 7945 M4.W.3 and 28 M4.S.2 all inside the bitmap macro outlines), 44892 cells, 3118 hold buffers (6984), LVT 5978 (32349), power 289.09 mW (290.20); flat timing fails hold at SS by 3.5 ps on 9 paths from u_slice3's rs_index outputs; check-budgets fails, lk/mt inputs up to 700.6 ps at SS against 680 after the threshold-voltage stage"
+062,2026-12-26,e1b37ad,acl_top,final,5.1,0.0,6.2,0,7973,6801.2,"release run: SIGNOFF OPEN (27 passed, open only on the drc tool row, 7945 M4.W.3 and 28 M4.S.2 all inside the bitmap macro outlines), 44892 cells, 3118 hold buffers (6984), LVT 5978 (32349), power 289.09 mW (290.20); flat timing fails hold at SS by 3.5 ps on 9 paths from the east pair's rs_index outputs; check-budgets fails, lk/mt inputs up to 700.6 ps at SS against 680 after the threshold-voltage stage"

@@ -65,7 +65,7 @@ Open for release 1.1, each with its row in `signoff/pending`:
   to `rs_index[5]` at SS, against 376.5 ps flat) at 0.84 in its hold repair. It now takes them at
   0.76.
 * Slice budgets: the threshold-voltage stage slowed the spine repeaters until the views' setup
-  checks, which allow about 750 ps at the pin, bound them. It now keeps the cells before the
+  checks, which allowed 709.2 ps at the latest pin, bound them. It now keeps the cells before the
   slice inputs, which on run 062's database left the lookup inputs at 678.8 ps, 1.2 ps inside the
   budget. The top's repair does not aim at the budget, so that margin is not held by anything.
   The result and return outputs now have a load budget of 32 fF.
