@@ -47,10 +47,10 @@ signed-off state is release 1.0, below. What changed against release 1.0:
 | `acl_slice` sign-off | PASS | PASS (27 passed) |
 | `acl_top` sign-off | OPEN on the DRC `tool:` row | OPEN on the DRC `tool:` row (27 passed) |
 | Flat timing, func, shift and mbist at SS and FF | pass | **fails** hold at SS by 3.5 ps (9 endpoints); setup +5.0 ps, hold at FF +3.7 ps |
-| Slice budgets table | not checked | **fails**: spine inputs up to 700.6 ps at SS against 680 ps, two outputs at 28.3 fF against 25 fF |
+| Slice budgets table | not part of that run | **fails**: spine inputs up to 700.6 ps at SS against 680 ps, two outputs at 28.3 fF against 25 fF |
 | Hold buffers in the whole design | 18,088 | 4,382 (4 x 316 + 3,118) |
 | Placed cells of the whole design | 117,691 | 104,356 (4 x 14,866 + 44,892) |
-| LVT cells, slice and top | 11,517 and 32,349 (66%) | 2,098 and 5,978 (14% and 13%) |
+| LVT cells, slice and top | 11,517 and 32,349 (67% and 66%) | 2,098 and 5,978 (14% and 13%) |
 | `power_mw` of slice and top, workload at TT | 55.30 and 290.20 mW | 55.24 and 289.09 mW |
 | Leakage of slice and top | 1.052 and 1.097 mW | 1.037 and 1.071 mW |
 
