@@ -60,6 +60,11 @@ foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }
 
+# The port delays refer to the register clock pin nearest the mean arrival, which the
+# constraints choose from the parasitics in place when they are read, so they are read again.
+# With the pin chosen on placement estimates the slice's inputs read 22 ps short (run 063).
+read_mode_constraints func 1
+
 report_stage final
 append_figures final TT
 set handle [open $out/reports/final.metrics a]
