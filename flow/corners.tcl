@@ -138,3 +138,89 @@ proc repair_mode_hold {mode} {
     read_mode_constraints $mode 1
   }
 }
+
+# Setup at the inputs of a hardened block is checked against its view, which allows more than
+# the block's late budget where the block's own path from the pin is short (709.2 ps at a
+# lookup pin against 680, run 062). Each pin whose check allows more gets a max delay that
+# takes the excess off its required time, so that repair holds it to the budget less a margin.
+# The budget counts from the midpoint of the early and late clock at the block's clk pin plus
+# the view's mean insertion delay, as the budget report measures it.
+proc aim_block_inputs {} {
+  global level blocks build block_input_aim
+  if {![info exists block_input_aim] || ![llength $blocks($level)]} {
+    return
+  }
+  if {"SS" ni [get_scenes]} {
+    error "aim: the session has no SS scene"
+  }
+  set period [get_property [get_clocks clk] period]
+  set limits [dict create]
+  set worst -INF
+  foreach block $blocks($level) {
+    lassign [dict get $block_input_aim $block] sdc variable patterns margin
+    set handle [open $sdc]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line "^set $variable (\\S+)\$" $text -> budget]} {
+      error "aim: $sdc sets no $variable"
+    }
+    set handle [open $build/$block/views/${block}_SS.lib]
+    set text [read $handle]
+    close $handle
+    foreach type {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $type]
+      if {![regexp $pattern $text -> insertion($type)]} {
+        error "aim: no ${type}_clock_tree_path in the $block view at SS"
+      }
+    }
+    set insertion_mid [expr {($insertion(min) + $insertion(max)) / 2}]
+
+    foreach inst [get_cells -filter "ref_name == $block" *] {
+      set name [get_full_name $inst]
+      set pins {}
+      foreach pattern $patterns {
+        lappend pins {*}[get_pins -quiet -filter "direction == input" $name/$pattern]
+      }
+      if {![llength $pins]} {
+        error "aim: no input of $name matches $patterns"
+      }
+
+      # early clock from a setup check, late from a hold check
+      set early ""
+      set late ""
+      foreach pin $pins {
+        foreach end [find_timing_paths -to $pin -scenes SS -path_delay max] {
+          set early [sta::time_sta_ui [[$end target_clk_path] arrival]]
+        }
+        foreach end [find_timing_paths -to $pin -scenes SS -path_delay min] {
+          set late [sta::time_sta_ui [[$end target_clk_path] arrival]]
+        }
+        if {$early ne "" && $late ne ""} {
+          break
+        }
+      }
+      if {$early eq "" || $late eq ""} {
+        error "aim: no clocked path into $name"
+      }
+      set reference [expr {($early + $late) / 2 + $insertion_mid + $budget - $margin}]
+
+      foreach pin $pins {
+        foreach end [find_timing_paths -to $pin -scenes SS -path_delay max] {
+          set arrival [get_property [lindex [get_property $end points] end] arrival]
+          set excess [expr {$arrival + [get_property $end slack] - $reference}]
+          set worst [expr {max($worst, $excess)}]
+          if {$excess > 0} {
+            dict set limits [get_full_name $pin] [expr {$period - $excess}]
+          }
+        }
+      }
+    }
+  }
+
+  # Each exception makes the timing stale, so they go in after every pin is measured.
+  dict for {pin limit} $limits {
+    set_max_delay $limit -to [get_pins $pin]
+  }
+  puts [format "aim: %d block inputs held to their budget, the views allowed up to %.1f ps more" \
+    [dict size $limits] $worst]
+}

@@ -21,6 +21,7 @@ foreach corner $corners {
 read_mode_constraints func 1
 report_stage eco_before
 append_figures eco_before TT
+aim_block_inputs
 
 # every instance's master and place before the repair
 set before [dict create]
@@ -53,6 +54,34 @@ for {set round 0} {1} {incr round} {
       puts "eco: [$inst getName] back from [[$inst getMaster] getName] to $master"
       $inst swapMaster [$db findMaster $master]
       set_dont_touch [get_cells [$inst getName]]
+      incr resized
+    }
+  }
+
+  # The setup repair does not guard hold. A faster launch flop on a scan path missed hold at SI
+  # by 4.4 ps at SS (run 063), so every swapped cell on a hold path under the floor goes back.
+  set back {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $eco_swap_hold_floor_ps \
+        -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if {[llength $cell]} {
+          lappend back [[sta::sta_to_db_inst $cell] getName]
+        }
+      }
+    }
+  }
+  foreach name [lsort -unique $back] {
+    set inst [$block findInst $name]
+    if {![dict exists $before $name]} {
+      continue
+    }
+    set master [lindex [dict get $before $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+      puts "eco: $name back from [[$inst getMaster] getName] to $master for hold"
+      $inst swapMaster [$db findMaster $master]
+      set_dont_touch [get_cells $name]
       incr resized
     }
   }

@@ -3,6 +3,15 @@
 # setup repair on extracted parasitics
 set eco_setup_margin_ps 5
 
+# Slice inputs held to the late budget in the slice's constraints less 5 ps, in the setup repair.
+# The top's earlier repairs aim at the views' checks, which left 18 maintenance inputs up to
+# 684.9 ps against 680 (run 063).
+set block_input_aim {acl_slice {constraints/acl_slice.sdc spine_pin_late {lk_* mt_* rst_n} 5}}
+
+# Hold slack under which a path keeps its cells' threshold voltages in the setup repair. Flat
+# timing read hold paths inside the top up to 3.6 ps worse than the top's own run (run 048).
+set eco_swap_hold_floor_ps 4
+
 # Hold repair on extracted parasitics, in each mode, at SS and FF. The constraints' 8 ps of hold
 # uncertainty is the margin there. Of these 6 ps, 4 cover flat timing, which read hold paths
 # inside the top 3.6 ps worse than the top's own run (shift, run 048), and 2 the stage's own
