@@ -62,3 +62,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 062,2026-12-26,e1b37ad,acl_slice,final,5.0,0.0,6.4,0,0,2332.6,"release run: SIGNOFF PASS (27 passed, lock not applicable outside the project folder), 14866 cells, 316 hold buffers (run 060: 2776), LVT 2098 (11517), power 55.24 mW (55.30), IR 0.20%/0.23%"
 062,2026-12-26,e1b37ad,acl_top,route,2.1,-,-,0,0,-,"release run: hold buffers after the tree 2411 func, 554 shift (run 060: 4994), 15 mbist; 84 at global route; detailed route 0 violations"
 062,2026-12-26,e1b37ad,acl_top,final,5.1,0.0,6.2,0,7973,6801.2,"release run: SIGNOFF OPEN (27 passed, open only on the drc tool row, 7945 M4.W.3 and 28 M4.S.2 all inside the bitmap macro outlines), 44892 cells, 3118 hold buffers (6984), LVT 5978 (32349), power 289.09 mW (290.20); flat timing fails hold at SS by 3.5 ps on 9 paths from the east pair's rs_index outputs; check-budgets fails, lk/mt inputs up to 700.6 ps at SS against 680 after the threshold-voltage stage"
+063,2026-12-27,b3bfe8d,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run: SIGNOFF PASS (28 passed), 14805 cells, 263 hold buffers (run 060: 2776), LVT 2147 (11517), power 55.24 mW (55.30), IR 0.27%/0.23%; the final stage's own report read -16.6 ps at SS from constraints read before the extracted parasitics"
+063,2026-12-27,b3bfe8d,acl_top,route,10.1,0.0,8.0,0,0,-,"release run: hold buffers after the tree 2087 func, 606 shift, 7 mbist; 178 at global route; detailed route 0 violations"
+063,2026-12-27,b3bfe8d,acl_top,final,3.2,0.0,-4.4,0,7973,6809.6,"release run: SIGNOFF FAIL (26 passed): hold -4.4 ps at SS and -3.5 ps at FF on scan paths from two boundary flops that the setup ECO made SLVT, port skew 50.5 ps at FF on res_error; drc tool row 7945 M4.W.3 and 28 M4.S.2; 44955 cells, 3121 hold buffers (6984), LVT 6248 (32349), power 289.28 mW (290.20); flat timing fails only on the same scan paths; check-budgets fails, 6 mt inputs up to 684.9 ps at SS against 680"

@@ -18,12 +18,13 @@ runs/acl_slice-final.png the slice of the same run.
 ## Release 1.1, in progress
 
 Release 1.1 is the block's first power and area recovery, with no change of function: the RTL stays
-at its freeze and the testbench is locked. It is not cut. Its first release run, 062
-(`make signoff SIGNOFF_ARGS=--record` from a clean checkout of e1b37ad, runs/062-release-run.rst),
-signed off the slice and left the top open only on its DRC `tool:` row, but two of the project's
-checks failed: flat timing misses hold at SS by 3.5 ps, and slice pins lie outside their budgets.
-Both have a fix on main that no release run has built yet. Until a release run passes, the
-signed-off state is release 1.0, below. What changed against release 1.0:
+at its freeze and the testbench is locked. It is not cut. Its two release runs, 062 and 063
+(`make signoff SIGNOFF_ARGS=--record` from clean checkouts of e1b37ad and b3bfe8d,
+runs/062-release-run.rst and runs/063-release-run.rst), signed off the slice each time. Run 063
+fixed run 062's flat hold miss on the slice outputs and its output loads, but the top failed
+sign-off on hold of two scan paths that the setup ECO had made faster and on port skew at FF of
+one result register, and six maintenance inputs lay outside their budget. Until a release run
+passes, the signed-off state is release 1.0, below. What changed against release 1.0:
 
 * Slice budgets from the routed top of run 060 (*Tannate-ACL slice budgets*): the lookup,
   maintenance and reset inputs reach the pin 30 to 680 ps after the slice's registers are clocked
@@ -40,37 +41,43 @@ signed-off state is release 1.0, below. What changed against release 1.0:
 * Scan chains keep the flops behind the test clock mux together, since each link between that
   tree and the register tree took a chain of hold buffers in `shift`.
 * A threshold-voltage recovery stage between the setup ECO and the final stage takes LVT cells
-  back to RVT, and SLVT to LVT, where every mode keeps its margins at SS, FF and TT.
+  back to RVT, and SLVT to LVT, where every mode keeps its margins at SS, FF and TT. It keeps
+  the cells before slice inputs as they are.
+* The hold ECO takes the slices' arcs at 0.76 of the view, and the views carry each slice
+  output's load budget as its capacitance limit.
 
-| Figure | Release 1.0 (run 060) | Run 062 |
-|---|---|---|
-| `acl_slice` sign-off | PASS | PASS (27 passed) |
-| `acl_top` sign-off | OPEN on the DRC `tool:` row | OPEN on the DRC `tool:` row (27 passed) |
-| Flat timing, func, shift and mbist at SS and FF | pass | **fails** hold at SS by 3.5 ps (9 endpoints); setup +5.0 ps, hold at FF +3.7 ps |
-| Slice budgets table | not part of that run | **fails**: spine inputs up to 700.6 ps at SS against 680 ps, two outputs at 28.3 fF against 25 fF |
-| Hold buffers in the whole design | 18,088 | 4,382 (4 x 316 + 3,118) |
-| Placed cells of the whole design | 117,691 | 104,356 (4 x 14,866 + 44,892) |
-| LVT cells, slice and top | 11,517 and 32,349 (67% and 66%) | 2,098 and 5,978 (14% and 13%) |
-| `power_mw` of slice and top, workload at TT | 55.30 and 290.20 mW | 55.24 and 289.09 mW |
-| Leakage of slice and top | 1.052 and 1.097 mW | 1.037 and 1.071 mW |
+| Figure | Release 1.0 (run 060) | Run 062 | Run 063 |
+|---|---|---|---|
+| `acl_slice` sign-off | PASS | PASS (27 passed) | PASS (28 passed) |
+| `acl_top` sign-off | OPEN on the DRC `tool:` row | OPEN on the DRC `tool:` row (27 passed) | **FAIL**: hold -4.4 ps at SS on a scan path, port skew 50.5 ps at FF against 44.4 ps (26 passed) |
+| Flat timing, func, shift and mbist at SS and FF | pass | **fails** hold at SS by 3.5 ps (slice outputs) | **fails** hold by 4.4 ps at SS on the same scan path alone |
+| Slice budgets table | not part of that run | **fails**: inputs up to 700.6 ps against 680 ps, two outputs at 28.3 fF against 25 fF | **fails**: six inputs up to 684.9 ps against 680 ps |
+| Hold buffers in the whole design | 18,088 | 4,382 (4 x 316 + 3,118) | 4,173 (4 x 263 + 3,121) |
+| Placed cells of the whole design | 117,691 | 104,356 (4 x 14,866 + 44,892) | 104,175 (4 x 14,805 + 44,955) |
+| LVT cells, slice and top | 11,517 and 32,349 (67% and 66%) | 2,098 and 5,978 (14% and 13%) | 2,147 and 6,248 (15% and 14%) |
+| `power_mw` of slice and top, workload at TT | 55.30 and 290.20 mW | 55.24 and 289.09 mW | 55.24 and 289.28 mW |
+| Leakage of slice and top | 1.052 and 1.097 mW | 1.037 and 1.071 mW | 1.037 and 1.067 mW |
 
 Power moves little because the macros take 49.27 mW of each slice and 270.33 mW at the top, and
 the SRAM views' own leakage (1.031 mW a level) is most of each leakage figure. The standard cells
-of the whole design fell from 43.74 to 42.64 mW. Run 060's figures are in
+of the whole design fell from 43.74 to 42.64 mW in run 062. Run 060's figures are in
 runs/060-recovery-baseline.rst and the trials in runs/061-recovery-trials.rst.
 
-Open for release 1.1, each with its row in `signoff/pending`:
+Open for release 1.1, each with its row in `signoff/pending`. The first two have a fix on main
+(commit 10c9b9f) that was tried on run 063's hold-ECO database but that no release run has built:
 
-* Flat hold at SS: the top timed the slice outputs through the view's late arc (481 ps from `clk`
-  to `rs_index[5]` at SS, against 376.5 ps flat) at 0.84 in its hold repair. It now takes them at
-  0.76.
-* Slice budgets: the threshold-voltage stage slowed the spine repeaters until the views' setup
-  checks, which allowed 709.2 ps at the latest pin, bound them. It now keeps the cells before the
-  slice inputs, which on run 062's database left the lookup inputs at 678.8 ps, 1.2 ps inside the
-  budget. The top's repair does not aim at the budget, so that margin is not held by anything.
-  The result and return outputs now have a load budget of 32 fF.
+* Hold at the top and in flat timing: the setup ECO swapped two boundary flops of the search
+  region to SLVT, and the scan paths that they launch missed hold by 4.4 ps at SS and 3.5 ps at
+  FF. The ECO now takes back every swap on a hold path under 4 ps, which on run 063's database
+  kept hold at +8.2 ps at SS and +3.1 ps at FF with setup at +5.2 ps.
+* Slice budgets: the top's repairs aim at the views' setup checks, which allow more than the
+  680 ps budget. The setup ECO now holds each slice input to the budget less 5 ps with a max
+  delay on the pin, which on run 063's database left the maintenance inputs at 669.5 ps.
+* Port skew at FF: `res_error`'s register, alone on the spine's easternmost clock leaf, sits
+  50.5 ps after the mean of the port registers at FF (14.8 ps at SS). The leaves' delay chains
+  are sized at SS; no fix has been tried yet.
 * The `acl_top:drc` `tool:` row of release 1.0 stands, with 7,945 M4.W.3 and 28 M4.S.2 markers in
-  run 062, all inside the 32 bitmap macro outlines.
+  runs 062 and 063, in each run all inside the 32 bitmap macro outlines.
 
 ## Release 1.0
 
