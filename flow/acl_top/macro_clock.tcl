@@ -78,33 +78,54 @@ proc add_delay {name root_inputs count} {
 # subtrees are padded at once, since each timing update takes most of a minute at the top, and
 # all gaps are read first: a net whose loads change loses its parasitics until the next
 # estimate, and the trunk then read 300 ps early.
+# The first passes count the buffers with the step measured ahead of the search region's tree.
+# A buffer that drives another buffer adds about half that (16.1 ps), so from the third pass on
+# each subtree uses what its own buffers added in the pass before. The first pass is not used
+# for that: a delay buffer's input takes a leaf buffer's place on the trunk, which then speeds up
+# every leaf downstream. With the first step throughout, four passes left the search region
+# 26 ps short of its target and the spine leaves up to 28 ps short, while the last leaf reached
+# it, so the east result registers came 41 ps after the key registers (run 063). On run 063's
+# placed database every subtree now ends within 8 ps of the target, in four passes.
 proc pad_to_target {subtrees target step} {
-  for {set pass 0} {$pass < 4} {incr pass} {
+  set steps [lrepeat [llength $subtrees] $step]
+  set added [lrepeat [llength $subtrees] 0]
+  set previous {}
+  for {set pass 0} {$pass < 6} {incr pass} {
     set gaps [lmap subtree $subtrees {
       lassign $subtree name roots sinks offset
       expr {$target - $offset - [mean_arrival $sinks]}
     }]
+    if {$pass >= 2} {
+      set steps [lmap own $steps count $added before $previous gap $gaps {
+        expr {$count > 0 && ($before - $gap) / $count > 1.0 ? ($before - $gap) / $count : $own}
+      }]
+    }
     set padded {}
+    set added {}
     set short 0
-    foreach subtree $subtrees gap $gaps {
+    foreach subtree $subtrees gap $gaps own $steps {
       lassign $subtree name roots sinks offset
-      if {$gap > max($step / 2, 1.0)} {
-        set roots [list [add_delay $name $roots [expr {max(1, round($gap / $step))}]]]
+      set count 0
+      if {$gap > max($own / 2, 1.0)} {
+        set count [expr {max(1, round($gap / $own))}]
+        set roots [list [add_delay $name $roots $count]]
         incr short
       }
+      lappend added $count
       lappend padded [list $name $roots $sinks $offset]
     }
     set subtrees $padded
+    set previous $gaps
     if {!$short} {
       break
     }
     estimate_parasitics -placement
   }
-  foreach subtree $subtrees {
+  foreach subtree $subtrees own $steps {
     lassign $subtree name roots sinks offset
     set count [expr {[info exists ::delay_count($name)] ? $::delay_count($name) : 0}]
-    puts [format "cts: %s at %.1f ps for a target of %.1f, %d delay buffers" $name \
-      [expr {[mean_arrival $sinks] + $offset}] $target $count]
+    puts [format "cts: %s at %.1f ps for a target of %.1f, %d delay buffers of %.1f ps" $name \
+      [expr {[mean_arrival $sinks] + $offset}] $target $count $own]
   }
 }
 
