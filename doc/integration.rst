@@ -184,9 +184,11 @@ Clocks and constraints
      - ``test_mode`` 1, ``mbist_mode`` 0
      - 5 ns on the scan, key, result, APB and ``irq`` ports
 
-Key and result delays are referred to the edge at the ``clk`` pin, and APB and ``irq`` delays to ``pclk``. The
-block itself allows for the clock's travel to the result flops at the east edge, which are clocked from an early
-tap of its clock trunk. Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. Setup is checked with
+Key and result delays count from the mean arrival of ``clk`` at the block's registers, and APB and ``irq`` delays
+from that of ``pclk``, so the block's clock insertion delay is the integrator's to balance against the stages on
+either side. The result flops at the east edge are balanced with the rest of the tree and stay within the 44.4 ps
+port skew limit of that mean at every corner. They are not clocked from an early tap, as the plan first had it
+(*Design review*, S2). Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. Setup is checked with
 27 ps of uncertainty and hold with 8 ps, both with 5% OCV.
 
 In ``shift``, ``scan_en`` has no constant, because capture runs with ``scan_en`` low on the same 10 ns ``clk``. The
