@@ -9,7 +9,8 @@
 # trunk by half. The latest subtree sets the target. The search region's tree and each cluster
 # then get buffers ahead of their roots until they reach it, and each slice line until its pins
 # reach the target less the slice's insertion delay, which the slice's timing views give as the
-# mean of its shortest and longest clock paths.
+# mean of its shortest and longest clock paths. The leaves of the result registers follow the
+# key registers instead, since sign-off holds both within one port skew limit.
 #
 # Arrivals are balanced on their mean over the slow and the fast corner. The lines' wire delay
 # does not grow from FF to SS as the buffers' does: balanced at FF alone, the spine flops at the
@@ -78,54 +79,33 @@ proc add_delay {name root_inputs count} {
 # subtrees are padded at once, since each timing update takes most of a minute at the top, and
 # all gaps are read first: a net whose loads change loses its parasitics until the next
 # estimate, and the trunk then read 300 ps early.
-# The first passes count the buffers with the step measured ahead of the search region's tree.
-# A buffer that drives another buffer adds about half that (16.1 ps), so from the third pass on
-# each subtree uses what its own buffers added in the pass before. The first pass is not used
-# for that: a delay buffer's input takes a leaf buffer's place on the trunk, which then speeds up
-# every leaf downstream. With the first step throughout, four passes left the search region
-# 26 ps short of its target and the spine leaves up to 28 ps short, while the last leaf reached
-# it, so the east result registers came 41 ps after the key registers (run 063). On run 063's
-# placed database every subtree now ends within 8 ps of the target, in four passes.
 proc pad_to_target {subtrees target step} {
-  set steps [lrepeat [llength $subtrees] $step]
-  set added [lrepeat [llength $subtrees] 0]
-  set previous {}
-  for {set pass 0} {$pass < 6} {incr pass} {
+  for {set pass 0} {$pass < 4} {incr pass} {
     set gaps [lmap subtree $subtrees {
       lassign $subtree name roots sinks offset
       expr {$target - $offset - [mean_arrival $sinks]}
     }]
-    if {$pass >= 2} {
-      set steps [lmap own $steps count $added before $previous gap $gaps {
-        expr {$count > 0 && ($before - $gap) / $count > 1.0 ? ($before - $gap) / $count : $own}
-      }]
-    }
     set padded {}
-    set added {}
     set short 0
-    foreach subtree $subtrees gap $gaps own $steps {
+    foreach subtree $subtrees gap $gaps {
       lassign $subtree name roots sinks offset
-      set count 0
-      if {$gap > max($own / 2, 1.0)} {
-        set count [expr {max(1, round($gap / $own))}]
-        set roots [list [add_delay $name $roots $count]]
+      if {$gap > max($step / 2, 1.0)} {
+        set roots [list [add_delay $name $roots [expr {max(1, round($gap / $step))}]]]
         incr short
       }
-      lappend added $count
       lappend padded [list $name $roots $sinks $offset]
     }
     set subtrees $padded
-    set previous $gaps
     if {!$short} {
       break
     }
     estimate_parasitics -placement
   }
-  foreach subtree $subtrees own $steps {
+  foreach subtree $subtrees {
     lassign $subtree name roots sinks offset
     set count [expr {[info exists ::delay_count($name)] ? $::delay_count($name) : 0}]
-    puts [format "cts: %s at %.1f ps for a target of %.1f, %d delay buffers of %.1f ps" $name \
-      [expr {[mean_arrival $sinks] + $offset}] $target $count $own]
+    puts [format "cts: %s at %.1f ps for a target of %.1f, %d delay buffers" $name \
+      [expr {[mean_arrival $sinks] + $offset}] $target $count]
   }
 }
 
@@ -201,15 +181,59 @@ foreach iterm [lsort -command {apply {{a b} {
 if {[llength $cluster]} {
   lappend clusters $cluster
 }
+# the flops that drive the given output ports, or that the given input ports drive, through
+# buffers and inverters
+proc port_flops {pattern} {
+  set flops [dict create]
+  foreach bterm [$::block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+      set net [lindex $nets $i]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$bterm getIoType] eq "OUTPUT" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match *DF* $master]} {
+          dict set flops [$inst getName] $inst
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+          foreach pin [$inst getITerms] {
+            if {[$pin getNet] ne "NULL" && [$pin getNet] ne $net && ([$pin isInputSignal] || [$pin isOutputSignal])} {
+              lappend nets [$pin getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  dict values $flops
+}
+
+# Leaves that clock result registers are kept apart and balanced later against the key
+# registers, with which sign-off holds them within its port skew limit.
+set result_flops [lmap inst [port_flops res_*] {$inst getName}]
+set result_leaves {}
 set index 0
 foreach cluster $clusters {
   set x [expr {round([mean [lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 0}]])}]
   set y [expr {round([mean [lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 1}]])}]
   set leaf [clock_buffer spine_clock_leaf_$index $x $y $cluster]
   $leaf connect [trunk_tap $x]
-  lappend subtrees [list spine_clock_leaf_$index [list $leaf] $cluster [expr {-$spine_clock_lag_ps}]]
+  set results [llength [lmap iterm $cluster {
+    if {[lsearch -exact $result_flops [[$iterm getInst] getName]] >= 0} {set iterm} else continue
+  }]]
+  if {$results} {
+    lappend result_leaves [list spine_clock_leaf_$index [list $leaf] $cluster $result_clock_lead_ps]
+  } else {
+    lappend subtrees [list spine_clock_leaf_$index [list $leaf] $cluster [expr {-$spine_clock_lag_ps}]]
+  }
   incr index
 }
+puts "cts: [llength $result_flops] result registers on [llength $result_leaves] spine leaves"
 estimate_parasitics -placement
 
 # the common target: the latest register, in the slices or on the spine
@@ -349,3 +373,38 @@ dict for {field iterms} $pins_by_field {
   set target [expr {[mean [lmap iterm $iterms {launch_arrival [$iterm getInst]}]] - $macro_clock_advance_ps($level)}]
   hang_subtree $root $iterms $target
 }
+
+# Result registers. The main padding counts every buffer at the 29.6 ps of the first one ahead
+# of the search region's tree, where one ahead of a leaf adds about 16 ps, so it leaves subtrees
+# up to 28 ps short of the target, and the key registers and the result registers short by
+# different amounts. Run 063 put the result registers up to 41 ps after the key registers on the
+# mean of SS and FF, and res_error missed the 44.4 ps port skew limit at FF by 6.1 ps. The
+# result leaves are therefore padded to the key registers' own mean arrival, with a delay step
+# measured at a result leaf. The budgets of release 1.1 were derived with the rest of the tree
+# as it is, so that stays. This comes last, since the APB clock and the search macro subtrees
+# load the search region's tree and made the key registers 17 ps later than before them.
+if {![llength $result_leaves]} {
+  error "cts: no spine leaf clocks a result register"
+}
+set key_sinks [lmap inst [port_flops key_*] {$inst findITerm CLK}]
+set key_arrival [mean_arrival $key_sinks]
+# The buffer that measures the step comes out again, and pad_to_target counts afresh.
+lassign [lindex $result_leaves 0] name roots sinks
+set before [mean_arrival $sinks]
+set probe [add_delay $name $roots 1]
+estimate_parasitics -placement
+set leaf_step [expr {[mean_arrival $sinks] - $before}]
+set trunk_net [$probe getNet]
+set probe_buffer [$probe getInst]
+set probe_net [[$probe_buffer findITerm Y] getNet]
+foreach root $roots {
+  $root disconnect
+  $root connect $trunk_net
+}
+odb::dbInst_destroy $probe_buffer
+odb::dbNet_destroy $probe_net
+incr ::delay_count($name) -1
+estimate_parasitics -placement
+puts [format "cts: %d key registers at %.1f ps, a delay buffer ahead of a result leaf adds %.1f ps" \
+  [llength $key_sinks] $key_arrival $leaf_step]
+pad_to_target $result_leaves $key_arrival $leaf_step

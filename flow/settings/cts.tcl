@@ -96,7 +96,13 @@ set block_trunk_pitch_um 30
 # top the result flops at the east end came 59 ps before the registers' mean at SS and 20 ps
 # after it at FF, against a port skew limit of 44 ps (run 054). A lag of 20 ps moved them by
 # 36 ps at SS and 18 ps at FF in the tree (run 057), so 14 ps should bring both near 33 ps.
+# The result flops now take the lead below instead.
 set spine_clock_lag_ps 14
+
+# The result registers are balanced this much ahead of the key registers, on the mean of SS and
+# FF at placement. On the extracted parasitics of run 063 they came 9.8 to 13.0 ps later against
+# the port registers' mean than on the placement estimates, at SS and at FF alike.
+set result_clock_lead_ps 10
 
 # Registers east of this line stay off the builder's tree and hang on the spine trunk: at the top
 # the search region ends where the slices begin.
