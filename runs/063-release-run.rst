@@ -95,14 +95,13 @@ Port skew at FF
 ---------------
 
 ``res_error``'s register hangs alone on ``spine_clock_leaf_26``, the easternmost leaf of the
-spine's clock. The tree builder sizes each leaf's delay chain to the target at SS, where this
-leaf came to 740.6 ps for 740.0 with 5 delay buffers behind 692.5 ps of trunk, while the leaves
-to its west, with 4 to 32 delay buffers, came to 726 to 740 ps. At sign-off the register sits
+spine's clock. The tree pads each leaf's delay chain to a target on the mean of SS and FF, where
+this leaf came to 740.6 ps for 740.0 with 5 delay buffers behind 692.5 ps of trunk, while the
+leaves to its west, with 4 to 32 delay buffers, came to 712 to 740 ps. At sign-off the register sits
 14.8 ps from the mean of the port registers at SS, 36.1 ps at TT and 50.5 ps at FF, against
-44.4 ps; in run 062 it was 29.6 ps at FF. This suggests that a leaf that reaches its target
-mostly through the trunk moves later against the others as the corner gets faster, which has not
-been checked leaf by leaf. The tree has no fix for this yet; its leaves would need their targets
-checked at FF as well.
+44.4 ps; in run 062 it was 29.6 ps at FF. The cause, found after this run, is the padding's
+step rather than the corner: the search region came 26 ps short of its target and the key
+registers with it, while this leaf reached it (runs/064-result-clock-trials.rst).
 
 Final stage report
 ------------------
