@@ -18,7 +18,7 @@ runs/acl_slice-final.png the slice of the same run.
 ## Release 1.1, in progress
 
 Release 1.1 is the block's first power and area recovery, with no change of function: the RTL stays
-at its freeze and the testbench is locked. It is not cut. Its two release runs, 062 and 063
+at its freeze and the testbench is locked. It is not cut. Its two release runs so far, 062 and 063
 (`make signoff SIGNOFF_ARGS=--record` from clean checkouts of e1b37ad and b3bfe8d,
 runs/062-release-run.rst and runs/063-release-run.rst), signed off the slice each time. Run 063
 fixed run 062's flat hold miss on the slice outputs and its output loads, but the top failed
@@ -63,19 +63,25 @@ the SRAM views' own leakage (1.031 mW a level) is most of each leakage figure. T
 of the whole design fell from 43.74 to 42.64 mW in run 062. Run 060's figures are in
 runs/060-recovery-baseline.rst and the trials in runs/061-recovery-trials.rst.
 
-Open for release 1.1, each with its row in `signoff/pending`. The first two have a fix on main
-(commit 10c9b9f) that was tried on run 063's hold-ECO database but that no release run has built:
+Open for release 1.1, from run 063. Each has a fix on main that release run 065 (from commit
+c5bb305) is building, and their rows were taken out of `signoff/pending` ahead of that run, since
+sign-off fails on a pending row with nothing left under it. Until run 065 passes they stay open:
 
 * Hold at the top and in flat timing: the setup ECO swapped two boundary flops of the search
   region to SLVT, and the scan paths that they launch missed hold by 4.4 ps at SS and 3.5 ps at
   FF. The ECO now takes back every swap on a hold path under 4 ps, which on run 063's database
-  kept hold at +8.2 ps at SS and +3.1 ps at FF with setup at +5.2 ps.
+  kept hold at +8.2 ps at SS and +3.1 ps at FF with setup at +5.2 ps (commit 10c9b9f).
 * Slice budgets: the top's repairs aim at the views' setup checks, which allow more than the
   680 ps budget. The setup ECO now holds each slice input to the budget less 5 ps with a max
-  delay on the pin, which on run 063's database left the maintenance inputs at 669.5 ps.
-* Port skew at FF: `res_error`'s register, alone on the spine's easternmost clock leaf, sits
-  50.5 ps after the mean of the port registers at FF (14.8 ps at SS). The leaves' delay chains
-  are sized at SS; no fix has been tried yet.
+  delay on the pin, which on run 063's database left the maintenance inputs at 669.5 ps (commit
+  10c9b9f).
+* Port skew at FF: `res_error`'s register sat 50.5 ps after the mean of all registers at FF
+  (14.8 ps at SS). The tree's padding counts each delay buffer at 29.6 ps where one adds about
+  17 ps, and left the search region 26 ps short of its target and the result leaves nearer it
+  (runs/064-result-clock-trials.rst). The result leaves are now padded last, to the key
+  registers less 10 ps, which on run 063's placed database puts the result registers 31 to 39 ps
+  ahead of the mean at SS and 17 to 22 ps after it at FF, before the about 10 ps that routing
+  added in run 063 (commit c5bb305).
 * The `acl_top:drc` `tool:` row of release 1.0 stands, with 7,945 M4.W.3 and 28 M4.S.2 markers in
   runs 062 and 063, in each run all inside the 32 bitmap macro outlines.
 
