@@ -163,15 +163,15 @@ pattern through.
    * - ``acl_slice`` (each of four)
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
      - 311 to 312
-     - routed, run 060
+     - routed, run 065
    * - ``acl_top`` own
      - 12, ``scan_in[11:0]`` to ``scan_out[11:0]``
      - 578 to 579
-     - routed, run 060
+     - routed, run 065
    * - ``acl_top`` through the slices
      - 32, ``scan_in[43:12]`` to ``scan_out[43:12]``
      - 311 to 312
-     - routed, run 060
+     - routed, run 065
 
 Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 579 shift
 cycles to fill the longest chain.
@@ -197,7 +197,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
      - Flops checked
      - Copies of another flop
      - What they cover
-   * - ``acl_slice`` alone, routed, run 060
+   * - ``acl_slice`` alone, routed, run 065
      - 1,384 of 2,492
      - 284
      - The pin flops against held pins (``rst_n`` low), the T12 to T16 control and address
@@ -205,7 +205,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
        ``rs_index``, the BIST log
        through its eight clock gates, and staging beat 2 loading through its gate while the other
        beats hold.
-   * - ``acl_top`` with the four slices, routed, run 060
+   * - ``acl_top`` with the four slices, routed, run 065
      - 5,767 of 16,914
      - 1,707
      - 5,536 of the slices' 9,968 flops: the slice set above in every slice, and the slice pin
@@ -236,13 +236,13 @@ Timing in each mode
 -------------------
 
 Setup and hold slack in ps at SS and FF, with 5% OCV, 27 ps of setup and 8 ps of hold
-uncertainty, and the SRAM views derated by 10%, from release run 060. The levels' figures come
+uncertainty, and the SRAM views derated by 10%, from release run 065. The levels' figures come
 from ``signoff`` on the extracted layout, and the top's are timed with the slice's timing views.
 The flat figures come from ``make check-flat-timing``, which reads both routed netlists with
 their extracted parasitics. The SRAM views are typical only, so every path through a macro is an
 estimate.
 
-.. list-table:: Worst slack in each mode, run 060 (ps)
+.. list-table:: Worst slack in each mode, run 065 (ps)
    :header-rows: 1
 
    * - Level
@@ -253,62 +253,62 @@ estimate.
      - Hold at FF
    * - ``acl_slice``
      - ``func``
-     - +5.2
-     - +137.5
-     - +39.8
-     - +14.1
+     - +5.0
+     - +144.4
+     - +24.6
+     - +3.8
    * - ``acl_slice``
      - ``shift``
-     - +2,649.7
-     - +3,130.6
-     - +39.8
-     - +14.1
+     - +2,393.7
+     - +2,996.4
+     - +24.6
+     - +3.8
    * - ``acl_slice``
      - ``mbist``
-     - +5.2
-     - +137.5
-     - +39.8
-     - +14.1
+     - +5.0
+     - +144.4
+     - +24.6
+     - +3.8
    * - ``acl_top``, with the slice views
      - ``func``
-     - +5.5
-     - +242.3
-     - +30.7
-     - +11.0
+     - +5.0
+     - +246.2
+     - +15.9
+     - +3.2
    * - ``acl_top``, with the slice views
      - ``shift``
-     - +981.4
-     - +2,417.1
-     - +22.7
-     - +8.4
+     - +1,309.4
+     - +2,588.7
+     - +14.7
+     - +3.2
    * - ``acl_top``, with the slice views
      - ``mbist``
-     - +5.5
-     - +246.9
-     - +30.7
-     - +11.0
+     - +5.0
+     - +246.2
+     - +15.9
+     - +3.2
    * - flat, both levels
      - ``func``
-     - +5.5
-     - +225.1
-     - +11.5
-     - +11.0
+     - +5.0
+     - +229.8
+     - +15.9
+     - +3.8
    * - flat, both levels
      - ``shift``
-     - +223.9
-     - +1,912.3
-     - +8.7
-     - +8.4
+     - +1,321.0
+     - +2,574.3
+     - +3.1
+     - +3.8
    * - flat, both levels
      - ``mbist``
-     - +5.5
-     - +229.7
-     - +11.5
-     - +11.0
+     - +5.0
+     - +229.8
+     - +15.9
+     - +3.8
 
-Both levels and flat timing pass setup and hold in every mode at SS and FF. Flat hold at SS
-on the return paths from the slices' ``mt_rdata`` outputs, which missed by 4.4 ps in run 058,
-passes at +11.5 ps.
+Both levels and flat timing pass setup and hold in every mode at SS and FF. Hold is thinnest in
+flat timing in ``shift`` at SS (+3.1 ps, from ``apb_pwdata[0]`` into ``u_control.command[0]``)
+and at FF (+3.8 ps, on a scan path inside ``u_slice3``).
 
 Testbench runs and mutants
 --------------------------

@@ -67,3 +67,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 063,2026-12-27,b3bfe8d,acl_top,final,3.2,0.0,-4.4,0,7973,6809.6,"release run: SIGNOFF FAIL (26 passed): hold -4.4 ps at SS and -3.5 ps at FF on scan paths from two boundary flops that the setup ECO made SLVT, port skew 50.5 ps at FF on res_error; drc tool row 7945 M4.W.3 and 28 M4.S.2; 44955 cells, 3121 hold buffers (6984), LVT 6248 (32349), power 289.28 mW (290.20); flat timing fails only on the same scan paths; check-budgets fails, 6 mt inputs up to 684.9 ps at SS against 680"
 064,2026-12-27,40f29a7,acl_top,cts,-,-,-,-,-,-,"trial A on run 063's placed database, stopped at the built tree: each subtree counted with its own buffers' delay ends within 8 ps of the target, but the search region and the lookup inputs' launch leaf come 32 ps later on the mean of SS and FF against the slice budgets; not taken"
 064,2026-12-27,c5bb305,acl_top,cts,-,-,-,-,-,-,"trial C on run 063's placed database, stopped at the built tree: result leaves padded last to the key registers less 10 ps, result registers -38.6 to -30.6 ps from the mean at SS and +17.2 to +21.7 ps at FF on placement estimates (run 063: -11.3 to +3.8 and +31.6 to +39.0; routed +42.2 to +50.4 at FF)"
+065,2026-12-27,c5bb305,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.1: SIGNOFF PASS (28 passed), 14805 cells, 263 hold buffers (run 060: 2776), LVT 2147 (11517), power 55.24 mW (55.30), IR 0.27%/0.23%"
+065,2026-12-27,c5bb305,acl_top,route,9.2,0.0,5.3,0,0,-,"release run 1.1: result leaves padded to the key registers less 10 ps; hold buffers after the tree 2085 func, 606 shift, 7 mbist; 160 at global route; detailed route 0 violations"
+065,2026-12-27,c5bb305,acl_top,final,5.0,0.0,3.2,0,7973,6806.5,"release run 1.1: SIGNOFF OPEN (28 passed, open only on the drc tool row, 7945 M4.W.3 and 28 M4.S.2 all inside the bitmap macro outlines), port skew 29.9 ps at SS and 31.8 ps at FF, 44912 cells, 3082 hold buffers (6984), LVT 6247 (32349), power 289.26 mW (290.20); flat timing passes in every mode (hold +3.1 ps at SS in shift, +3.8 ps at FF); check-budgets passes, mt inputs 668.0 ps"

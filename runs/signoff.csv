@@ -17,16 +17,16 @@ acl_slice,wire_length_um,210371
 acl_top,bench_keys_per_cycle,0.96875
 acl_top,bench_latency_cycles,18
 acl_top,bench_mbist_cycles,2725
-acl_top,cell_area_um2,6809.56
+acl_top,cell_area_um2,6806.45
 acl_top,core_area_um2,146913
 acl_top,die_area_um2,147327
 acl_top,excepted_endpoints,3082
 acl_top,exceptions,17
-acl_top,hold_slack_ns,-0.004368
+acl_top,hold_slack_ns,0.003245
 acl_top,max_delays_ns,5.8888
 acl_top,period_ns,0.8888
-acl_top,power_mw,289.283
-acl_top,setup_slack_ns,0.003249
+acl_top,power_mw,289.256
+acl_top,setup_slack_ns,0.00501
 acl_top,synth_cells,34196
 acl_top,timed_endpoints,53326
-acl_top,wire_length_um,607508
+acl_top,wire_length_um,605182

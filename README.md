@@ -9,81 +9,71 @@ APB3.
 
 ![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the routed top of release run 060 in outline: the eight search macros (field
+The picture shows the routed top of release run 065 in outline: the eight search macros (field
 and level) in the search region at the west, the four slices in two mirrored pairs on the spine,
 and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 is the block's first power and area recovery, with no change of function: the RTL stays
-at its freeze and the testbench is locked. It is not cut. Its two release runs so far, 062 and 063
-(`make signoff SIGNOFF_ARGS=--record` from clean checkouts of e1b37ad and b3bfe8d,
-runs/062-release-run.rst and runs/063-release-run.rst), signed off the slice each time. Run 063
-fixed run 062's flat hold miss on the slice outputs and its output loads, but the top failed
-sign-off on hold of two scan paths that the setup ECO had made faster and on port skew at FF of
-one result register, and six maintenance inputs lay outside their budget. Until a release run
-passes, the signed-off state is release 1.0, below. What changed against release 1.0:
+at its freeze and the testbench is locked. It rests on release run 065: one
+`make signoff SIGNOFF_ARGS=--record` run of commit c5bb305 from a clean checkout in an empty build
+folder (runs/065-release-run.rst). The commits after c5bb305 change only documents, run records,
+pictures and `signoff/pending`. Runs 062 and 063 were the earlier release runs of this release
+(runs/062-release-run.rst and runs/063-release-run.rst), and run 064 the trials of the result
+registers' clock. What changed against release 1.0:
 
 * Slice budgets from the routed top of run 060 (*Tannate-ACL slice budgets*): the lookup,
   maintenance and reset inputs reach the pin 30 to 680 ps after the slice's registers are clocked
   (40 ps for `rst_n`, 50 ps for `scan_in`), and outputs carry 32 fF (45 fF on `scan_out`). The
   top gives the slices' `scan_en` pins a net of their own, since through the top's scan-enable
-  tree it reached them 3.5 ns after the port. `make check-budgets` fails on any pin outside its
-  budget and runs in the release run.
+  tree it reached them 3.5 ns after the port. The top's setup ECO holds each slice input to its
+  budget less 5 ps with a max delay, where the slice's view would allow more. `make
+  check-budgets` fails on any pin outside its budget and runs in the release run.
 * Hold margins from their cause (*Tannate-ACL specification*, section "Hold margins"): each
   repair stage covers the fall of hold slack to the extracted parasitics that 99% of endpoints
   stay within in run 060 (6 ps in the slice and 11 ps at the top after the tree, 5 and 8 ps at
   global route, 6 ps in the hold ECO for flat timing and its own route), in place of 25 to 30 ps
   in the shift passes. The top's APB inputs take their own 27 ps in `shift`. The hold ECO repairs
-  all three modes and routes the level once.
+  all three modes and routes the level once, with the slices' arcs at 0.76 of the view.
 * Scan chains keep the flops behind the test clock mux together, since each link between that
   tree and the register tree took a chain of hold buffers in `shift`.
 * A threshold-voltage recovery stage between the setup ECO and the final stage takes LVT cells
   back to RVT, and SLVT to LVT, where every mode keeps its margins at SS, FF and TT. It keeps
-  the cells before slice inputs as they are.
-* The hold ECO takes the slices' arcs at 0.76 of the view, and the views carry each slice
-  output's load budget as its capacitance limit.
+  the cells before slice inputs as they are. The setup ECO takes back any of its own swaps that
+  leaves a hold path under 4 ps.
+* The top's clock tree pads the spine leaves of the result registers last, to the key registers'
+  mean arrival less 10 ps, so that both sit near the mean clock arrival that the port budgets
+  and the port skew limit count from (runs/064-result-clock-trials.rst).
+* The views carry each slice output's load budget as its capacitance limit.
 
-| Figure | Release 1.0 (run 060) | Run 062 | Run 063 |
-|---|---|---|---|
-| `acl_slice` sign-off | PASS | PASS (27 passed) | PASS (28 passed) |
-| `acl_top` sign-off | OPEN on the DRC `tool:` row | OPEN on the DRC `tool:` row (27 passed) | **FAIL**: hold -4.4 ps at SS on a scan path, port skew 50.5 ps at FF against 44.4 ps (26 passed) |
-| Flat timing, func, shift and mbist at SS and FF | pass | **fails** hold at SS by 3.5 ps (slice outputs) | **fails** hold by 4.4 ps at SS on the same scan path alone |
-| Slice budgets table | not part of that run | **fails**: inputs up to 700.6 ps against 680 ps, two outputs at 28.3 fF against 25 fF | **fails**: six inputs up to 684.9 ps against 680 ps |
-| Hold buffers in the whole design | 18,088 | 4,382 (4 x 316 + 3,118) | 4,173 (4 x 263 + 3,121) |
-| Placed cells of the whole design | 117,691 | 104,356 (4 x 14,866 + 44,892) | 104,175 (4 x 14,805 + 44,955) |
-| LVT cells, slice and top | 11,517 and 32,349 (67% and 66%) | 2,098 and 5,978 (14% and 13%) | 2,147 and 6,248 (15% and 14%) |
-| `power_mw` of slice and top, workload at TT | 55.30 and 290.20 mW | 55.24 and 289.09 mW | 55.24 and 289.28 mW |
-| Leakage of slice and top | 1.052 and 1.097 mW | 1.037 and 1.071 mW | 1.037 and 1.067 mW |
+| Figure | Release 1.0 (run 060) | Release 1.1 (run 065) |
+|---|---|---|
+| `acl_slice` sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed) |
+| `acl_top` sign-off | OPEN on the DRC `tool:` row | OPEN on the DRC `tool:` row (28 passed) |
+| Flat timing, func, shift and mbist at SS and FF | pass | pass: setup +5.0 ps at SS, hold +3.1 ps at SS (`shift`) and +3.8 ps at FF |
+| Slice budgets table | not part of that run | no pin outside its budget at SS and FF in any mode |
+| Port skew of the top at SS and FF (limit 44.4 ps) | 21.5 and 40.0 ps | 29.9 and 31.8 ps |
+| Hold buffers in the whole design | 18,088 | 4,134 (4 x 263 + 3,082) |
+| Placed cells of the whole design | 117,691 | 104,132 (4 x 14,805 + 44,912) |
+| LVT cells, slice and top | 11,517 and 32,349 (67% and 66%) | 2,147 and 6,247 (15% and 14%) |
+| SLVT share, slice and top | 0.9% and 2.1% | 0.2% and 2.0% |
+| `power_mw` of slice and top, workload at TT | 55.30 and 290.20 mW | 55.24 and 289.26 mW |
+| Leakage of slice and top | 1.052 and 1.097 mW | 1.037 and 1.068 mW |
 
-Power moves little because the macros take 49.27 mW of each slice and 270.33 mW at the top, and
-the SRAM views' own leakage (1.031 mW a level) is most of each leakage figure. The standard cells
-of the whole design fell from 43.74 to 42.64 mW in run 062. Run 060's figures are in
+Power moves little because the macros take 49.27 mW of each slice and 270.31 mW at the top, and
+the SRAM views' own leakage (1.031 mW a level) is most of each leakage figure. What limited
+each: the hold buffers that remain are mostly on input ports (key data at the top, lookup and
+maintenance data in the slice) and on scan paths between neighbouring flops, which the hold
+margins of sign-off itself ask for; the LVT cells that remain sit on paths that keep less than
+their margin at RVT in some mode or corner. Run 060's figures are in
 runs/060-recovery-baseline.rst and the trials in runs/061-recovery-trials.rst.
 
-Open for release 1.1, from run 063. Each has a fix on main that release run 065 (from commit
-c5bb305) is building, and their rows were taken out of `signoff/pending` ahead of that run, since
-sign-off fails on a pending row with nothing left under it. Until run 065 passes they stay open:
-
-* Hold at the top and in flat timing: the setup ECO swapped two boundary flops of the search
-  region to SLVT, and the scan paths that they launch missed hold by 4.4 ps at SS and 3.5 ps at
-  FF. The ECO now takes back every swap on a hold path under 4 ps, which on run 063's database
-  kept hold at +8.2 ps at SS and +3.1 ps at FF with setup at +5.2 ps (commit 10c9b9f).
-* Slice budgets: the top's repairs aim at the views' setup checks, which allow more than the
-  680 ps budget. The setup ECO now holds each slice input to the budget less 5 ps with a max
-  delay on the pin, which on run 063's database left the maintenance inputs at 669.5 ps (commit
-  10c9b9f).
-* Port skew at FF: `res_error`'s register sat 50.5 ps after the mean of all registers at FF
-  (14.8 ps at SS). The tree's padding counts each delay buffer at 29.6 ps where one adds about
-  17 ps, and left the search region 26 ps short of its target and the result leaves nearer it
-  (runs/064-result-clock-trials.rst). The result leaves are now padded last, to the key
-  registers less 10 ps, which on run 063's placed database puts the result registers 31 to 39 ps
-  ahead of the mean at SS and 17 to 22 ps after it at FF, before the about 10 ps that routing
-  added in run 063 (commit c5bb305).
-* The `acl_top:drc` `tool:` row of release 1.0 stands, with 7,945 M4.W.3 and 28 M4.S.2 markers in
-  runs 062 and 063, in each run all inside the 32 bitmap macro outlines.
+What stays open is the `acl_top:drc` `tool:` row of release 1.0, with 7,945 M4.W.3 and 28 M4.S.2
+markers in run 065, as in runs 062 and 063, all inside the 32 bitmap macro outlines (see the
+release 1.0 section below). The top is therefore not signed off.
 
 ## Release 1.0
 
@@ -114,31 +104,38 @@ Open items, from `signoff/pending`:
 
 ## Status
 
-The status of release 1.0, from release run 060. The slice is signed off and the top is **not**:
-its sign-off is open on the DRC `tool:` row above.
+The status of release 1.1, from release run 065 (commit c5bb305). The slice is signed off and the
+top is **not**: its sign-off is open on the DRC `tool:` row of release 1.0.
 
-* `acl_slice`: **SIGNOFF PASS**, every check that applies (29) passes: setup +5.2 ps at SS,
-  hold +14.1 ps at FF, IR 0.20% / 0.27%, 17,228 cells.
+* `acl_slice`: **SIGNOFF PASS**, every check that applies (28) passes: setup +5.0 ps at SS,
+  hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells.
 * `acl_top`: every check but `drc` passes. Setup and hold pass in every mode at every corner
-  (+5.5 ps setup at SS, +8.4 ps hold at FF in shift), as do port skew (21.5 ps at SS, 40.0 ps at
-  FF, against 44.4 ps), slew and capacitance (worst 301.2 ps at FF against 320 ps), static IR
-  drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the rest.
-* Flat timing across both routed levels passes in every mode at SS and FF (setup +5.5 ps, hold
-  +8.4 ps; hold at SS, -4.4 ps in run 058, is +11.5 ps).
+  (+5.0 ps setup at SS, +3.2 ps hold at FF), as do port skew (29.9 ps at SS, 31.8 ps at FF,
+  against 44.4 ps), slew and capacitance (worst 293.0 ps against 320 ps, 25.7 fF against the
+  slices' 32 fF), static IR drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the
+  rest.
+* Flat timing across both routed levels passes in every mode at SS and FF (setup +5.0 ps at
+  SS, hold +3.1 ps at SS in `shift` and +3.8 ps at FF).
+* The slice budgets table of the release run has no pin outside its budget, at SS and FF in
+  every mode (*Tannate-ACL slice budgets*).
 * The four-state simulation, the scan shift and capture simulation of both routed netlists, the
   floorplan, scan and SLVT targets, and the failing case of each project check pass.
 * Weaknesses that no check fails:
-  * At SS the spine delivers the lookup and maintenance inputs of the east slice pair up to
-    666 ps after the slices' registers are clocked, against the 600 ps that the slice
-    constraints allow the top; setup still passes at the slice views and in flat timing
-    (*Tannate-ACL slice budgets*).
+  * Hold is thin at FF, beyond the 8 ps of uncertainty that sign-off holds back: +3.8 ps in the
+    slice on a scan path between neighbouring flops, and +3.2 ps at the top from a lookup flop
+    into `u_slice1/lk_interval[10]`, timed with the slice's view.
   * The level views hold late arcs only: OpenSTA writes each clock-to-output arc from the late
     path, and a Liberty table holds one value. The slice's arcs are thus up to about 9% longer
     than their early value, the top's sign-off reads hold on the slice outputs as better than it
-    is, and the top's hold repair derates the slice arcs to 0.84 to stand for it. Flat timing is
+    is, and the top's hold repair derates the slice arcs to 0.76 to stand for it. Flat timing is
     the hold check across the slice boundary (*Tannate-ACL integration notes*, Hand-off).
+  * The result registers' clock balance rests on a 10 ps lead taken from run 063's placement to
+    routing shift; in run 065 the port skew kept 12.6 ps of margin at FF.
+  * The clock tree's padding still counts every delay buffer at the step of the first, so most
+    subtrees end up to 28 ps short of their common target. The slice budgets of this release were
+    derived on that tree (runs/064-result-clock-trials.rst).
   * The hold ECO buffers nets within 5% of their slew or capacitance limit before it routes the
-    level again. That covered run 060's one new route; it is not a bound for other routes.
+    level again. That covered run 065's route; it is not a bound for other routes.
 
 Every run is in runs/runs.csv with its record in runs/, and runs/signoff.csv holds both levels'
 recorded sign-off figures, from run 062.
@@ -165,27 +162,32 @@ synthesis, 1,098 tie cells (one for each constant pin, since one tie cell drove 
 at up to 22 ns in run 054), 6,984 hold buffers, 5,928 repeaters and timing-repair buffers, 1,311
 clock-tree buffers and 234 port buffers. Most of the hold buffers went in after the tree, 4,994
 of them in the shift pass on scan paths between neighbouring flops at its 25 ps margin. With the
-slices of the same run (17,228 cells each) the design holds 117,691 placed cells. The design was
-neither padded nor cut to reach a size.
+slices of the same run (17,228 cells each) the design holds 117,691 placed cells.
+
+Release 1.1 took most of the hold buffers and LVT cells back out. In release run 065 a slice holds
+14,805 placed cells (263 hold buffers) and the top 44,912 (3,082 hold buffers), 104,132 in all,
+and 4,134 hold buffers in the whole design against 18,088. The design was neither padded nor cut
+to reach a size.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | 060, bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | 060, every bench run |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the routed netlists | 060, bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.2 ps, top +5.5 ps (both routed, in `signoff`) | 060 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +14.1 ps at FF; top +8.4 ps at FF in shift (both routed, in `signoff`) | 060 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +7.4 ps at SS, result flops 21.5 and 40.0 ps from the mean at SS and FF against 44.4 ps) | 060 |
-| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+22.7 ps hold at SS) | 060 |
-| SLVT share | at most 32% of cells | slice 0.9%, top 2.1% (both routed) | 060 |
-| Starting utilization of a slice | 54% | 53.9% | 060 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | 060 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.20% VDD, 0.27% VSS; top 1.08% VDD, 1.10% VSS; at most 1.37% in all (both in `signoff`) | 060 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift and capture simulation pass on both routed netlists | 060 |
-| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.5 ps at SS, hold +8.4 ps at FF in shift, +11.5 ps at SS | 060 |
-| Cells | about 113,000 placed | 117,691: 4 x 17,228 in the slices and 48,779 in the top (routed) | 060 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 065, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 065, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the routed netlists | 065, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.0 ps (both routed, in `signoff`) | 065 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +3.2 ps at FF (both routed, in `signoff`) | 065 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +6.5 ps at SS, result flops 29.9 and 31.8 ps from the mean at SS and FF against 44.4 ps) | 065 |
+| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 065 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+14.7 ps hold at SS) | 065 |
+| SLVT share | at most 32% of cells | slice 0.2%, top 2.0% (both routed) | 065 |
+| Starting utilization of a slice | 54% | 53.9% | 065 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 065 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 065 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift and capture simulation pass on both routed netlists | 065 |
+| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +3.1 ps at SS in shift, +3.8 ps at FF | 065 |
+| Cells | about 113,000 placed | 104,132: 4 x 14,805 in the slices and 44,912 in the top (routed) | 065 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
