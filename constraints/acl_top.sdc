@@ -121,14 +121,18 @@ if {$acl_mode eq "shift"} {
   set_false_path -to [get_ports scan_out*]
 }
 
-# Both resets assert asynchronously and enter reset synchronizers, or in scan test drive the
-# registers directly. Each reaches every register within one clk period (half the 10 ns
-# period in scan test), and hold does not apply to an asynchronous pin. In scan test the first
-# spine reset flop sees nothing but rst_n, so this bound is its only timed path there.
+# Both resets assert asynchronously and enter reset synchronizers. Each reaches every register
+# within one clk period, and hold does not apply to an asynchronous pin. In scan test the
+# synchronizers are bypassed and both resets drive the synchronous resets of the registers, so
+# the tester drives them like any other scan input, with the 5 ns of scan I/O and a hold check.
 set reset_ports [get_ports {rst_n presetn}]
-set reset_bound [dict get {func 888.8 mbist 888.8 shift 5000.0} $acl_mode]
-set_max_delay $reset_bound -ignore_clock_latency -from $reset_ports -to [all_registers]
-set_false_path -hold -from $reset_ports
+if {$acl_mode eq "shift"} {
+  set_input_delay {*}$clk_at -max 5000 $reset_ports
+  set_input_delay {*}$clk_at -min 0 $reset_ports
+} else {
+  set_max_delay $clk_period -ignore_clock_latency -from $reset_ports -to [all_registers]
+  set_false_path -hold -from $reset_ports
+}
 
 # clock domain crossings
 if {$acl_mode ne "shift"} {

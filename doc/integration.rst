@@ -182,7 +182,7 @@ Clocks and constraints
      - 10 ns
      - 10 ns, reaching only the clock multiplexer
      - ``test_mode`` 1, ``mbist_mode`` 0
-     - 5 ns on the scan, key, result, APB and ``irq`` ports
+     - 5 ns on the scan, key, result, APB, ``irq``, ``rst_n`` and ``presetn`` ports
 
 Key and result delays count from the mean arrival of ``clk`` at the block's registers, and APB and ``irq`` delays
 from that of ``pclk``, so the block's clock insertion delay is the integrator's to balance against the stages on
@@ -190,6 +190,11 @@ either side. The result flops at the east edge are balanced with the rest of the
 port skew limit of that mean at every corner. They are not clocked from an early tap, as the plan first had it
 (*Design review*, S2). Ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load. Setup is checked with
 27 ps of uncertainty and hold with 8 ps, both with 5% OCV.
+
+In ``func`` and ``mbist`` both resets assert asynchronously and leave through the block's synchronizers, so they
+are only bounded to one ``clk`` period at every register and have no hold check. In ``shift`` the synchronizers are
+bypassed and both resets drive the synchronous resets of the registers, so the tester drives them like any other
+scan input, from 0 to 5 ns after the mean ``clk`` arrival, and they are timed for setup and hold at every register.
 
 In ``shift``, ``scan_en`` has no constant, because capture runs with ``scan_en`` low on the same 10 ns ``clk``. The
 shift constraints therefore time the shift and the capture paths together. The APB registers run from ``clk`` in

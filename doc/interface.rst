@@ -414,8 +414,9 @@ missing key in the pipeline and reaches every memory at the stage where that key
        spans several words is not atomic, and software orders its writes so that each step is a valid table
    * - a scrub and an APB command
      - one operation runs at a time. A scrub step (read, status return, write-back) finishes before a waiting
-       command starts, and a command finishes before the next scrub step. ``WDATA`` is held in the ``pclk``
-       domain, so a scrub never changes it
+       command starts, and a command finishes before the next scrub step. A scrub step begins at the slot of its
+       read, so a command that arrives while the scrubber still waits for that slot goes first. ``WDATA`` is held
+       in the ``pclk`` domain, so a scrub never changes it
    * - a command while one is pending
      - refused with ``apb_pslverr``
    * - a command during a reset, or before ``READY`` after it
@@ -464,8 +465,9 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - every key in flight is dropped, with no result: ``res_valid`` is low from the first rising edge of ``clk``
-       after ``rst_n`` falls. Keys are ignored while it is low. The sequencer,
+     - every key in flight is dropped, with no result, from the third rising edge of ``clk`` after ``rst_n`` falls
+       (the fourth when the fall comes too close to the first edge to be taken there). ``res_valid`` is low from
+       that edge, and the results that leave before it are whole. Keys are ignored while ``rst_n`` is low. The sequencer,
        scrubber, checker, BIST controller, counters and log return to idle and zero, and both ends of every
        crossing are cleared, so a command in flight is dropped: ``BUSY`` falls with ``RDATA`` unchanged and
        ``DONE`` is not set. APB registers keep their values, and ``READY`` is low until the core is idle again

@@ -338,8 +338,14 @@ events cross as toggles. Synchronizers, clock gates and clock multiplexers sit b
 Each reset is asserted asynchronously and released through its own synchronizer in each clock domain. There are four
 synchronizers in all, for the core reset and the APB reset in each of the two domains. Because ASAP7 has no scan
 flop with an asynchronous reset, the other flops have a synchronous reset or none. The core reset reaches the spine
-and the slices through pipeline flops, which is why the slice's ``rst_n`` is synchronous. Either reset clears both
-ends of each handshake, and a transfer in flight is completed or dropped as a whole. Neither reset changes the
+and the slices through pipeline flops, which is why the slice's ``rst_n`` is synchronous. A reset can fall at any
+phase of a clock, so every flop that decides an operation, a command step, a crossing event or a result takes it
+from a flop of its own clock and sees it at the same edge. The control unit takes both resets in ``clk`` through one
+flop each, the APB registers take the core reset through one ``pclk`` flop, and the result flops take the core reset
+from the spine's east reset flop. Only the APB outputs, ``READY`` and the refusal of a command follow a reset the
+moment it asserts. In ``test_mode``, where the resets come straight from the pins, they no longer force the APB
+outputs low. Either reset clears both ends of each handshake, and a
+transfer in flight is completed or dropped as a whole. Neither reset changes the
 tables. The minimum length of each reset, and what each does alone, are given in *Tannate-ACL interface*, section
 "Resets".
 

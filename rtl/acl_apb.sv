@@ -2,7 +2,9 @@
 // Each access is decoded in its setup phase, so read data and the refusal come from flops in the access
 // phase, and a write takes effect at the end of the access phase. An accepted command is stored, and one
 // cycle later the request toggle hands it to the core. Results are copied from the core's holding registers
-// once the acknowledge toggle has come back through a synchronizer.
+// once the acknowledge toggle has come back through a synchronizer. The core reset refuses commands and
+// clears READY from the moment it asserts, and reaches the crossing flops through one pclk flop so that all
+// of them take it at the same edge.
 module acl_apb
   import acl_pkg::*;
   import acl_control_pkg::*;
@@ -10,6 +12,7 @@ module acl_apb
   input  logic                 apb_clk,
   input  logic                 rst_apb_n,
   input  logic                 rst_core_in_apb_n,
+  input  logic                 test_mode,
   input  logic                 scan_en,
   input  logic                 mbist_mode,
 
@@ -43,7 +46,13 @@ module acl_apb
   localparam logic [31:0] CONFIGURATION = {5'd0, 11'(SLICES * RULES_PER_SLICE), 8'(RULE_BITS), 4'(SLICES),
                                            4'(WORDS_PER_SLICE)};
 
+  logic           core_reset_seen_n;
   logic           handshake_rst_n;
+  logic           core_ready;
+  logic           port_live;
+  logic           core_live;
+  logic           command_access;
+  logic           status_access;
   logic [9:0]     register_index;
   logic           setup_phase;
   logic           is_write_data;
@@ -80,7 +89,14 @@ module acl_apb
   logic [1:0]     unused_byte_offset;
 
   // either reset clears this end of every crossing
-  assign handshake_rst_n = rst_apb_n & rst_core_in_apb_n;
+  always_ff @(posedge apb_clk) begin
+    core_reset_seen_n <= rst_core_in_apb_n;
+  end
+
+  assign handshake_rst_n = rst_apb_n & core_reset_seen_n;
+
+  // READY falls as soon as the core reset asserts, ahead of its synchronizer
+  assign core_ready = ready & rst_core_in_apb_n;
 
   // decode in the setup phase
   assign register_index = apb_paddr[11:2];
@@ -117,7 +133,7 @@ module acl_apb
     endcase
   end
 
-  assign command_refused = busy | ~ready | ~known_op | missing_target |
+  assign command_refused = busy | ~core_ready | ~known_op | missing_target |
                            ((offered.op == CMD_BIST_START) & ~mbist_mode);
   assign refuse = ((register_index == REG_CMD) & command_refused) | (is_write_data & busy);
 
@@ -127,7 +143,7 @@ module acl_apb
       REG_ID: read_value = IDENTIFICATION;
       REG_CONFIG: read_value = CONFIGURATION;
       REG_CTRL: read_value = {31'd0, scrub_enable};
-      REG_STATUS: read_value = {28'd0, bist_fail, bist_done, ready, busy};
+      REG_STATUS: read_value = {28'd0, bist_fail, bist_done, core_ready, busy};
       REG_RSTATUS: read_value = {30'd0, read_status};
       REG_IRQ_STATUS: read_value = {29'd0, irq_status};
       REG_IRQ_ENABLE: read_value = {29'd0, irq_enable};
@@ -148,20 +164,36 @@ module acl_apb
       read_data <= '0;
       refused <= 1'b0;
       write_allowed <= 1'b0;
+      command_access <= 1'b0;
+      status_access <= 1'b0;
     end else begin
       read_data <= (setup_phase & ~apb_pwrite) ? read_value : '0;
       refused <= setup_phase & apb_pwrite & refuse;
       write_allowed <= setup_phase & apb_pwrite & ~refuse;
+      command_access <= setup_phase & apb_pwrite & (register_index == REG_CMD);
+      status_access <= setup_phase & ~apb_pwrite & (register_index == REG_STATUS);
     end
   end
 
-  // The outputs are forced low as soon as the reset asserts, before the next pclk edge clears the flops.
-  assign apb_prdata = read_data & {32{rst_apb_n}};
-  assign apb_pslverr = refused & rst_apb_n;
+  // The outputs are forced low as soon as the APB reset asserts, before the next pclk edge clears the
+  // flops. A core reset that falls just before the setup edge may miss the flops above, so in the access
+  // phase it refuses a command write and clears READY directly, and it stops the launch. Scan test turns
+  // the forcing off, because there the resets come straight from the pins, and a path from one pin to
+  // another cannot meet the 5 ns of scan I/O at both ends.
+  assign port_live = rst_apb_n | test_mode;
+  assign core_live = rst_core_in_apb_n | test_mode;
+  always_comb begin
+    apb_prdata = read_data & {32{port_live}};
+    if (status_access & ~core_live) begin
+      apb_prdata[1] = 1'b0;
+    end
+  end
+
+  assign apb_pslverr = (refused | (command_access & ~core_live)) & port_live;
   assign apb_pready = 1'b1;
 
   assign write_enable = write_allowed & apb_psel & apb_penable & apb_pwrite;
-  assign launch = write_enable & (register_index == REG_CMD);
+  assign launch = write_enable & (register_index == REG_CMD) & rst_core_in_apb_n;
 
   // control registers
   always_ff @(posedge apb_clk) begin
@@ -344,6 +376,6 @@ module acl_apb
     end
   end
 
-  assign irq = rst_apb_n & (|(irq_status & irq_enable));
+  assign irq = port_live & (|(irq_status & irq_enable));
 
 endmodule

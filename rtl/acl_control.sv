@@ -48,6 +48,8 @@ module acl_control
   output logic [2:0]                op_beat
 );
 
+  logic                      control_rst_n;
+  logic                      apb_reset_seen_n;
   logic                      core_handshake_rst_n;
   logic                      scrub_enable_apb;
   logic                      scrub_enable;
@@ -63,6 +65,7 @@ module acl_control
   logic                      ce_toggle;
   logic                      scrub_busy;
   logic                      scrub_start;
+  logic                      command_waiting;
   logic                      scrub_status_valid;
   op_request_t               scrub_request;
   logic [MACRO_SEL_BITS-1:0] scrub_position;
@@ -82,16 +85,20 @@ module acl_control
   logic                      ce_event;
   logic                      ue_event;
 
-  // test_mode is not needed here, because the clock gates open on scan_en alone
-  logic unused_test_mode;
-  assign unused_test_mode = test_mode;
+  // Both resets assert at any phase of clk. Each is taken by one flop here, so that every flop that
+  // decides an operation, a command step or a crossing event sees the fall at the same clk edge.
+  always_ff @(posedge clk) begin
+    control_rst_n <= rst_core_n;
+    apb_reset_seen_n <= rst_apb_in_core_n;
+  end
 
-  assign core_handshake_rst_n = rst_core_n & rst_apb_in_core_n;
+  assign core_handshake_rst_n = control_rst_n & apb_reset_seen_n;
 
   acl_apb u_apb (
     .apb_clk            (apb_clk),
     .rst_apb_n          (rst_apb_n),
     .rst_core_in_apb_n  (rst_core_in_apb_n),
+    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .mbist_mode         (mbist_mode),
     .apb_psel           (apb_psel),
@@ -118,15 +125,15 @@ module acl_control
 
   acl_sync u_scrub_enable_sync (
     .clk   (clk),
-    .rst_n (rst_core_n),
+    .rst_n (control_rst_n),
     .d     (scrub_enable_apb),
     .q     (scrub_enable)
   );
 
   acl_sequencer u_sequencer (
     .clk                (clk),
-    .rst_core_n         (rst_core_n),
-    .rst_apb_in_core_n  (rst_apb_in_core_n),
+    .rst_core_n         (control_rst_n),
+    .rst_apb_in_core_n  (apb_reset_seen_n),
     .scan_en            (scan_en),
     .request_toggle     (request_toggle),
     .command            (command),
@@ -140,6 +147,7 @@ module acl_control
     .scrub_busy         (scrub_busy),
     .scrub_request      (scrub_request),
     .scrub_start        (scrub_start),
+    .command_waiting    (command_waiting),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .bist_request       (bist_request),
@@ -171,8 +179,9 @@ module acl_control
 
   acl_scrub u_scrub (
     .clk              (clk),
-    .rst_n            (rst_core_n),
+    .rst_n            (control_rst_n),
     .start            (scrub_start),
+    .command_waiting  (command_waiting),
     .fire             (scrub_fire),
     .ret_status_valid (ret_status_valid),
     .ret_ce           (ret_ce),
@@ -185,7 +194,7 @@ module acl_control
 
   acl_bist u_bist (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (control_rst_n),
     .start          (bist_start),
     .abort          (cancel),
     .fire           (bist_fire),
@@ -199,7 +208,7 @@ module acl_control
 
   acl_control_errors u_errors (
     .clk            (clk),
-    .rst_n          (rst_core_n),
+    .rst_n          (control_rst_n),
     .scrub_valid    (scrub_status_valid),
     .scrub_ce       (ret_ce),
     .scrub_ue       (ret_ue),

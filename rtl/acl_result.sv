@@ -34,8 +34,8 @@ module acl_result
     end
   end
 
-  // The core reset reaches this stage directly rather than through the spine pipeline, so that
-  // no result leaves after the reset is asserted.
+  // rst_n is the spine's east reset flop, which also clears the tag and valid pipeline, so every
+  // result flop takes a falling core reset at the same edge.
   logic                  present;
   logic [INDEX_BITS-1:0] index_q;
 

@@ -1,6 +1,8 @@
 // Background scrubber: one step reads one address of one macro position in every slice and in the top.
 // The write-back slot is requested only after the status of the read has come back, and only when some
 // memory found a correctable error. Positions advance first, then addresses, and the walk wraps.
+// A step begins at the slot of its read: while it waits for that slot, a waiting command sends it back to
+// idle with nothing issued, and busy is high only from the read's slot to the end of the step.
 module acl_scrub
   import acl_pkg::*;
   import acl_control_pkg::*;
@@ -9,6 +11,7 @@ module acl_scrub
   input  logic                      rst_n,
 
   input  logic                      start,
+  input  logic                      command_waiting,
   input  logic                      fire,
   input  logic                      ret_status_valid,
   input  logic [SLICES:0]           ret_ce,
@@ -48,6 +51,8 @@ module acl_scrub
         SCRUB_READ: begin
           if (fire) begin
             state <= SCRUB_WAIT;
+          end else if (command_waiting) begin
+            state <= SCRUB_IDLE;
           end
         end
         SCRUB_WAIT: begin
@@ -81,12 +86,12 @@ module acl_scrub
     end
   end
 
-  assign busy = state != SCRUB_IDLE;
+  assign busy = (state == SCRUB_WAIT) | (state == SCRUB_WRITE_BACK);
   assign status_valid = (state == SCRUB_WAIT) & ret_status_valid;
 
   always_comb begin
     request = '0;
-    request.valid = (state == SCRUB_READ) | (state == SCRUB_WRITE_BACK);
+    request.valid = ((state == SCRUB_READ) & ~command_waiting) | (state == SCRUB_WRITE_BACK);
     request.slot = 1'b1;
     request.code = MT_SCRUB_READ;
     if (state == SCRUB_WRITE_BACK) begin

@@ -3,7 +3,9 @@
 // every return before the next. A slot operation is loaded only at an edge where slot_free is high, and
 // write data is loaded into staging only after every earlier slot operation has left the pipeline.
 // The APB reset seen here cancels a command that has issued nothing but write data; a command that has
-// issued more runs to its end, and its acknowledge is withheld.
+// issued more runs to its end, and its acknowledge is withheld. Both resets arrive from flops on clk.
+// A scrub step holds back a command only once its read has fired, and a step still waiting for its
+// read slot gives way to a waiting command.
 module acl_sequencer
   import acl_pkg::*;
   import acl_control_pkg::*;
@@ -26,6 +28,7 @@ module acl_sequencer
   input  logic                      scrub_busy,
   input  op_request_t               scrub_request,
   output logic                      scrub_start,
+  output logic                      command_waiting,
 
   input  logic                      bist_done,
   input  logic                      bist_fail,
@@ -100,6 +103,7 @@ module acl_sequencer
   logic           request_sync;
   logic           request_seen;
   logic           request_pending;
+  logic           accept;
   command_state_e state;
   clear_phase_e   clear_phase;
   logic [7:0]     count;
@@ -136,6 +140,11 @@ module acl_sequencer
   );
 
   assign request_pending = request_sync ^ request_seen;
+
+  // A request toggle cleared by the APB reset can cross before the reset reaches these flops, so a
+  // request counts only while the APB reset is high here.
+  assign command_waiting = request_pending & rst_apb_in_core_n;
+  assign accept = (state == COMMAND_IDLE) & command_waiting & ~scrub_busy;
 
   // command decode
   assign is_bitmap = command.kind == KIND_BITMAP;
@@ -186,7 +195,7 @@ module acl_sequencer
       end
       case (state)
         COMMAND_IDLE: begin
-          if (request_pending & ~scrub_busy) begin
+          if (accept) begin
             state <= COMMAND_START;
           end
         end
@@ -274,8 +283,7 @@ module acl_sequencer
     if (!rst_core_n) begin
       clear_pending <= 1'b0;
     end else begin
-      clear_pending <= (state == COMMAND_IDLE) & request_pending & ~scrub_busy & (command.op == CMD_ERROR_READ) &
-                       command.clear;
+      clear_pending <= accept & (command.op == CMD_ERROR_READ) & command.clear;
     end
   end
 
@@ -289,7 +297,7 @@ module acl_sequencer
       acknowledge_toggle <= 1'b0;
       core_idle <= 1'b0;
     end else begin
-      if ((state == COMMAND_IDLE) & request_pending & ~scrub_busy) begin
+      if (accept) begin
         request_seen <= request_sync;
       end
       if ((state == COMMAND_FINISH) & ~orphan) begin

@@ -30,6 +30,17 @@ modes = ["func", "mbist"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# In scan test the resets drive the registers directly and are timed as scan inputs.
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "presetn"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # Clock, reset and mode pins take the driver and load of the other ports.
 [[timing.port]]
 name = "*"
