@@ -214,6 +214,8 @@ the sequence is as follows.
 3. Release the resets, in either order.
 4. Wait for ``READY`` in ``STATUS`` before the first command.
 5. Run ``CLEAR`` and load the tables, because the memories power up holding arbitrary words.
+6. Clear the counters and the log with ``ERROR_READ`` and ``CLR``, and then ``IRQ_STATUS``, because the boundary
+   checker counts the registers' power-up contents.
 
 Neither reset changes the tables, and a later reset alone needs no reload.
 
@@ -297,7 +299,9 @@ Software
 Software owns the contents of the tables and keeps a copy of them. Its duties are these.
 
 * Load the tables after power-up, after scan and after BIST. Boundaries are written sorted, unused ones at the
-  field's largest value, and memory boundaries of fields 2 and 3 with their upper bits zero.
+  field's largest value, and memory boundaries of fields 2 and 3 with their upper bits zero. After each such load,
+  clear the counters and the log with ``ERROR_READ`` and ``CLR``, and then ``IRQ_STATUS``, because the boundary
+  checker has counted the registers' contents from before the load.
 * Keep each summary bit at 1 whenever the bitmap word it stands for has any rule bit set in that interval. A
   summary bit of 0 over such a word hides its rules.
 * Give the rules of highest priority the lowest numbers, since the lowest matching number wins.

@@ -257,9 +257,11 @@ registers holds a non-zero syndrome or parity error leaves with ``res_error`` se
 compared as stored. ``res_error`` is also set when a level-3 or level-4 word that the lookup read is
 uncorrectable; the interval found is then arbitrary.
 
-A checker visits the 60 boundary registers in turn, one a cycle. It writes a register with a single error back
-corrected, and counts it as corrected. It counts a register with an uncorrectable error each time it visits it.
-A maintenance write to a boundary register in the same cycle wins over the checker's repair.
+A checker visits the 60 boundary registers in turn, one a cycle, so each register is visited once in 60 cycles.
+It writes a register with a single error back corrected and counts it as corrected, and a single error flags no
+key taken more than 64 cycles after the slot that wrote it. It counts a register with an uncorrectable error each
+time it visits it. A maintenance write to a boundary register in the same cycle wins over the checker's repair.
+Only the scrubber and the checker count and log errors.
 
 Registers
 ---------
@@ -314,7 +316,7 @@ address returns zero, and a write to an unmapped or read-only address is ignored
      - ``RDATA0`` to ``RDATA4``
      - RO
      - 0
-     - read data of the last ``READ``, ``BIST_RESULT`` or ``ERROR_READ``
+     - read data of the last ``READ``, ``BIST_RESULT`` or ``ERROR_READ``; words that it does not fill read zero
    * - 0x060
      - ``IRQ_STATUS``
      - W1C
@@ -389,11 +391,13 @@ Commands
    * - ``ERROR_READ``
      - ``RDATA0`` = {``UE`` count, ``CE`` count}, 16 bits each and saturating; ``RDATA1`` = the first
        uncorrectable location: [31] valid, and ``KIND``, ``FIELD``, ``SLICE``, ``WORD`` and ``ADDR`` in the
-       bits of ``CMD``
+       bits of ``CMD``. ``SLICE`` and ``WORD`` are zero for a location in the top. With ``CLR``, ``RDATA`` holds
+       the counts and the log from before the clearing
 
 A write to ``CMD`` is refused with ``apb_pslverr`` when ``BUSY`` is high, when ``READY`` is low, when ``OP`` is
 not one of the seven, when ``BIST_START`` is given with ``mbist_mode`` low, or when the target does not exist
-(``WORD`` of 2 or more, a boundary index of 15 or more, a level-3 or level-4 address of 64 or more). A write to
+(a bitmap ``WORD`` of 2 or more, a boundary index of 15 or more, a level-3 or level-4 address of 64 or more, or
+``BIST_RESULT`` with ``KIND`` 3). Fields that the command does not use, and bits 31 to 21, are ignored. A write to
 ``WDATA`` is refused while ``BUSY`` is high. A refused write changes nothing.
 
 Maintenance slots and ordering
@@ -419,11 +423,12 @@ missing key in the pipeline and reaches every memory at the stage where that key
        in the ``pclk`` domain, so a scrub never changes it
    * - a command while one is pending
      - refused with ``apb_pslverr``
-   * - a command during a reset, or before ``READY`` after it
-     - refused with ``apb_pslverr``
+   * - a command while ``rst_n`` is low, or before ``READY`` after either reset
+     - refused with ``apb_pslverr``. While ``presetn`` is low, every access is ignored (see Resets)
    * - ``CLEAR`` under traffic
-     - it zeroes the level-4 words of all fields first, addresses 0 to 63, so that every summary bit is zero. From
-       then on every lookup misses. Each result during a clear is the old table's or a miss
+     - it zeroes the level-4 words first, one address of all four fields in each slot from 0 to 63, so that every
+       summary bit is zero. From then on every lookup misses. Each result during a clear is the old table's or a
+       miss
    * - the parser leaves no slot
      - commands and scrubbing wait, ``BUSY`` stays high, and lookups are never delayed. ``ERROR_READ`` and
        ``BIST_RESULT`` need no slot
@@ -440,7 +445,7 @@ macro of field p - 4 (p of 4 or more, addresses below 64). Steps run through pos
 then at address 1, and so on to 255, and then start again. Once every read status has returned, a second slot
 writes back the corrected codeword in each memory that found a single error. Each correction adds one to the
 ``CE`` count, and each uncorrectable word one to the ``UE`` count. The first uncorrectable location since the
-last clearing is logged, the lowest slice first and the top last.
+last clearing is logged, the lowest slice first, then the top's memories, then the boundary registers.
 
 Memory BIST
 -----------
@@ -450,7 +455,8 @@ With ``mbist_mode`` high, ``BIST_START`` runs March C- on all 40 macros at once:
 element steps through addresses 0 to 255, one operation a cycle, and the 64-word search macros take part while
 the address is below 64. The test covers the bits that the design uses (128, 104 and 137). Writes bypass the
 encoders. The command finishes, and ``BIST_DONE`` rises, within 2,800 ``clk`` cycles of its start. ``BIST_FAIL``
-is set if any macro failed. Every memory then holds zeros, and the tables must be loaded again.
+is set if any macro failed. Every memory then holds zeros, and the tables must be loaded again. ``BIST_DONE`` and
+``BIST_FAIL`` clear when ``BIST_START`` is accepted.
 
 Resets
 ------
@@ -482,7 +488,8 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
 While ``presetn`` is low, APB accesses are ignored: ``apb_prdata`` and ``apb_pslverr`` are zero and
 ``apb_pready`` is high. Counting from the first rising edge of the clock after a reset rises, a key taken at edge
 1 or 2 is ignored, one at edge 3 may be, and keys from edge 4 on are classified. An APB access whose setup phase
-is at ``pclk`` edge 1 or 2 after ``presetn`` rises is ignored, and from edge 4 on it is served.
+is at ``pclk`` edge 1 or 2 after ``presetn`` rises is ignored as during the reset, one at edge 3 may be, and from
+edge 4 on it is served.
 
 Modes
 -----

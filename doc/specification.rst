@@ -305,8 +305,9 @@ costs about 6,500 two-input XOR gates in the top, some 4,600 more than parity al
 the first synthesis).
 
 A checker also visits the 60 registers in turn, one a cycle, and writes back a register with a single error in
-corrected form within one pass of 60 cycles. It counts a double error on each visit and raises ``irq`` if it is
-enabled, and software then writes the register again.
+corrected form. How long such an error can still flag keys is given in *Tannate-ACL interface*, section
+"Error protection". The checker counts a double error on each visit and raises ``irq`` if it is enabled, and
+software then writes the register again.
 
 Scan shift leaves the boundary registers holding shifted data, and BIST leaves the memories at zero. The tables are
 loaded again after either.
