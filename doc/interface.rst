@@ -486,7 +486,7 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
      - as both rows above
 
 While ``presetn`` is low, APB accesses are ignored: ``apb_prdata`` and ``apb_pslverr`` are zero and
-``apb_pready`` is high. Counting from the first rising edge of the clock after a reset rises, a key taken at edge
+``apb_pready`` is high. In ``test_mode`` the resets do not force ``apb_prdata``, ``apb_pslverr`` and ``irq`` low. Counting from the first rising edge of the clock after a reset rises, a key taken at edge
 1 or 2 is ignored, one at edge 3 may be, and keys from edge 4 on are classified. An APB access whose setup phase
 is at ``pclk`` edge 1 or 2 after ``presetn`` rises is ignored as during the reset, one at edge 3 may be, and from
 edge 4 on it is served.

@@ -180,6 +180,7 @@ module acl_control
   acl_scrub u_scrub (
     .clk              (clk),
     .rst_n            (control_rst_n),
+    .enable           (scrub_enable),
     .start            (scrub_start),
     .command_waiting  (command_waiting),
     .fire             (scrub_fire),

@@ -1,8 +1,9 @@
 // Background scrubber: one step reads one address of one macro position in every slice and in the top.
 // The write-back slot is requested only after the status of the read has come back, and only when some
 // memory found a correctable error. Positions advance first, then addresses, and the walk wraps.
-// A step begins at the slot of its read: while it waits for that slot, a waiting command sends it back to
-// idle with nothing issued, and busy is high only from the read's slot to the end of the step.
+// A step begins at the slot of its read: while it waits for that slot, a waiting command or a cleared
+// enable sends it back to idle with nothing issued, and busy is high only from the read's slot to the end
+// of the step.
 module acl_scrub
   import acl_pkg::*;
   import acl_control_pkg::*;
@@ -10,6 +11,7 @@ module acl_scrub
   input  logic                      clk,
   input  logic                      rst_n,
 
+  input  logic                      enable,
   input  logic                      start,
   input  logic                      command_waiting,
   input  logic                      fire,
@@ -34,6 +36,9 @@ module acl_scrub
 
   scrub_state_e state;
   logic         step_done;
+  logic         read_held;
+
+  assign read_held = command_waiting | ~enable;
 
   assign step_done = ((state == SCRUB_WAIT) & ret_status_valid & ~(|ret_ce)) |
                      ((state == SCRUB_WRITE_BACK) & fire);
@@ -51,7 +56,7 @@ module acl_scrub
         SCRUB_READ: begin
           if (fire) begin
             state <= SCRUB_WAIT;
-          end else if (command_waiting) begin
+          end else if (read_held) begin
             state <= SCRUB_IDLE;
           end
         end
@@ -91,7 +96,7 @@ module acl_scrub
 
   always_comb begin
     request = '0;
-    request.valid = ((state == SCRUB_READ) & ~command_waiting) | (state == SCRUB_WRITE_BACK);
+    request.valid = ((state == SCRUB_READ) & ~read_held) | (state == SCRUB_WRITE_BACK);
     request.slot = 1'b1;
     request.code = MT_SCRUB_READ;
     if (state == SCRUB_WRITE_BACK) begin

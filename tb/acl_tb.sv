@@ -79,6 +79,9 @@ module acl_tb;
 
   localparam real PCLK_PERIOD = 10.0;
 
+  // A command that needs no slot crosses to clk and back in under 10 pclk cycles.
+  localparam int COMMAND_PCLK_LIMIT = 30;
+
   // clk cycles between two error events that cross to pclk
   localparam int EVENT_SPACING = 48;
 
@@ -91,6 +94,10 @@ module acl_tb;
   // After rst_n the checker starts again at register 0 of field 0: keys from edge 4 on are classified, and a
   // single error there is repaired within the read-to-repair delay after that.
   localparam int FIRST_REPAIR_EDGE = 4 + REPAIR_WINDOW - 60;
+
+  // rst_n reaches the result flops through the spine's two reset flops, so results still leave at the first
+  // two rising edges of clk after it falls.
+  localparam int RESULT_EDGES_AFTER_RESET = 2;
 
   typedef struct {
     longint      due;
@@ -137,6 +144,7 @@ module acl_tb;
   longint      core_optional_edge;
   longint      core_reset_edge;
   longint      keys_dropped_at_reset;
+  longint      keys_finished_at_reset;
   longint      window_start;
   longint      window_end;
   longint      window_results;
@@ -399,7 +407,7 @@ module acl_tb;
       end
       void'(expected.pop_front());
     end
-    if (res_valid && !rst_n && clk_edges > core_reset_edge) begin
+    if (res_valid && !rst_n && clk_edges > core_reset_edge + RESULT_EDGES_AFTER_RESET) begin
       fail($sformatf("res_valid high with tag %03h at rising edge %0d of clk after rst_n fell", res_tag,
                      clk_edges - core_reset_edge));
       if (expected.size() > 0 && expected[0].due == clk_edges) begin
@@ -475,16 +483,22 @@ module acl_tb;
     end
   endtask
 
-  // From the first rising edge of clk after rst_n falls, res_valid is low: every key in flight is dropped.
+  // Results due at the first and second rising edges of clk after rst_n falls leave whole and are judged as
+  // usual. From the third edge res_valid is low, and every other key in flight is dropped.
   function automatic void core_reset_assert();
     expectation_t kept [$];
+    longint last_due;
     rst_n = 1'b0;
     core_reset_edge = clk_edges;
+    last_due = clk_edges + RESULT_EDGES_AFTER_RESET;
     foreach (expected[i]) begin
-      if (expected[i].due == clk_edges + 1) begin
+      if (expected[i].due == last_due + 1) begin
         keys_dropped_at_reset = keys_dropped_at_reset + 1;
       end
-      if (expected[i].due <= clk_edges) begin
+      if (expected[i].due > clk_edges && expected[i].due <= last_due) begin
+        keys_finished_at_reset = keys_finished_at_reset + 1;
+      end
+      if (expected[i].due <= last_due) begin
         kept.push_back(expected[i]);
       end
     end
@@ -2524,6 +2538,145 @@ module acl_tb;
     apb_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
+  // Waits for a rising edge of pclk that lies at least 50 ps from every rising edge of clk once lead is taken
+  // off it, and returns lead before that edge. A reset placed there keeps the clk edge counts exact.
+  task automatic wait_before_pclk_edge(input realtime lead);
+    realtime clk_step;
+    realtime target;
+    realtime phase;
+    @(posedge clk);
+    clk_step = $realtime;
+    @(posedge clk);
+    clk_step = $realtime - clk_step;
+    forever begin
+      @(posedge pclk);
+      target = $realtime + PCLK_PERIOD - lead;
+      phase = (target - last_rise) - clk_step * $floor((target - last_rise) / clk_step);
+      if (phase > 0.05 && phase < clk_step - 0.05) begin
+        break;
+      end
+    end
+    #(PCLK_PERIOD - lead);
+  endtask
+
+  // rst_n falls lead before a pclk edge, and an access has its setup phase at that edge and its access phase at
+  // the next: 0 ERROR_READ, 1 WRITE_RAW of a bitmap word with new WDATA, 2 a STATUS read. A CMD write is
+  // refused, STATUS shows neither READY nor BUSY, and the refused command changes nothing.
+  task automatic access_at_core_reset(input realtime lead, input int access);
+    logic [159:0] stored;
+    logic [159:0] fresh;
+    logic [159:0] data;
+    logic [1:0] rstatus;
+    logic [31:0] word;
+    logic [31:0] value;
+    logic [31:0] rdata_before;
+    bit err;
+    realtime fallen;
+    string name;
+    int f;
+    int s;
+    int w;
+    int a;
+    wait_ready(100);
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    apb_read(REG_RDATA0, rdata_before);
+    f = int'(model.random_word() % 4);
+    s = int'(model.random_word() % 4);
+    w = int'(model.random_word() % 2);
+    a = int'(model.random_word() % 256);
+    stored = model.stored_code(KIND_BITMAP, f, s, w, a);
+    word = '0;
+    case (access)
+      0: begin
+        name = "ERROR_READ";
+        word = command_word(OP_ERROR_READ, 0, 0, 0, 0, 0, 1'b0);
+      end
+      1: begin
+        name = "WRITE_RAW";
+        do begin
+          fresh = model.random_wide() & low_mask(code_bits(KIND_BITMAP, f));
+        end while (fresh == stored);
+        for (int i = 0; i < 4; i++) begin
+          set_wdata(i, fresh[32 * i +: 32]);
+        end
+        word = command_word(OP_WRITE_RAW, KIND_BITMAP, f, s, w, a, 1'b0);
+      end
+      default: name = "STATUS read";
+    endcase
+    expect_register(REG_STATUS, 32'h2, "STATUS before rst_n falls");
+
+    // the fall, and the setup phase at the next pclk edge
+    apb_align();
+    wait_before_pclk_edge(lead);
+    core_reset_assert();
+    fallen = $realtime;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = access != 2;
+    apb_paddr = (access == 2) ? REG_STATUS : REG_CMD;
+    apb_pwdata = (access == 2) ? model.random_word() : word;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #(PCLK_PERIOD / 2.0 - 1.0);
+    value = apb_prdata;
+    err = apb_pslverr;
+    @(posedge pclk);
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_idle_at = $realtime;
+    if (access == 2 && value[1:0] != 2'b00) begin
+      fail($sformatf("STATUS read with its setup edge %0.2f ns after rst_n fell returned %08h: READY %0b BUSY %0b",
+                     lead, value, value[ST_READY], value[ST_BUSY]));
+    end
+    if (access != 2 && !err) begin
+      fail($sformatf("%s written to CMD with its setup edge %0.2f ns after rst_n fell was not refused (apb_pslverr low)",
+                     name, lead));
+    end
+    apb_read(REG_STATUS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("STATUS %08h right after the %s with rst_n low: READY %0b BUSY %0b, expected both low", value, name,
+                     value[ST_READY], value[ST_BUSY]));
+    end
+
+    // after the reset the refused command has left no trace
+    if ($realtime < fallen + 120.0) begin
+      #(fallen + 120.0 - $realtime);
+    end
+    avoid_clk_edge();
+    core_reset_release();
+    wait_ready(100);
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_DONE]) begin
+      fail($sformatf("DONE set by a %s refused at rst_n (setup edge %0.2f ns after the fall)", name, lead));
+    end
+    apb_read(REG_RDATA0, value);
+    if (value != rdata_before) begin
+      fail($sformatf("RDATA0 changed from %08h to %08h by a %s refused at rst_n (setup edge %0.2f ns after the fall)",
+                     rdata_before, value, name, lead));
+    end
+    if (access == 1) begin
+      read_word(KIND_BITMAP, f, s, w, a, 1'b0, data, rstatus);
+      if (data != stored) begin
+        fail($sformatf("WRITE_RAW refused at rst_n (setup edge %0.2f ns after the fall) changed %s from %h to %h", lead,
+                       word_name(KIND_BITMAP, f, s, w, a), stored, data));
+      end
+    end
+  endtask
+
+  // Accesses right after rst_n falls, at eight distances of the fall from the setup edge, under traffic
+  task automatic accesses_at_core_reset();
+    realtime leads [8];
+    leads = '{0.01, 0.1, 0.6, 1.7, 3.3, 5.0, 7.9, 9.9};
+    traffic = TRAFFIC_31;
+    for (int i = 0; i < 8; i++) begin
+      for (int access = 0; access < 3; access++) begin
+        access_at_core_reset(leads[i], access);
+      end
+    end
+  endtask
+
   // rst_n alone, presetn alone and both, in mid-traffic, and rst_n at each cycle of a command's life
   task automatic test_core_reset();
     logic [159:0] original;
@@ -2533,8 +2686,10 @@ module acl_tb;
     bit err;
     realtime asserted;
     longint dropped;
+    longint finished;
     model.design_random_table(6, 1, 1, 12, 1'b0, 0);
     sync_table();
+    accesses_at_core_reset();
     // something for the counters, and known APB registers
     original = model.stored_code(KIND_BOUNDARY, 1, 0, 0, 2);
     transient = 1'b1;
@@ -2552,17 +2707,22 @@ module acl_tb;
     traffic = TRAFFIC_31;
     wait_clk(100);
 
-    // rst_n alone in mid-traffic, with a key in every cycle: none may leave from the first edge after the fall
+    // rst_n alone in mid-traffic, with a key in every cycle: results leave whole at the first two edges after
+    // the fall, and none from the third
     traffic = TRAFFIC_FULL;
     slot_edge = 0;
     wait_clk(LATENCY + 4);
     dropped = keys_dropped_at_reset;
+    finished = keys_finished_at_reset;
     @(negedge clk);
     #0.1;
     core_reset_assert();
     asserted = $realtime;
+    if (keys_finished_at_reset != finished + RESULT_EDGES_AFTER_RESET) begin
+      fail("testbench: keys were not due at both of the first two edges after rst_n fell");
+    end
     if (keys_dropped_at_reset == dropped) begin
-      fail("testbench: no key was due at the first edge after rst_n fell");
+      fail("testbench: no key was due at the third edge after rst_n fell");
     end
     #60.0;
     apb_read(REG_STATUS, status);
@@ -3038,6 +3198,139 @@ module acl_tb;
     return changed[model.random_word() % changed.size()];
   endfunction
 
+  // Polls STATUS until BUSY falls or limit pclk cycles have passed since start, which is at a falling edge of pclk
+  task automatic wait_busy_low(input realtime start, input int limit, output int cycles, output logic [31:0] status);
+    do begin
+      apb_read(REG_STATUS, status);
+    end while (status[ST_BUSY] && $realtime - start < real'(limit) * PCLK_PERIOD);
+    cycles = int'(($realtime - start) / PCLK_PERIOD);
+  endtask
+
+  // A command that needs no slot, while the scrubber waits for one: BUSY falls within the crossing time
+  task automatic command_without_slot(input logic [31:0] word, input string name);
+    logic [31:0] unused;
+    logic [31:0] status;
+    bit err;
+    int cycles;
+    apb_access(1'b1, REG_CMD, word, unused, err);
+    if (err) begin
+      fail($sformatf("%s refused while the scrubber waits for a slot", name));
+      return;
+    end
+    wait_busy_low($realtime, COMMAND_PCLK_LIMIT, cycles, status);
+    if (status[ST_BUSY]) begin
+      fail($sformatf("%s still BUSY %0d pclk cycles after it was accepted, with SCRUB_EN set and a key at every edge",
+                     name, cycles));
+      // slots let the scrub step and the command through
+      traffic = TRAFFIC_31;
+      wait_not_busy(100);
+      traffic = TRAFFIC_FULL;
+    end else begin
+      $display("%s with the scrubber waiting for a slot: done %0d pclk cycles after it was accepted", name, cycles);
+    end
+    if (!status[ST_READY]) begin
+      fail($sformatf("READY low after %s", name));
+    end
+  endtask
+
+  // A scrub step begins at the slot of its read, so a command that arrives while the scrubber waits for that
+  // slot goes first. With the scrubber on and a key at every edge, ERROR_READ and BIST_RESULT finish within
+  // the crossing time, and a WRITE is done with the single slot that it is given.
+  task automatic command_ahead_of_scrub();
+    logic [159:0] original;
+    logic [159:0] code;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [15:0] ue;
+    logic [15:0] ce;
+    logic [31:0] location;
+    bit err;
+    longint slot;
+    int cycles;
+    int f;
+    int s;
+    int w;
+    int addr;
+
+    // counts and a log for ERROR_READ: a boundary register corrected, and one uncorrectable until rewritten
+    traffic = TRAFFIC_31;
+    original = model.stored_code(KIND_BOUNDARY, 1, 0, 0, 2);
+    transient = 1'b1;
+    transient_state = 0;
+    write_word(KIND_BOUNDARY, 1, 0, 0, 2, original ^ (160'd1 << 5), 1'b1, 1'b1);
+    wait_clk(100);
+    model.pending_valid = 1'b0;
+    transient = 1'b0;
+    original = model.stored_code(KIND_BOUNDARY, 3, 0, 0, 4);
+    write_word(KIND_BOUNDARY, 3, 0, 0, 4, original ^ 160'h21, 1'b1, 1'b0);
+    wait_clk(150);
+    write_word(KIND_BOUNDARY, 3, 0, 0, 4, original, 1'b1, 1'b0);
+    error_read(1'b0, ue, ce, location);
+    if (ue == 0 || ce != 1 || (location & ~32'h0000_0F00) != {1'b1, 11'd0, 8'd4, 2'd0, 2'd0, 2'd3, 2'd3, 4'd0}) begin
+      fail($sformatf("UE %0d CE %0d log %08h after a corrected boundary register and an uncorrectable one", ue, ce,
+                     location));
+    end
+
+    // the scrubber on, and from here a key at every edge, so no slot at all
+    traffic = TRAFFIC_FULL;
+    slot_edge = 0;
+    apb_write(REG_CTRL, 32'h1);
+    wait_clk(200);
+
+    // ERROR_READ and BIST_RESULT need no slot
+    command_without_slot(command_word(OP_ERROR_READ, 0, 0, 0, 0, 0, 1'b0), "ERROR_READ");
+    apb_read(REG_RDATA0, value);
+    if (value != {ue, ce}) begin
+      fail($sformatf("ERROR_READ with the scrubber waiting for a slot: RDATA0 %08h, expected %08h", value, {ue, ce}));
+    end
+    apb_read(REG_RDATA0 + 12'h4, value);
+    if (value != location) begin
+      fail($sformatf("ERROR_READ with the scrubber waiting for a slot: RDATA1 %08h, expected %08h", value, location));
+    end
+    command_without_slot(command_word(OP_BIST_RESULT, KIND_BITMAP, 0, 0, 0, 0, 1'b0), "BIST_RESULT");
+    for (int i = 0; i < 5; i++) begin
+      expect_register(REG_RDATA0 + 12'(4 * i), 32'h0, "RDATA after BIST_RESULT with the scrubber waiting for a slot");
+    end
+    rdata0_shadow = '0;
+
+    // a WRITE of a level-4 word waits 400 cycles, then one cycle without a key gives it its slot
+    choose_change(KIND_LEVEL4, 0, f, s, w, addr, code);
+    for (int i = 0; i < 4; i++) begin
+      set_wdata(i, code[32 * i +: 32]);
+    end
+    model.set_pending(KIND_LEVEL4, f, 0, 0, addr, code);
+    apb_access(1'b1, REG_CMD, command_word(OP_WRITE, KIND_LEVEL4, f, 0, 0, addr, 1'b0), unused, err);
+    if (err) begin
+      fail("WRITE refused while the scrubber waits for a slot");
+    end
+    slot = clk_edges + 400;
+    slot_edge = slot;
+    repeat (4) begin
+      expect_register(REG_STATUS, 32'h3, "STATUS while a WRITE and the scrubber wait for a slot");
+    end
+    wait (clk_edges >= slot);
+    @(negedge pclk);
+    wait_busy_low($realtime, COMMAND_PCLK_LIMIT, cycles, status);
+    if (status[ST_BUSY]) begin
+      fail($sformatf("WRITE still BUSY %0d pclk cycles after the single slot at clk edge %0d, with SCRUB_EN set", cycles,
+                     slot));
+      traffic = TRAFFIC_31;
+      wait_not_busy(100);
+    end else begin
+      $display("WRITE with the scrubber waiting for a slot: done %0d pclk cycles after its single slot", cycles);
+    end
+    model.commit_pending();
+    traffic = TRAFFIC_31;
+    check_word(KIND_LEVEL4, f, 0, 0, addr, 1'b1);
+
+    // back to the designed table, with the scrubber off and the counts cleared
+    apb_write(REG_CTRL, 32'h0);
+    error_read(1'b1, ue, ce, location);
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    sync_table();
+  endtask
+
   // A lookup and a write to the same word around a single slot, and a parser that leaves no slot
   task automatic test_slots();
     int f;
@@ -3058,6 +3351,7 @@ module acl_tb;
     int polls;
     model.design_random_table(8, 2, 2, 16, 1'b0, 0);
     sync_table();
+    command_ahead_of_scrub();
     traffic = TRAFFIC_FULL;
     slot_edge = 0;
     wait_clk(40);
@@ -3159,6 +3453,7 @@ module acl_tb;
     core_optional_edge = 0;
     core_reset_edge = -1;
     keys_dropped_at_reset = 0;
+    keys_finished_at_reset = 0;
     window_start = -1000;
     window_end = -1000;
     window_results = 0;
