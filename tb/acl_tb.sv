@@ -1451,6 +1451,80 @@ module acl_tb;
     end
     apb_write(REG_IRQ_STATUS, 32'h7);
     check_irq(3'b000, 3'b010);
+    scrub_enable_cleared_before_slot();
+  endtask
+
+  // A step still waiting for its read slot when SCRUB_EN is cleared never begins. rst_n puts the walk back at
+  // position 0 of address 0, which covers bitmap field 0 word 0 of every slice.
+  task automatic scrub_enable_cleared_before_slot();
+    logic [159:0] code;
+    logic [159:0] fixed;
+    logic [159:0] data;
+    logic [1:0] rstatus;
+    logic [15:0] ue;
+    logic [15:0] ce;
+    logic [31:0] location;
+    logic [31:0] value;
+    int polls;
+
+    // walk at step 0, a zero table and one single error in that step's word
+    pulse_resets(1'b1, 1'b0, 120.0);
+    wait_ready(100);
+    clear_table(200);
+    code = ecc_encode(model.random_wide() & low_mask(data_bits(KIND_BITMAP, 0)), data_bits(KIND_BITMAP, 0));
+    code = code ^ (160'd1 << (model.random_word() % code_bits(KIND_BITMAP, 0)));
+    write_word(KIND_BITMAP, 0, 0, 0, 0, code, 1'b1, 1'b0);
+    error_read(1'b1, ue, ce, location);
+    apb_write(REG_IRQ_STATUS, 32'h7);
+
+    // SCRUB_EN set and cleared with a key at every edge
+    model.keys.push_back(make_key(model.random_word(), model.random_word(), model.random_word(), model.random_word()));
+    traffic = TRAFFIC_FULL;
+    slot_edge = 0;
+    apb_write(REG_CTRL, 32'h1);
+    wait_clk(200);
+    apb_write(REG_CTRL, 32'h0);
+
+    // The keys go on until the cleared SCRUB_EN has crossed to clk, so that the first slot comes after it.
+    wait_clk(40);
+
+    // slots, and still no step
+    traffic = TRAFFIC_OFF;
+    wait_clk(300);
+    error_read(1'b0, ue, ce, location);
+    if (ce != 0 || ue != 0) begin
+      fail($sformatf("CE %0d UE %0d from slots given after SCRUB_EN was cleared, expected no scrub step", ce, ue));
+    end
+    read_word(KIND_BITMAP, 0, 0, 0, 0, 1'b0, data, rstatus);
+    if (data !== code || rstatus !== 2'd1) begin
+      fail($sformatf("READ of %s after SCRUB_EN was cleared: %h with RSTATUS %0d, expected the single error %h",
+                     word_name(KIND_BITMAP, 0, 0, 0, 0), data, rstatus, code));
+    end
+    apb_read(REG_IRQ_STATUS, value);
+    if (value[1:0] != 2'b00) begin
+      fail($sformatf("IRQ_STATUS %08h with no scrub step after SCRUB_EN was cleared", value));
+    end
+
+    // SCRUB_EN with slots corrects the same word
+    apb_write(REG_CTRL, 32'h1);
+    polls = 0;
+    do begin
+      error_read(1'b0, ue, ce, location);
+      polls = polls + 1;
+      if (polls > 20) begin
+        break;
+      end
+    end while (ce == 0);
+    apb_write(REG_CTRL, 32'h0);
+    if (ce != 1 || ue != 0) begin
+      fail($sformatf("CE %0d UE %0d with SCRUB_EN set and slots given, expected the single error corrected", ce, ue));
+    end
+    void'(ecc_check(code, data_bits(KIND_BITMAP, 0), fixed));
+    model.store(KIND_BITMAP, 0, 0, 0, 0, fixed);
+    check_word(KIND_BITMAP, 0, 0, 0, 0, 1'b0);
+    error_read(1'b1, ue, ce, location);
+    apb_write(REG_IRQ_STATUS, 32'h7);
+    model.keys.delete();
   endtask
 
   // CLEAR under traffic: every result is the old table's or a miss
