@@ -5,10 +5,12 @@
 # failed. Called by 'make signoff' with MAKE and BUILD set; SIGNOFF_ARGS, if set, goes to each
 # sign-off run (--record after a change that moves the recorded figures).
 #   slice views ─┬─ slice sign-off ───────────────────────────────┐
-#                └─ top views ─┬─ top sign-off ─ flat timing (after the slice's sign-off)
+#                └─ top final ─┬─ top sign-off ─ flat timing (after the slice's sign-off)
+#                              ├─ top views
 #                              ├─ scan simulation of the routed netlists
 #                              └─ floorplan, scan and SLVT targets, slice budgets
-#   four-state simulation (RTL) runs beside all of them.
+#   four-state simulation (RTL) runs beside all of them. Nothing after the top's final stage
+#   reads the top's hand-off views, so they are written beside the checks.
 set -u
 : "${MAKE:?}" "${BUILD:?}"
 signoff_args=${SIGNOFF_ARGS:-}
@@ -37,10 +39,13 @@ step slice-views mk slice-views
 ( step slice-signoff signoff run signoff/acl_slice.toml $signoff_args ) &
 slice_so=$!
 if ok slice-views; then
-  step top-views mk top-views
+  step top-final mk top-final
 else
-  echo "release: top-views not started: the slice's views failed"; echo 1 >"$logs/top-views.status"
+  echo "release: top-final not started: the slice's views failed"; echo 1 >"$logs/top-final.status"
 fi
+( if ok top-final; then step top-views mk top-views
+  else echo "release: top-views not started: the top's final stage failed"; echo 1 >"$logs/top-views.status"; fi ) &
+top_views=$!
 ( step top-signoff signoff run signoff/acl_top.toml $signoff_args
   while [ ! -f "$logs/slice-signoff.status" ]; do sleep 20; done
   step check-flat-timing mk -j3 check-flat-timing
@@ -54,12 +59,12 @@ scan=$!
   step check-budgets mk check-budgets
   step check-budgets-fails mk check-budgets-fails ) &
 targets=$!
-wait "$slice_so" "$top_so" "$scan" "$targets" "$four"
+wait "$slice_so" "$top_views" "$top_so" "$scan" "$targets" "$four"
 
 # every step must have passed; a step without a status never ran, and fails the run
 status=0
 echo "release: summary"
-for name in check-four-state check-four-state-fails slice-views slice-signoff top-views top-signoff \
+for name in check-four-state check-four-state-fails slice-views slice-signoff top-final top-views top-signoff \
   check-flat-timing check-flat-timing-fails release-scan check-scan-fails release-targets \
   check-floorplan-fails check-budgets check-budgets-fails; do
   if ok "$name"; then echo "  passed  $name"; else echo "  FAILED  $name"; status=1; fi
