@@ -471,9 +471,9 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - every key in flight is dropped, with no result, from the third rising edge of ``clk`` after ``rst_n`` falls
-       (the fourth when the fall comes too close to the first edge to be taken there). ``res_valid`` is low from
-       that edge, and the results that leave before it are whole. Keys are ignored while ``rst_n`` is low. The sequencer,
+     - every key in flight is dropped, with no result, from the second rising edge of ``clk`` after ``rst_n`` falls
+       (the third when the fall comes too close to the first edge to be taken there). ``res_valid`` is low from
+       that edge, and a result that leaves before it is whole. Keys are ignored while ``rst_n`` is low. The sequencer,
        scrubber, checker, BIST controller, counters and log return to idle and zero, and both ends of every
        crossing are cleared, so a command in flight is dropped: ``BUSY`` falls with ``RDATA`` unchanged and
        ``DONE`` is not set. APB registers keep their values, and ``READY`` is low until the core is idle again

@@ -343,7 +343,7 @@ and the slices through pipeline flops, which is why the slice's ``rst_n`` is syn
 phase of a clock, so every flop that decides an operation, a command step, a crossing event or a result takes it
 from a flop of its own clock and sees it at the same edge. The control unit takes both resets in ``clk`` through one
 flop each, the APB registers take the core reset through one ``pclk`` flop, and the result flops take the core reset
-from the spine's east reset flop. Only the APB outputs, ``READY`` and the refusal of a command follow a reset the
+through one flop at the east edge. Only the APB outputs, ``READY`` and the refusal of a command follow a reset the
 moment it asserts. In ``test_mode``, where the resets come straight from the pins, they no longer force the APB
 outputs low. Either reset clears both ends of each handshake, and a
 transfer in flight is completed or dropped as a whole. Neither reset changes the

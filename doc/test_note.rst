@@ -331,7 +331,8 @@ run also checks the lookups while it changes the tables.
        in each of those words
    * - ``scrub``
      - the scrubber with keys absent, single errors in all 40 macros, and every scrubbed word
-       read back
+       read back, then a step that still waits for its read slot when ``SCRUB_EN`` is cleared,
+       which must not run
    * - ``clear``
      - ``CLEAR`` under traffic
    * - ``bist``
@@ -348,13 +349,17 @@ run also checks the lookups while it changes the tables.
      - ``presetn`` at each cycle of a command's life
    * - ``core_reset``
      - ``rst_n`` alone, ``presetn`` alone and both, in mid-traffic and at each cycle of a
-       command's life
+       command's life, the result due at the first edge after ``rst_n`` falls, and a
+       ``CMD`` write or ``STATUS`` read set up at the first ``pclk`` edge after the fall, at eight
+       phases down to 10 ps before that edge, which must be refused or read ``READY`` low
    * - ``registers``
      - the register map, reset values, refusals and interrupts
    * - ``random`` (seed 3)
      - random tables and keys, with random writes and injected errors
    * - ``slots``
-     - a lookup and a write to one word around a single slot, and a parser that leaves no slot
+     - a lookup and a write to one word around a single slot, a parser that leaves no slot, and
+       with ``SCRUB_EN`` set and no slot, ``ERROR_READ`` and ``BIST_RESULT`` finishing without one
+       and a ``WRITE`` finishing on the one slot that follows
 
 The decoder sweeps inject single errors with ``WRITE_RAW`` and judge them through lookups
 alone. In ``priority`` every field splits at its top bit, interval 255 holds all ones and
@@ -411,6 +416,9 @@ again once its own bench (see below) was added, and its rows give that run under
      - 18 of 20
      - 19 of 20
      - 100
+
+On the RTL of commit b9b18ef, with the bench of that commit, the top's draws gave the same figures
+(30 of 30, and 19 of 20 with 2 more proved equivalent), with mutant 100 again the one survivor.
 
 Mutant 100 of the top inverts ``is_write`` in ``is_write | is_write_raw``, the load enable of
 the level-4 holding register, and it is equivalent at the ports of ``acl_top``. With it the

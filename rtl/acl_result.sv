@@ -34,15 +34,20 @@ module acl_result
     end
   end
 
-  // rst_n is the spine's east reset flop, which also clears the tag and valid pipeline, so every
-  // result flop takes a falling core reset at the same edge.
+  // The core reset asserts at any phase of clk, so the result flops take it from one flop here
+  // at the east edge, and all of them see it fall at the same edge.
+  logic                  result_rst_n;
   logic                  present;
   logic [INDEX_BITS-1:0] index_q;
 
-  assign present = rst_n & valid_t17;
+  always_ff @(posedge clk) begin
+    result_rst_n <= rst_n;
+  end
+
+  assign present = result_rst_n & valid_t17;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!result_rst_n) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= valid_t17;

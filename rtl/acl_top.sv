@@ -513,7 +513,7 @@ module acl_top
   // result
   acl_result u_result (
     .clk             (clk),
-    .rst_n           (slice_rst_n),
+    .rst_n           (rst_core_n),
     .valid_t17       (valid_t17),
     .error_t17       (error_t17),
     .tag_t17         (tag_t17),

@@ -97,7 +97,7 @@ module acl_tb;
 
   // rst_n reaches the result flops through the spine's two reset flops, so results still leave at the first
   // two rising edges of clk after it falls.
-  localparam int RESULT_EDGES_AFTER_RESET = 2;
+  localparam int RESULT_EDGES_AFTER_RESET = 1;
 
   typedef struct {
     longint      due;
@@ -483,8 +483,8 @@ module acl_tb;
     end
   endtask
 
-  // Results due at the first and second rising edges of clk after rst_n falls leave whole and are judged as
-  // usual. From the third edge res_valid is low, and every other key in flight is dropped.
+  // A result due at the first rising edge of clk after rst_n falls leaves whole and is judged as usual. From
+  // the second edge res_valid is low, and every other key in flight is dropped.
   function automatic void core_reset_assert();
     expectation_t kept [$];
     longint last_due;
@@ -2781,8 +2781,8 @@ module acl_tb;
     traffic = TRAFFIC_31;
     wait_clk(100);
 
-    // rst_n alone in mid-traffic, with a key in every cycle: results leave whole at the first two edges after
-    // the fall, and none from the third
+    // rst_n alone in mid-traffic, with a key in every cycle: a result leaves whole at the first edge after the
+    // fall, and none from the second
     traffic = TRAFFIC_FULL;
     slot_edge = 0;
     wait_clk(LATENCY + 4);
@@ -2793,10 +2793,10 @@ module acl_tb;
     core_reset_assert();
     asserted = $realtime;
     if (keys_finished_at_reset != finished + RESULT_EDGES_AFTER_RESET) begin
-      fail("testbench: keys were not due at both of the first two edges after rst_n fell");
+      fail("testbench: no key was due at the first edge after rst_n fell");
     end
     if (keys_dropped_at_reset == dropped) begin
-      fail("testbench: no key was due at the third edge after rst_n fell");
+      fail("testbench: no key was due at the second edge after rst_n fell");
     end
     #60.0;
     apb_read(REG_STATUS, status);
