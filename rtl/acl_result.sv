@@ -35,19 +35,21 @@ module acl_result
   end
 
   // The core reset asserts at any phase of clk, so the result flops take it from one flop here
-  // at the east edge, and all of them see it fall at the same edge.
-  logic                  result_rst_n;
+  // at the east edge, and all of them see it fall at the same edge. The flop holds the reset
+  // active high, because as a plain copy synthesis merged it with the control unit's copy at
+  // the west edge (run 066).
+  logic                  result_reset;
   logic                  present;
   logic [INDEX_BITS-1:0] index_q;
 
   always_ff @(posedge clk) begin
-    result_rst_n <= rst_n;
+    result_reset <= ~rst_n;
   end
 
-  assign present = result_rst_n & valid_t17;
+  assign present = ~result_reset & valid_t17;
 
   always_ff @(posedge clk) begin
-    if (!result_rst_n) begin
+    if (result_reset) begin
       res_valid <= 1'b0;
     end else begin
       res_valid <= valid_t17;
