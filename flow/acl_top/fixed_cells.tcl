@@ -43,7 +43,9 @@ puts "floorplan: $result_flops result flops fixed at the east edge"
 
 # The last spine stage of the valid, error and tag lines sits beside the result flop that it
 # feeds. Left to the placer, the valid flop stayed at x 179 um with the valid line, and the
-# result flops' reset and valid logic crossed the strip twice (run 048).
+# result flops' reset and valid logic crossed the strip twice (run 048). The result stage's
+# reset flop sits beside res_hit for the same reason: left to the placer it stayed 550 um west
+# of them, and the result flops missed setup by 114 ps at SS after the tree was built (run 066).
 # Each gets the room of the largest scan flop, since repair may still size it up.
 set line_flop_room [[[ord::get_db] findMaster SDFHx4_ASAP7_75t_R] getWidth]
 set line_flops 0
@@ -55,6 +57,8 @@ foreach inst [$block getInsts] {
     set partner res_valid
   } elseif {[string match {error_t17$*} $name]} {
     set partner res_error
+  } elseif {[string match {u_result.result_reset$*} $name]} {
+    set partner res_hit
   } else {
     continue
   }
@@ -70,10 +74,10 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
   incr line_flops
 }
-if {$line_flops != 14} {
-  error "floorplan: $line_flops valid, error and tag flops of the last spine stage, expected 14"
+if {$line_flops != 15} {
+  error "floorplan: $line_flops valid, error, tag and reset flops beside the result flops, expected 15"
 }
-puts "floorplan: $line_flops flops of the last spine stage fixed beside the result flops"
+puts "floorplan: $line_flops flops of the last spine stage and the result reset fixed beside the result flops"
 
 # The core reset synchronizer sits on the spine at the middle of the strip. Its output resets
 # the search region at the west and the result flops at the east edge in the same cycle, and
