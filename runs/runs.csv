@@ -70,3 +70,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 065,2026-12-27,c5bb305,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.1: SIGNOFF PASS (28 passed), 14805 cells, 263 hold buffers (run 060: 2776), LVT 2147 (11517), power 55.24 mW (55.30), IR 0.27%/0.23%"
 065,2026-12-27,c5bb305,acl_top,route,9.2,0.0,5.3,0,0,-,"release run 1.1: result leaves padded to the key registers less 10 ps; hold buffers after the tree 2085 func, 606 shift, 7 mbist; 160 at global route; detailed route 0 violations"
 065,2026-12-27,c5bb305,acl_top,final,5.0,0.0,3.2,0,7973,6806.5,"release run 1.1: SIGNOFF OPEN (28 passed, open only on the drc tool row, 7945 M4.W.3 and 28 M4.S.2 all inside the bitmap macro outlines), port skew 29.9 ps at SS and 31.8 ps at FF, 44912 cells, 3082 hold buffers (6984), LVT 6247 (32349), power 289.26 mW (290.20); flat timing passes in every mode (hold +3.1 ps at SS in shift, +3.8 ps at FF); check-budgets passes, mt inputs 668.0 ps"
+066,2026-12-28,0e36318,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"working run of the reset repairs: slice RTL unchanged, same database as run 065 (14805 cells, LVT 2147); SIGNOFF PASS (29 passed) with the bench of 0e36318"
+066,2026-12-28,0965c19,acl_top,cts,-,-,-,-,-,-,"working run, stopped in the tree stage's repair: the result flops on the spine's east reset flop, -170.1 ps into res_index[9] at the built tree and -34.5 ps after repair"
+066,2026-12-28,be539e1,acl_top,cts,-,-,-,-,-,-,"working run, stopped at the built tree: the result stage's own reset flop merged by Yosys into u_control.control_rst_n, -123.1 ps into res_index[2]"
+066,2026-12-28,a83549b,acl_top,cts,-,-,-,-,-,-,"working run, stopped at the built tree: result reset flop kept but placed 550 um west, -114.5 ps into res_index[4]"
+066,2026-12-28,0e36318,acl_top,cts,-135.9,-,-150.4,-,-,-,"working run, stopped in the tree stage's repair at the end of the session: built tree on placement parasitics at SS, result flops +255.8 ps, worst word_enable_t9[1] -135.9 ps before repair; 41050 cells; chains 579 to 580"

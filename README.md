@@ -15,6 +15,39 @@ and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
 
+## Repairs after release 1.1 (release 1.2 not yet cut)
+
+Four faults in the RTL at the command and reset boundaries, and the timing of both resets in
+`shift`, are mended in commits 0965c19 to 0e36318 (runs/066-reset-repairs.rst):
+
+* A scrub step begins at the slot of its read. One that still waits for that slot gives way to a
+  waiting command and stops when `SCRUB_EN` is cleared, so `ERROR_READ` and `BIST_RESULT` no
+  longer wait for a slot while scrubbing is on.
+* After `rst_n` falls, a `CMD` write is refused and `STATUS` reads `READY` low from the first
+  `pclk` edge on, however close to that edge the reset fell.
+* Every flop that decides an operation, a command step, a crossing event or a result takes each
+  reset from a flop of its own clock, so a reset that falls at any phase is seen at one edge.
+  `res_valid` is low from the second `clk` edge after `rst_n` falls.
+* In `shift` both resets are timed as scan inputs (0 and 5 ns) with their hold checked, and in
+  `test_mode` they no longer force the APB outputs low.
+
+The interface, the specification, the integration notes (which also gained the power-up step that
+clears the error counters, the log and `IRQ_STATUS`, and several outcomes at the ports that were
+left open) and the test note describe the repaired design. The bench has new checks in `slots`,
+`core_reset` and `scrub` that fail on the RTL of release 1.1 (the `scrub` check on that of the
+first repair, 0965c19) and pass on the repair, and every run
+of it passes on commit a83549b, as does `.ci/run` with the mutants and coverage checks and the
+four-state simulation.
+
+Run 066 lays the repair out from synthesis as a working run, not a release run. Its slice is
+the slice of run 065, and the slice's sign-off passes on it (SIGNOFF PASS, 29 checks). The top
+was stopped in its clock tree stage, where the result flops keep 255.8 ps of setup at SS; it has
+no routed figures, so the repaired top and the flat design are **not** signed off, and the hold
+of both resets in `shift` is not yet measured. Release 1.2 is to be cut by one
+`make signoff SIGNOFF_ARGS=--record` of a commit with these repairs from a clean checkout (about
+six hours). The release run now starts the top's sign-off and checks once the top's final stage
+is done, beside its hand-off views.
+
 ## Release 1.1
 
 Release 1.1 is the block's first power and area recovery, with no change of function: the RTL stays
@@ -105,7 +138,9 @@ Open items, from `signoff/pending`:
 ## Status
 
 The status of release 1.1, from release run 065 (commit c5bb305). The slice is signed off and the
-top is **not**: its sign-off is open on the DRC `tool:` row of release 1.0.
+top is **not**: its sign-off is open on the DRC `tool:` row of release 1.0. The repairs of the
+section above are not in that layout, and no layout of them is signed off yet; the figures
+below and in the table of targets are release 1.1's.
 
 * `acl_slice`: **SIGNOFF PASS**, every check that applies (28) passes: setup +5.0 ps at SS,
   hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells.
@@ -140,7 +175,8 @@ top is **not**: its sign-off is open on the DRC `tool:` row of release 1.0.
 Every run is in runs/runs.csv with its record in runs/, and runs/signoff.csv holds both levels'
 recorded sign-off figures, from run 062.
 
-RTL freeze is declared at commit d454d21, the last change of `rtl/`. The slice outline is fixed
+RTL freeze was declared at commit d454d21. Since then `rtl/` has changed only by the repairs at the
+command and reset boundaries (commits 0965c19, b9b18ef, be539e1 and a83549b). The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
 core, and the die at 766.368 x 192.240 um (147,327 um2). Both are goals in the locked limits.
 
