@@ -159,7 +159,9 @@ so it has no routed figures. At the built tree, before repair, on placement para
 
 The result flops now keep 255.8 ps, and the reset flop beside them 44.0 ps on its path from the
 synchronizer on the spine. The worst paths are those that the tree stage's repair and the ECOs
-close in every earlier run (search region, slice reset pins). The top had 41,050 cells at the
+close in every earlier run (search region, slice reset pins). When the run was stopped, the tree
+stage's setup repair had brought the worst path to -32.7 ps (``word_enable_t9[1]``) and had not
+yet reached its hold repair. The top had 41,050 cells at the
 built tree, and its scan chains hold 579 to 580 flops (limit 600).
 
 .. list-table:: Run 065 against run 066
