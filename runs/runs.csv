@@ -75,3 +75,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 066,2026-12-28,be539e1,acl_top,cts,-,-,-,-,-,-,"working run, stopped at the built tree: the result stage's own reset flop merged by Yosys into u_control.control_rst_n, -123.1 ps into res_index[2]"
 066,2026-12-28,a83549b,acl_top,cts,-,-,-,-,-,-,"working run, stopped at the built tree: result reset flop kept but placed 550 um west, -114.5 ps into res_index[4]"
 066,2026-12-28,0e36318,acl_top,cts,-135.9,-,-150.4,-,-,-,"working run, stopped in the tree stage's repair at the end of the session: built tree on placement parasitics at SS, result flops +255.8 ps, worst word_enable_t9[1] -135.9 ps before repair; 41050 cells; chains 579 to 580"
+067,2026-12-28,d55f868,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.2: SIGNOFF PASS (28 passed), 14805 cells as in run 065, power 55.29 mW with the bench of the repairs, slice views 95 min"

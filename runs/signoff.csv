@@ -1,7 +1,7 @@
 name,figure,value
 acl_slice,bench_keys_per_cycle,0.96875
 acl_slice,bench_latency_cycles,18
-acl_slice,bench_mbist_cycles,2725
+acl_slice,bench_mbist_cycles,2726
 acl_slice,cell_area_um2,2329.42
 acl_slice,core_area_um2,24667.5
 acl_slice,die_area_um2,24964.7
@@ -9,7 +9,7 @@ acl_slice,excepted_endpoints,16
 acl_slice,exceptions,11
 acl_slice,hold_slack_ns,0.003848
 acl_slice,period_ns,0.8888
-acl_slice,power_mw,55.2355
+acl_slice,power_mw,55.2922
 acl_slice,setup_slack_ns,0.00502
 acl_slice,synth_cells,12560
 acl_slice,timed_endpoints,20931
