@@ -330,7 +330,9 @@ address returns zero, and a write to an unmapped or read-only address is ignored
 
 ``READY`` is high when both resets have ended and the core has reported that no operation is left from before
 them. ``BUSY`` is high from an accepted ``CMD`` write until the command has finished and its results are in
-``RDATA`` and ``RSTATUS``.
+``RDATA`` and ``RSTATUS``. A command that writes (``WRITE``, ``WRITE_RAW``, ``CLEAR``) finishes only after its last
+slot operation has reached every memory, 24 ``clk`` cycles after that slot, so ``DONE`` always means that the
+command took effect.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``UE`` is set when the scrubber or the boundary
 checker finds an uncorrectable error, ``CE`` when either corrects one, and ``DONE`` when ``BUSY`` falls. Events
@@ -475,8 +477,9 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
        (the third when the fall comes too close to the first edge to be taken there). ``res_valid`` is low from
        that edge, and a result that leaves before it is whole. Keys are ignored while ``rst_n`` is low. The sequencer,
        scrubber, checker, BIST controller, counters and log return to idle and zero, and both ends of every
-       crossing are cleared, so a command in flight is dropped: ``BUSY`` falls with ``RDATA`` unchanged and
-       ``DONE`` is not set. APB registers keep their values, and ``READY`` is low until the core is idle again
+       crossing are cleared, so a command that has not finished is dropped: ``BUSY`` falls with ``RDATA`` unchanged
+       and ``DONE`` is not set. A write whose slot came before the fall may still have reached the memories, so
+       software reads the word back or writes it again. APB registers keep their values, and ``READY`` is low until the core is idle again
    * - ``presetn`` alone
      - the APB registers return to their reset values and ``irq`` falls. A command not yet in a slot is cancelled.
        One already in a slot completes in the memories, and its result is discarded. Lookups and scrub steps

@@ -346,8 +346,9 @@ flop each, the APB registers take the core reset through one ``pclk`` flop, and 
 through one flop at the east edge. Only the APB outputs, ``READY`` and the refusal of a command follow a reset the
 moment it asserts. In ``test_mode``, where the resets come straight from the pins, they no longer force the APB
 outputs low. Either reset clears both ends of each handshake, and a
-transfer in flight is completed or dropped as a whole. Neither reset changes the
-tables. The minimum length of each reset, and what each does alone, are given in *Tannate-ACL interface*, section
+transfer in flight is completed or dropped as a whole. The sequencer acknowledges a command only once its last slot
+operation has left the pipeline, because until then the core reset can still drop that operation. Neither reset
+changes the tables. The minimum length of each reset, and what each does alone, are given in *Tannate-ACL interface*, section
 "Resets".
 
 The three modes (``func``, ``shift`` and ``mbist``) are defined in *Tannate-ACL interface*, section "Modes". In

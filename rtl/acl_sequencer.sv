@@ -5,7 +5,8 @@
 // The APB reset seen here cancels a command that has issued nothing but write data; a command that has
 // issued more runs to its end, and its acknowledge is withheld. Both resets arrive from flops on clk.
 // A scrub step holds back a command only once its read has fired, and a step still waiting for its
-// read slot gives way to a waiting command.
+// read slot gives way to a waiting command. A command is acknowledged only once its last slot operation has
+// left the pipeline, because until then the core reset can still drop that operation.
 module acl_sequencer
   import acl_pkg::*;
   import acl_control_pkg::*;
@@ -262,9 +263,11 @@ module acl_sequencer
           end
         end
         default: begin
-          state <= COMMAND_IDLE;
-          committed <= 1'b0;
-          orphan <= 1'b0;
+          if (pipeline_empty) begin
+            state <= COMMAND_IDLE;
+            committed <= 1'b0;
+            orphan <= 1'b0;
+          end
         end
       endcase
     end
@@ -300,7 +303,7 @@ module acl_sequencer
       if (accept) begin
         request_seen <= request_sync;
       end
-      if ((state == COMMAND_FINISH) & ~orphan) begin
+      if ((state == COMMAND_FINISH) & pipeline_empty & ~orphan) begin
         acknowledge_toggle <= ~acknowledge_toggle;
       end
       core_idle <= ~orphan;
