@@ -351,7 +351,10 @@ run also checks the lookups while it changes the tables.
      - ``rst_n`` alone, ``presetn`` alone and both, in mid-traffic and at each cycle of a
        command's life, the result due at the first edge after ``rst_n`` falls, and a
        ``CMD`` write or ``STATUS`` read set up at the first ``pclk`` edge after the fall, at eight
-       phases down to 10 ps before that edge, which must be refused or read ``READY`` low
+       phases down to 10 ps before that edge, which must be refused or read ``READY`` low, then
+       ``rst_n`` 3 to 7 cycles after the only slot of a ``WRITE_RAW`` (35 tries) and after the
+       last slot of a ``CLEAR`` (18 tries), at spread phases of both clocks, where ``DONE`` may be
+       set only if the word was written
    * - ``registers``
      - the register map, reset values, refusals and interrupts
    * - ``random`` (seed 3)

@@ -129,6 +129,8 @@ module acl_tb;
   int          traffic;
   int          traffic_percent;
   longint      slot_edge;
+  longint      slot_from;
+  longint      slot_to;
   longint      forced_first;
   longint      forced_last;
   int          forced_key;
@@ -278,7 +280,7 @@ module acl_tb;
       return;
     end
     case (traffic)
-      TRAFFIC_FULL: send = (edge_number != slot_edge);
+      TRAFFIC_FULL: send = (edge_number != slot_edge) && !(edge_number >= slot_from && edge_number <= slot_to);
       TRAFFIC_31: send = (edge_number % 32) != 31;
       TRAFFIC_RANDOM: send = (model.random_word() % 100) < traffic_percent;
       default: send = 1'b0;
@@ -2546,6 +2548,173 @@ module acl_tb;
     end
   endtask
 
+  // A WRITE_RAW of a bitmap word waits with keys in every cycle and gets one slot, at edge S, placed at seven
+  // points of the pclk cycle. rst_n falls 3 to 7 cycles after S, at a different point of the clk cycle each
+  // time, and stays low for 121 ns. DONE may be set only where the word was written.
+  task automatic write_cut_after_slot();
+    realtime leads [7];
+    realtime target;
+    logic [159:0] old_code;
+    logic [159:0] new_code;
+    logic [159:0] old_data;
+    logic [159:0] data;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [1:0] rstatus;
+    longint slot;
+    int addr;
+    int landed;
+    int dropped;
+    int reported;
+    int unused_status;
+    bit err;
+    bit done;
+    leads = '{0.3, 1.6, 2.9, 4.2, 5.8, 7.3, 8.8};
+    landed = 0;
+    dropped = 0;
+    reported = 0;
+    for (int distance = 3; distance <= 7; distance++) begin
+      for (int i = 0; i < 7; i++) begin
+        addr = 8 * distance + i;
+        old_code = model.stored_code(KIND_BITMAP, 3, 3, 1, addr);
+        unused_status = ecc_check(old_code, data_bits(KIND_BITMAP, 3), old_data);
+        new_code = ecc_encode(old_data ^ (160'd1 << (17 * i + distance)), data_bits(KIND_BITMAP, 3));
+        for (int beat = 0; beat < 4; beat++) begin
+          set_wdata(beat, new_code[32 * beat +: 32]);
+        end
+        apb_write(REG_IRQ_STATUS, 32'h7);
+        model.set_pending(KIND_BITMAP, 3, 3, 1, addr, new_code);
+        traffic = TRAFFIC_FULL;
+        slot_edge = 0;
+        apb_access(1'b1, REG_CMD, command_word(OP_WRITE_RAW, KIND_BITMAP, 3, 3, 1, addr, 1'b0), unused, err);
+        if (err) begin
+          fail("WRITE_RAW refused");
+        end
+        wait_clk(100);
+        apb_read(REG_STATUS, value);
+        if (!value[ST_BUSY]) begin
+          fail("WRITE_RAW finished with no slot");
+        end
+
+        // the slot leads[i] ns before a pclk edge, and the fall inside cycle S + distance
+        @(posedge pclk);
+        target = $realtime + 2.0 * PCLK_PERIOD - leads[i];
+        slot = clk_edges + longint'($floor((target - last_rise) / period_ns));
+        slot_edge = slot;
+        wait (clk_edges >= slot + distance);
+        #(0.1 + 0.11 * i);
+        pulse_resets(1'b1, 1'b0, 121.0);
+
+        wait_ready(100);
+        apb_read(REG_IRQ_STATUS, value);
+        done = value[IRQ_DONE];
+        apb_read(REG_STATUS, value);
+        if (value[ST_BUSY]) begin
+          fail("BUSY high after rst_n");
+        end
+        traffic = TRAFFIC_31;
+        read_word(KIND_BITMAP, 3, 3, 1, addr, 1'b0, data, rstatus);
+        if (data == new_code) begin
+          landed = landed + 1;
+          model.commit_pending();
+        end else if (data == old_code) begin
+          dropped = dropped + 1;
+          model.pending_valid = 1'b0;
+          if (done) begin
+            fail($sformatf("WRITE_RAW cut by rst_n %0d cycles after its slot (%0.1f ns before pclk) set DONE, but the word is old",
+                           distance, leads[i]));
+          end
+        end else begin
+          fail($sformatf("after a WRITE_RAW cut by rst_n the word reads %h: neither old %h nor new %h", data, old_code,
+                         new_code));
+          model.pending_valid = 1'b0;
+        end
+        if (done) begin
+          reported = reported + 1;
+        end
+      end
+    end
+    $display("rst_n 3 to 7 cycles after a write's slot: %0d landed, %0d dropped, %0d with DONE", landed, dropped,
+             reported);
+    if (dropped == 0) begin
+      fail("testbench: no write was dropped by the reset");
+    end
+  endtask
+
+  // A CLEAR waits with keys in every cycle, gets a run of slots for all but its last operation (64 level-4, 64
+  // level-3, 15 boundary and 256 bitmap addresses in all), and then one slot at edge S, placed at six points of
+  // the pclk cycle. rst_n falls 3, 5 or 7 cycles after S. DONE may be set only where the bitmap words at address
+  // 255, the last that a clear writes, read zero.
+  task automatic clear_cut_after_slot();
+    localparam int CLEAR_SLOTS = 64 + 64 + 15 + 256;
+    logic [159:0] data;
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [1:0] rstatus;
+    longint first;
+    int dropped;
+    int reported;
+    bit err;
+    bit done;
+    dropped = 0;
+    reported = 0;
+    clear_pending = 1'b1;
+    for (int distance = 3; distance <= 7; distance += 2) begin
+      for (int shift = 0; shift < 12; shift += 2) begin
+        traffic = TRAFFIC_OFF;
+        write_word(KIND_BITMAP, 0, 0, 0, 255, 160'(32'h5A5 + shift), 1'b0, 1'b0);
+        write_word(KIND_BITMAP, 3, 3, 1, 255, 160'(32'hA5A + shift), 1'b0, 1'b0);
+        apb_write(REG_IRQ_STATUS, 32'h7);
+        traffic = TRAFFIC_FULL;
+        slot_edge = 0;
+        apb_access(1'b1, REG_CMD, command_word(OP_CLEAR, 0, 0, 0, 0, 0, 1'b0), unused, err);
+        if (err) begin
+          fail("CLEAR refused");
+        end
+        wait_clk(100);
+        first = clk_edges + 10;
+        slot_from = first;
+        slot_to = first + CLEAR_SLOTS - 2;
+        slot_edge = first + CLEAR_SLOTS + 1 + shift;
+        wait (clk_edges >= slot_edge + distance);
+        #(0.15 + 0.06 * shift);
+        pulse_resets(1'b1, 1'b0, 121.0);
+        slot_from = 0;
+        slot_to = -1;
+
+        wait_ready(100);
+        apb_read(REG_IRQ_STATUS, value);
+        done = value[IRQ_DONE];
+        apb_read(REG_STATUS, value);
+        if (value[ST_BUSY]) begin
+          fail("BUSY high after rst_n");
+        end
+        if (done) begin
+          reported = reported + 1;
+          traffic = TRAFFIC_31;
+          read_word(KIND_BITMAP, 0, 0, 0, 255, 1'b0, data, rstatus);
+          if (data != '0) begin
+            fail($sformatf("CLEAR cut by rst_n %0d cycles after its last slot set DONE, but bitmap address 255 of slice 0 reads %h",
+                           distance, data));
+          end
+          read_word(KIND_BITMAP, 3, 3, 1, 255, 1'b0, data, rstatus);
+          if (data != '0) begin
+            fail($sformatf("CLEAR cut by rst_n %0d cycles after its last slot set DONE, but bitmap address 255 of slice 3 reads %h",
+                           distance, data));
+          end
+        end else begin
+          dropped = dropped + 1;
+        end
+      end
+    end
+    traffic = TRAFFIC_OFF;
+    clear_table(3000);
+    $display("rst_n 3 to 7 cycles after a clear's last slot: %0d dropped, %0d with DONE", dropped, reported);
+    if (dropped == 0) begin
+      fail("testbench: no clear was dropped by the reset");
+    end
+  endtask
+
   // presetn at each cycle of a command's life
   task automatic test_apb_reset();
     model.design_random_table(6, 1, 1, 12, 1'b0, 0);
@@ -2856,6 +3025,10 @@ module acl_tb;
     // rst_n, and at times both, at each cycle of a command's life
     check_word(KIND_BOUNDARY, 3, 0, 0, 10, 1'b0);
     reset_sweep(1'b1, 1'b1, 5);
+
+    // rst_n a few cycles after a write's only slot, and after a clear's last
+    write_cut_after_slot();
+    clear_cut_after_slot();
     traffic = TRAFFIC_OFF;
   endtask
 
@@ -3513,6 +3686,8 @@ module acl_tb;
     traffic = TRAFFIC_OFF;
     traffic_percent = 0;
     slot_edge = 0;
+    slot_from = 0;
+    slot_to = -1;
     forced_first = -1;
     forced_last = -1;
     forced_key = 0;
@@ -3580,6 +3755,10 @@ module acl_tb;
     end
     if (test_name == "memory_errors") begin
       watchdog_limit = 300000.0;
+    end
+    // eighteen clears cut by rst_n
+    if (test_name == "core_reset") begin
+      watchdog_limit = 200000.0;
     end
     $display("run %s, seed %0d, clk period %0.4f ns, pclk phase %0.3f ns", test_name, seed, period_ns, pclk_phase);
     start_run(test_name == "registers");
