@@ -1934,15 +1934,22 @@ module acl_tb;
     realtime shortest;
     realtime allowed;
     int rises;
+    bit timed;
     allowed = PCLK_PERIOD * $floor(real'(EVENT_SPACING) * period_ns / PCLK_PERIOD);
     rises = 0;
     last = 0.0;
     shortest = window;
     deadline = $realtime + window;
     @(negedge pclk);
+    // A bit that is already set when the window opens was set at an unknown time before it, so no
+    // interval is measured from it.
+    timed = !irq;
+    if (!timed) begin
+      $display("IRQ_STATUS bit %0d already set at %0.1f ns, when the window opens", irq_bit, $realtime);
+    end
     while ($realtime < deadline) begin
       if (irq) begin
-        if (rises > 0 && $realtime - last < shortest) begin
+        if (rises > 0 && (timed || rises > 1) && $realtime - last < shortest) begin
           shortest = $realtime - last;
         end
         last = $realtime;
