@@ -76,3 +76,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 066,2026-12-28,a83549b,acl_top,cts,-,-,-,-,-,-,"working run, stopped at the built tree: result reset flop kept but placed 550 um west, -114.5 ps into res_index[4]"
 066,2026-12-28,0e36318,acl_top,cts,-135.9,-,-150.4,-,-,-,"working run, stopped in the tree stage's repair at the end of the session: built tree on placement parasitics at SS, result flops +255.8 ps, worst word_enable_t9[1] -135.9 ps before repair; 41050 cells; chains 579 to 580"
 067,2026-12-28,d55f868,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.2: SIGNOFF PASS (28 passed), 14805 cells as in run 065, power 55.29 mW with the bench of the repairs, slice views 95 min"
+067,2026-12-28,d55f868,acl_top,vt,5.1,-,-4.1,0,0,6806.7,"release run 1.2, stopped in the vt stage when the session ended: -135.9 ps at the built tree, 462 shift hold buffers at the tree, -10.7 ps after global route repair, 0 detailed route violations, 357 hold buffers and a full reroute in eco_hold, 84 VT swaps; figures from the extraction at the start of vt (func, setup SS, hold FF); superseded by the sequencer mend of 1be6f2e"

@@ -30,23 +30,28 @@ Four faults in the RTL at the command and reset boundaries, and the timing of bo
   `res_valid` is low from the second `clk` edge after `rst_n` falls.
 * In `shift` both resets are timed as scan inputs (0 and 5 ns) with their hold checked, and in
   `test_mode` they no longer force the APB outputs low.
+* A `WRITE`, `WRITE_RAW` or `CLEAR` is acknowledged only once its last slot operation has left
+  the pipeline (commit 1be6f2e), so `DONE` always means that the command took effect. Before, a
+  write that `rst_n` cut a few cycles after its slot could set `DONE` with the old word kept.
 
 The interface, the specification, the integration notes (which also gained the power-up step that
 clears the error counters, the log and `IRQ_STATUS`, and several outcomes at the ports that were
 left open) and the test note describe the repaired design. The bench has new checks in `slots`,
 `core_reset` and `scrub` that fail on the RTL of release 1.1 (the `scrub` check on that of the
-first repair, 0965c19) and pass on the repair, and every run
-of it passes on commit a83549b, as does `.ci/run` with the mutants and coverage checks and the
-four-state simulation.
+first repair, 0965c19) and pass on the repair. Its `core_reset` run also cuts a `WRITE_RAW`
+and a `CLEAR` by `rst_n` 3 to 7 cycles after their last slot, which fails on a07140a and passes
+on 1be6f2e. Every run of the bench passes on commit 55109df, also with random and all-ones
+initial values as the gate-level runs use them.
 
-Run 066 lays the repair out from synthesis as a working run, not a release run. Its slice is
-the slice of run 065, and the slice's sign-off passes on it (SIGNOFF PASS, 29 checks). The top
-was stopped in its clock tree stage, where the result flops keep 255.8 ps of setup at SS; it has
-no routed figures, so the repaired top and the flat design are **not** signed off, and the hold
-of both resets in `shift` is not yet measured. Release 1.2 is to be cut by one
-`make signoff SIGNOFF_ARGS=--record` of a commit with these repairs from a clean checkout (about
-six hours). The release run now starts the top's sign-off and checks once the top's final stage
-is done, beside its hand-off views.
+Run 066 laid the first repairs out as a working run, and run 067 was the release run of commit
+d55f868 (runs/067-release-run.rst). Its slice signed off (SIGNOFF PASS, 28 checks), but the session
+ended while its top was in the `vt` stage, and the acknowledge fault above was found after it. The
+top is therefore laid out again from the RTL of 1be6f2e in run 068, a `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout in a build folder that holds the slice stages of run
+067, which the content stamps keep because the slice's inputs did not change. The top takes about
+seven hours, longer than a working session, so run 068 goes on from its last finished stage in the
+same build folder. Until it is done the repaired top and the flat design are **not** signed off,
+and the hold of both resets in `shift` is not measured on a routed top.
 
 ## Release 1.1
 
