@@ -310,6 +310,8 @@ Software owns the contents of the tables and keeps a copy of them. Its duties ar
   clearing its bitmap bits in one field first, and summary bits over words that have become empty are cleared last.
 * Issue one command at a time. A ``CMD`` write while ``BUSY`` is high or ``READY`` is low is refused with
   ``apb_pslverr``, as is a ``WDATA`` write while ``BUSY`` is high.
+* After ``rst_n``, treat a write or clear that had not set ``DONE`` as not done. Its word may already hold the new
+  value, so read it back or write it again.
 * Set ``SCRUB_EN`` and enable the ``UE`` and ``CE`` interrupts. On ``UE``, read the first uncorrectable location
   with ``ERROR_READ``, write that word again from the copy, and clear the counters and the log with the ``CLR``
   bit of ``ERROR_READ``.

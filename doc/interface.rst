@@ -331,8 +331,8 @@ address returns zero, and a write to an unmapped or read-only address is ignored
 ``READY`` is high when both resets have ended and the core has reported that no operation is left from before
 them. ``BUSY`` is high from an accepted ``CMD`` write until the command has finished and its results are in
 ``RDATA`` and ``RSTATUS``. A command that writes (``WRITE``, ``WRITE_RAW``, ``CLEAR``) finishes only after its last
-slot operation has reached every memory, 24 ``clk`` cycles after that slot, so ``DONE`` always means that the
-command took effect.
+slot operation has reached every memory (the sequencer waits 24 ``clk`` cycles after issuing it), so ``DONE``
+always means that the command took effect.
 
 ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero. ``UE`` is set when the scrubber or the boundary
 checker finds an uncorrectable error, ``CE`` when either corrects one, and ``DONE`` when ``BUSY`` falls. Events
