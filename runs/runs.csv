@@ -77,3 +77,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 066,2026-12-28,0e36318,acl_top,cts,-135.9,-,-150.4,-,-,-,"working run, stopped in the tree stage's repair at the end of the session: built tree on placement parasitics at SS, result flops +255.8 ps, worst word_enable_t9[1] -135.9 ps before repair; 41050 cells; chains 579 to 580"
 067,2026-12-28,d55f868,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.2: SIGNOFF PASS (28 passed), 14805 cells as in run 065, power 55.29 mW with the bench of the repairs, slice views 95 min"
 067,2026-12-28,d55f868,acl_top,vt,5.1,-,-4.1,0,0,6806.7,"release run 1.2, stopped in the vt stage when the session ended: -135.9 ps at the built tree, 462 shift hold buffers at the tree, -10.7 ps after global route repair, 0 detailed route violations, 357 hold buffers and a full reroute in eco_hold, 84 VT swaps; figures from the extraction at the start of vt (func, setup SS, hold FF); superseded by the sequencer mend of 1be6f2e"
+068,2026-12-28,1be6f2e,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run of the acknowledge mend, slice stages kept from run 067 by their content stamps; SIGNOFF FAIL on gatesim boundary (seed 3 and ones): the bench measured 30.0 ns from an IRQ_STATUS bit already set when its window opened, mended in the bench at 55109df; 27 checks passed"
+068,2026-12-28,1be6f2e,acl_top,route,-23.5,-106.7,-,0,0,6828.5,"release run, first session: -99.5 ps at the built tree, -17.2 ps after the tree stage's repair, 692 shift hold buffers, -56.5 ps at global route and -23.5 ps after its repair, 0 overflow, 0 detailed route violations, 45325 cells; eco_hold under way (317 func hold buffers) when the session ended"

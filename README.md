@@ -45,13 +45,18 @@ initial values as the gate-level runs use them.
 
 Run 066 laid the first repairs out as a working run, and run 067 was the release run of commit
 d55f868 (runs/067-release-run.rst). Its slice signed off (SIGNOFF PASS, 28 checks), but the session
-ended while its top was in the `vt` stage, and the acknowledge fault above was found after it. The
-top is therefore laid out again from the RTL of 1be6f2e in run 068, a `make signoff
+ended while its top was in the `vt` stage, and the acknowledge fault above was found after it. Run
+068 (runs/068-release-run.rst) lays the top out again from the RTL of 1be6f2e, as a `make signoff
 SIGNOFF_ARGS=--record` from a clean checkout in a build folder that holds the slice stages of run
-067, which the content stamps keep because the slice's inputs did not change. The top takes about
-seven hours, longer than a working session, so run 068 goes on from its last finished stage in the
-same build folder. Until it is done the repaired top and the flat design are **not** signed off,
-and the hold of both resets in `shift` is not measured on a routed top.
+067, which the content stamps keep because the slice's inputs did not change. Its first session
+routed the top with no overflow and no detailed route violations (setup -23.5 ps at SS before the
+ECO stages) and was in the hold ECO when the session ended. The slice's sign-off in that run
+failed on one gate-level bench item, a false interval in the bench's event spacing check, which
+commit 55109df mends; it runs again when run 068 goes on. The top takes about seven hours, longer
+than a working session, so run 068 goes on from its last finished stage in the same build folder,
+from a clean checkout of the last commit, whose layout inputs are those of 1be6f2e. Until it is
+done the repaired top and the flat design are **not** signed off, and the hold of both resets in
+`shift` is not measured on a routed top. Release 1.1 below is the signed-off state.
 
 ## Release 1.1
 
