@@ -38,8 +38,11 @@ PDN_SCRIPTS = flow/pdn.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl flo
 GPLACE_SCRIPTS := flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/report.tcl flow/settings/place.tcl
 PLACE_SCRIPTS := flow/place.tcl flow/report.tcl flow/picture.tcl flow/picture.py flow/settings/place.tcl
 
-# synthesis reads the files that its last run listed, or every RTL file before the first
-sources = $(if $(wildcard $(BUILD)/$(1)/synth.sources),$(shell cat $(BUILD)/$(1)/synth.sources),$(wildcard rtl/*.sv))
+# Synthesis is stamped on every RTL file. A list of the files that a level's last synthesis read
+# missed packages, which leave no source attribute in the netlist, and it changed the stamp after
+# the first synthesis in an empty build folder, so that the release run's checks synthesized the
+# top again, twice at once.
+sources = $(sort $(wildcard rtl/*.sv))
 
 # tool versions take part in every stamp
 TOOLS := $(shell yosys -V 2>/dev/null; openroad -version 2>/dev/null)
@@ -58,7 +61,7 @@ all: place
 define level_rules
 # $(1) level, $(2) short name
 $(BUILD)/$(1)/synth.stamp: FORCE
-	+@flow/stamp.sh $$@ "$(TOOLS)" $(SYNTH_SCRIPTS) $(call sources,$(1))
+	+@flow/stamp.sh $$@ "$(TOOLS)" $(SYNTH_SCRIPTS) $(sources)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	mkdir -p $(BUILD)/$(1)/logs

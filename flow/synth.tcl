@@ -23,27 +23,17 @@ foreach module $black_boxes($level) {
 read_slang {*}$slang_args
 hierarchy -check -top $level
 
-# record the source files that the level reads, for make, and the parameters that black
-# boxes carry, which the netlist must not
+# parameters that black boxes carry, which the netlist must not
 write_rtlil $out/elaborated.il
 set handle [open $out/elaborated.il r]
 set elaborated [read $handle]
 close $handle
-set sources [dict create $rtl_package 1]
-foreach {match file} [regexp -all -inline {attribute \\src "([^":]+)} $elaborated] {
-  if {[string match rtl/* $file]} {
-    dict set sources $file 1
-  }
-}
 set parameters {}
 foreach {match parameter} [regexp -all -inline -line {^\s*parameter \\(\S+)} $elaborated] {
   lappend parameters $parameter
 }
 set parameters [lsort -unique $parameters]
 file delete $out/elaborated.il
-set handle [open $out/synth.sources w]
-puts $handle [join [lsort [dict keys $sources]] "\n"]
-close $handle
 
 # generic synthesis, no adder extraction and no generic ABC
 synth -flatten -top $level -noabc
