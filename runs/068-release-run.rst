@@ -1,13 +1,14 @@
-068: release run of the acknowledge mend (in progress)
-=======================================================
+068: release run of the acknowledge mend, stopped at the top's hold ECO
+=====================================================================
 
 Run 068 lays the top out again from the RTL of commit 1be6f2e, which acknowledges a ``WRITE``,
 ``WRITE_RAW`` or ``CLEAR`` only once its last slot operation has left the pipeline. It was
 started as ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of 1be6f2e, with 12 threads a
 stage, in a build folder that held the slice stages of run 067. The slice's inputs did not
 change, so its content stamps kept every slice stage and its views, and the top started from
-synthesis at once. This record stands at the end of the first session of the run. The top's
-``eco_hold`` stage was under way and is redone from the routed database when the run goes on.
+synthesis at once. The session ended while the top's ``eco_hold`` stage was under way. The machine was replaced
+before the next session, and its build folder went with it, so the run could not go on from the
+routed database. Run 069 repeats it from a clean checkout in an empty build folder.
 
 Slice sign-off and the bench
 ----------------------------
@@ -28,8 +29,7 @@ nothing about the spacing, and every later interval in the run was at least 40 n
 55109df measures no interval from a bit that is already set when the window opens and prints
 that case. All twelve bench runs then pass on the RTL with random initial values (seeds 1 to 3)
 and with all ones. The slice's other 27 checks passed, with setup +5.0 ps at SS and hold +3.8 ps
-at FF as in run 067. The sign-off is run again when run 068 goes on
-from the final commit.
+at FF as in run 067. Run 069 runs the sign-off again with the mended bench.
 
 Top so far
 ----------
@@ -61,7 +61,7 @@ Top so far
 
 The global route's congestion report shows no overflow on any layer, with M2 at 31.0% and M4 at
 26.6% of their capacity. The setup left after the route stage's repair is 12.8 ps worse than in
-run 067; in run 067 the ``eco`` and ``vt`` stages recovered -25.0 ps to +5.1 ps at SS. Not run
-yet: the rest of ``eco_hold`` (its full reroute took 2 hours 15 minutes in run 067), ``eco``,
+run 067; in run 067 the ``eco`` and ``vt`` stages recovered -25.0 ps to +5.1 ps at SS. Not run:
+the rest of ``eco_hold`` (its full reroute took 2 hours 15 minutes in run 067), ``eco``,
 ``vt``, ``final``, the top's sign-off, flat timing, the scan simulation of the routed netlists,
 the targets and the budgets.
