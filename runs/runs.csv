@@ -79,3 +79,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 067,2026-12-28,d55f868,acl_top,vt,5.1,-,-4.1,0,0,6806.7,"release run 1.2, stopped in the vt stage when the session ended: -135.9 ps at the built tree, 462 shift hold buffers at the tree, -10.7 ps after global route repair, 0 detailed route violations, 357 hold buffers and a full reroute in eco_hold, 84 VT swaps; figures from the extraction at the start of vt (func, setup SS, hold FF); superseded by the sequencer mend of 1be6f2e"
 068,2026-12-28,1be6f2e,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run of the acknowledge mend, slice stages kept from run 067 by their content stamps; SIGNOFF FAIL on gatesim boundary (seed 3 and ones): the bench measured 30.0 ns from an IRQ_STATUS bit already set when its window opened, mended in the bench at 55109df; 27 checks passed"
 068,2026-12-28,1be6f2e,acl_top,route,-23.5,-106.7,-,0,0,6828.5,"release run, first session: -99.5 ps at the built tree, -17.2 ps after the tree stage's repair, 692 shift hold buffers, -56.5 ps at global route and -23.5 ps after its repair, 0 overflow, 0 detailed route violations, 45325 cells; eco_hold under way (317 func hold buffers) when the session ended"
+069,2026-12-29,944c06c,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run from an empty build folder on a new machine: SIGNOFF PASS (28 passed), 14805 cells, 263 hold buffers, LVT 2147, power 55.13 mW, slice views 53 min"
+069,2026-12-29,944c06c,acl_top,final,4.1,0.0,2.5,0,7891,6852.1,"release run: the top repeats run 068 to the routed database; hold ECO 317 buffers and a full reroute in 47 min, +2.5 ps extracted; SIGNOFF OPEN on the drc tool row alone (7871 M4.W.3, 20 M4.S.2, all inside the bitmap macro outlines), port skew 41.6 ps at SS; flat timing passes in every mode; 45642 cells, 3823 hold buffers; scan check FAILED: the parallel checks synthesized the top again, two at once"
+070,2026-12-29,a25150f,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"make signoff of the synthesis stamp mend in a copy of run 069's layout stages: synthesis once a level, same netlists, every layout stage kept; SIGNOFF PASS"
+070,2026-12-29,a25150f,acl_top,final,-,-,-,-,-,6852.1,"top sign-off stopped by the out-of-memory killer beside run 069's; scan check FAILED: the capture pattern named u_spine.reset_west_n, which synthesis merges into u_control.control_rst_n"
+071,2026-12-29,04f7967,acl_top,final,-,-,-,-,-,6852.1,"make signoff in run 069's build folder: synthesis once a level under the new stamp, same netlists, every layout stage kept; scan capture FAILED on 6 of 5767 flops: the pattern left the result stage's own reset flop random, which cleared res_valid and res_tag; stopped in the sign-offs"
