@@ -5,7 +5,7 @@
 # failed. Called by 'make signoff' with MAKE and BUILD set; SIGNOFF_ARGS, if set, goes to each
 # sign-off run (--record after a change that moves the recorded figures).
 #   slice views ─┬─ slice sign-off ───────────────────────────────┐
-#                └─ top final ─┬─ top sign-off ─ flat timing (after the slice's sign-off)
+#                └─ top final ─┬─ top sign-off (after the slice's sign-off) ─ flat timing
 #                              ├─ top views
 #                              ├─ scan simulation of the routed netlists
 #                              └─ floorplan, scan and SLVT targets, slice budgets
@@ -46,8 +46,10 @@ fi
 ( if ok top-final; then step top-views mk top-views
   else echo "release: top-views not started: the top's final stage failed"; echo 1 >"$logs/top-views.status"; fi ) &
 top_views=$!
-( step top-signoff signoff run signoff/acl_top.toml $signoff_args
-  while [ ! -f "$logs/slice-signoff.status" ]; do sleep 20; done
+# The top's levels check reads the slice's sign-off report, which the slice's run empties when
+# it starts, so the top's sign-off waits for it (run 072 failed levels when both ran at once).
+( while [ ! -f "$logs/slice-signoff.status" ]; do sleep 20; done
+  step top-signoff signoff run signoff/acl_top.toml $signoff_args
   step check-flat-timing mk -j3 check-flat-timing
   step check-flat-timing-fails mk check-flat-timing-fails ) &
 top_so=$!
