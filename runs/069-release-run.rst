@@ -1,5 +1,5 @@
-069 to 071: release runs of the reset repairs that failed on the scan check
-==========================================================================
+069 to 072: release runs of the reset repairs that failed on their own checks
+===========================================================================
 
 Run 069 was ``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 944c06c in an empty
 build folder on a new machine, with 12 threads a stage. The RTL, constraints and flow are those
@@ -96,4 +96,17 @@ The reset repair gave the result flops a reset flop of their own at the east edg
 random data, here 1, so ``res_valid`` and ``res_tag`` were cleared at the capture edge. The
 design does what the RTL says, and the pattern was missing one load. Commit 9e899e4 loads that
 flop with 0, and with it the capture passes on run 069's netlists (5,767 flops, 1,707 of them
-copies). Run 071 was stopped in the top's sign-off, and run 072 is the release run of 9e899e4.
+copies). Run 071 was stopped in the top's sign-off.
+
+Run 072 ran ``make signoff`` of 9e899e4 in the same folder. The scan simulation passed, and so
+did every step but the top's sign-off, which failed one check::
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail acl_slice: no run of its own has judged this GDS; see 'signoff help levels'
+
+With every layout stage kept, the top's sign-off started three seconds after the slice's, whose
+run empties its folder when it starts, so the top found no slice report to read. In run 069 the
+top's layout had taken hours and the slice's report stood long before. Its other checks gave the
+figures of run 069, with the DRC ``tool:`` row open on 7,871 M4.W.3 and 20 M4.S.2 markers.
+Commit ae47b35 starts the top's sign-off once the slice's has ended, and run 073 is the release
+run of that commit.

@@ -84,3 +84,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 070,2026-12-29,a25150f,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"make signoff of the synthesis stamp mend in a copy of run 069's layout stages: synthesis once a level, same netlists, every layout stage kept; SIGNOFF PASS"
 070,2026-12-29,a25150f,acl_top,final,-,-,-,-,-,6852.1,"top sign-off stopped by the out-of-memory killer beside run 069's; scan check FAILED: the capture pattern named u_spine.reset_west_n, which synthesis merges into u_control.control_rst_n"
 071,2026-12-29,04f7967,acl_top,final,-,-,-,-,-,6852.1,"make signoff in run 069's build folder: synthesis once a level under the new stamp, same netlists, every layout stage kept; scan capture FAILED on 6 of 5767 flops: the pattern left the result stage's own reset flop random, which cleared res_valid and res_tag; stopped in the sign-offs"
+072,2026-12-29,9e899e4,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"make signoff in run 069's build folder, every stage kept: SIGNOFF PASS (28 passed); scan shift and capture of the routed netlists pass"
+072,2026-12-29,9e899e4,acl_top,final,4.1,0.0,2.5,0,7891,6852.1,"SIGNOFF FAIL (27 passed): levels found no slice report, since the top's sign-off started three seconds after the slice's, which empties its folder; drc open on its tool row (7871 M4.W.3, 20 M4.S.2); stopped in flat timing"
