@@ -9,7 +9,7 @@ specification*, section "Pipeline"). This page derives the budgets that the cons
 levels hold, and compares them with what the routed top gives each slice.
 
 The budgets were derived from the release run 060: the routed top, timed with the views of the
-slice built in the same run (see `Measuring`_). Release run 065 shows where release 1.1 stands
+slice built in the same run (see `Measuring`_). Release run 073 shows where release 1.2 stands
 against them.
 
 Budgets
@@ -311,17 +311,17 @@ short at SS: the view gives ``clk`` to ``rs_index[5]`` 481 ps there, and the fla
 376.5 ps, partly since that flop is clocked about 40 ps before the slice's latest register. The repair now
 takes the arcs at 0.76.
 
-Release run 065 against the budgets
+Release run 073 against the budgets
 -----------------------------------
 
-Release run 065 built both levels to these budgets, and ``make check-budgets`` on its routed top
+Release run 073 built both levels to these budgets, and ``make check-budgets`` on its routed top
 finds no pin outside them, at SS and FF, in ``func``, ``shift`` and ``mbist``. The table gives the
 top-side delay at the pins of the four copies, latest and earliest, from the mean clock at the
 slice's registers, and the largest output load. ``mbist`` reads as ``func``, and the lookup,
 maintenance, reset and result pins read the same in ``shift``. ``scan_en`` is counted with the
 test pins.
 
-.. list-table:: Slice pins, release run 065 (ps, fF)
+.. list-table:: Slice pins, release run 073 (ps, fF)
    :header-rows: 1
 
    * - Group
@@ -331,49 +331,49 @@ test pins.
      - Load (budget)
    * - ``lk_*``
      - 30 to 680
-     - 146.4 to 664.3
-     - 62.4 to 377.7
+     - 152.6 to 668.5
+     - 67.1 to 386.2
      -
    * - ``mt_*_in``
      - 30 to 680
-     - 156.4 to 668.0
-     - 62.9 to 365.8
+     - 162.1 to 679.9
+     - 64.2 to 380.5
      -
    * - ``rst_n``
      - 40 to 680
-     - 178.3 to 600.1
-     - 78.7 to 315.2
+     - 204.4 to 660.8
+     - 102.9 to 363.4
      -
    * - ``scan_en`` and test pins, ``shift``
      - 25 to 6,070
-     - 491.4 to 5,958.6
-     - 257.3 to 5,535.1
+     - 472.2 to 5,970.6
+     - 242.3 to 5,531.2
      -
    * - ``scan_in``, ``shift``
      - 50 to 6,070
-     - 169.6 to 5,628.8
-     - 75.9 to 5,387.2
+     - 152.4 to 5,652.6
+     - 66.8 to 5,395.0
      -
    * - ``rs_*``
      - 600 after the pin
-     - 440.8
-     - 231.1
-     - 15.6 (32)
+     - 490.3
+     - 260.2
+     - 16.6 (32)
    * - ``mt_*_out``
      - 600 after the pin
-     - 568.2
-     - 389.2
-     - 25.7 (32)
+     - 580.2
+     - 423.4
+     - 27.5 (32)
    * - ``scan_out``, ``shift``
      - 6,000 after the pin
-     - 5,649.5
-     - 5,471.1
-     - 36.6 (45)
+     - 5,612.7
+     - 5,463.6
+     - 38.8 (45)
 
-The maintenance inputs, 684.9 ps at SS in run 063, are held by the setup ECO's max delay on
-each slice input (668.0 ps), and the lookup inputs stay at 664.3 ps. The slices' registers are
-clocked 21.7 and 10.2 ps before the top's mean at SS and 16.7 and 44.5 ps after it at FF (west
-and east pair). Hold at the slice inputs is thinnest at FF (+3.2 ps on ``lk_*``).
+The maintenance inputs are held by the setup ECO's max delay on each slice input (680 ps less
+5 ps at the ECO's own parasitics) and end at 679.9 ps on ``u_slice3/mt_data[19]``, 0.1 ps inside
+the budget. The lookup inputs reach 668.5 ps. The slices' registers are clocked 7.3 and 34.6 ps
+before the top's mean at SS and 27.8 and 32.7 ps after it at FF (west and east pair).
 
 Static IR drop
 --------------
@@ -500,7 +500,7 @@ pin outside them, and a pin outside its budget, a session that stops or a sectio
 fails the script. ``make check-budgets`` runs it on the build folder, and the release run runs it
 with its failing case (``make check-budgets-fails``: the lookup and maintenance inputs allowed
 only 300 ps, timed in ``func``). The figures above came from the build folders of runs 060 and
-065, the first so::
+073, the first so::
 
    BUDGET_TOP=build/acl_top BUILD=build BUDGET_RUN=060 flow/checks/boundary_budgets.sh
 

@@ -163,17 +163,17 @@ pattern through.
    * - ``acl_slice`` (each of four)
      - 8, ``scan_in[7:0]`` to ``scan_out[7:0]``
      - 311 to 312
-     - routed, run 065
+     - routed, run 073
    * - ``acl_top`` own
      - 12, ``scan_in[11:0]`` to ``scan_out[11:0]``
-     - 578 to 579
-     - routed, run 065
+     - 579 to 580
+     - routed, run 073
    * - ``acl_top`` through the slices
      - 32, ``scan_in[43:12]`` to ``scan_out[43:12]``
      - 311 to 312
-     - routed, run 065
+     - routed, run 073
 
-Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 579 shift
+Scan shifts at 100 MHz with ``test_mode`` and ``scan_en`` high. A pattern needs 580 shift
 cycles to fill the longest chain.
 
 Capture
@@ -197,7 +197,7 @@ stitcher's report, so no expected value comes from simulating the netlist.
      - Flops checked
      - Copies of another flop
      - What they cover
-   * - ``acl_slice`` alone, routed, run 065
+   * - ``acl_slice`` alone, routed, run 073
      - 1,384 of 2,492
      - 284
      - The pin flops against held pins (``rst_n`` low), the T12 to T16 control and address
@@ -205,11 +205,11 @@ stitcher's report, so no expected value comes from simulating the netlist.
        ``rs_index``, the BIST log
        through its eight clock gates, and staging beat 2 loading through its gate while the other
        beats hold.
-   * - ``acl_top`` with the four slices, routed, run 065
-     - 5,767 of 16,914
+   * - ``acl_top`` with the four slices, routed, run 073
+     - 5,767 of 16,921
      - 1,707
      - 5,536 of the slices' 9,968 flops: the slice set above in every slice, and the slice pin
-       flops fed from the spine. 231 of the top's own 6,946 flops: the spine's tag pipeline from T10
+       flops fed from the spine. 231 of the top's own 6,953 flops: the spine's tag pipeline from T10
        to T17, the T10 lookup flops, the T17 slice results and return merge, and the result tag.
 
 Both pass. In CI the slice runs on its placed netlist, and ``make signoff`` runs both levels on
@@ -236,13 +236,13 @@ Timing in each mode
 -------------------
 
 Setup and hold slack in ps at SS and FF, with 5% OCV, 27 ps of setup and 8 ps of hold
-uncertainty, and the SRAM views derated by 10%, from release run 065. The levels' figures come
+uncertainty, and the SRAM views derated by 10%, from release run 073. The levels' figures come
 from ``signoff`` on the extracted layout, and the top's are timed with the slice's timing views.
 The flat figures come from ``make check-flat-timing``, which reads both routed netlists with
 their extracted parasitics. The SRAM views are typical only, so every path through a macro is an
 estimate.
 
-.. list-table:: Worst slack in each mode, run 065 (ps)
+.. list-table:: Worst slack in each mode, run 073 (ps)
    :header-rows: 1
 
    * - Level
@@ -271,44 +271,45 @@ estimate.
      - +3.8
    * - ``acl_top``, with the slice views
      - ``func``
-     - +5.0
-     - +246.2
-     - +15.9
-     - +3.2
+     - +4.1
+     - +238.7
+     - +14.1
+     - +2.5
    * - ``acl_top``, with the slice views
      - ``shift``
-     - +1,309.4
-     - +2,588.7
-     - +14.7
-     - +3.2
+     - +1,307.8
+     - +2,570.7
+     - +14.1
+     - +2.5
    * - ``acl_top``, with the slice views
      - ``mbist``
-     - +5.0
-     - +246.2
-     - +15.9
-     - +3.2
+     - +4.1
+     - +238.7
+     - +14.1
+     - +2.5
    * - flat, both levels
      - ``func``
      - +5.0
-     - +229.8
-     - +15.9
-     - +3.8
+     - +223.7
+     - +14.1
+     - +2.5
    * - flat, both levels
      - ``shift``
-     - +1,321.0
-     - +2,574.3
-     - +3.1
-     - +3.8
+     - +1,325.5
+     - +2,556.8
+     - +14.1
+     - +2.5
    * - flat, both levels
      - ``mbist``
      - +5.0
-     - +229.8
-     - +15.9
-     - +3.8
+     - +223.7
+     - +14.1
+     - +2.5
 
-Both levels and flat timing pass setup and hold in every mode at SS and FF. Hold is thinnest in
-flat timing in ``shift`` at SS (+3.1 ps, from ``apb_pwdata[0]`` into ``u_control.command[0]``)
-and at FF (+3.8 ps, on a scan path inside ``u_slice3``).
+Both levels and flat timing pass setup and hold in every mode at SS and FF. Hold is thinnest at
+FF, +2.5 ps at the top and in flat timing on a scan path between two boundary register flops of
+the search region (``u_search.g_field[1].u_field.u_boundary``), and +3.8 ps in the slice. In
+``shift`` both resets are timed as scan inputs, with their hold, in these figures.
 
 Testbench runs and mutants
 --------------------------

@@ -86,3 +86,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 071,2026-12-29,04f7967,acl_top,final,-,-,-,-,-,6852.1,"make signoff in run 069's build folder: synthesis once a level under the new stamp, same netlists, every layout stage kept; scan capture FAILED on 6 of 5767 flops: the pattern left the result stage's own reset flop random, which cleared res_valid and res_tag; stopped in the sign-offs"
 072,2026-12-29,9e899e4,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"make signoff in run 069's build folder, every stage kept: SIGNOFF PASS (28 passed); scan shift and capture of the routed netlists pass"
 072,2026-12-29,9e899e4,acl_top,final,4.1,0.0,2.5,0,7891,6852.1,"SIGNOFF FAIL (27 passed): levels found no slice report, since the top's sign-off started three seconds after the slice's, which empties its folder; drc open on its tool row (7871 M4.W.3, 20 M4.S.2); stopped in flat timing"
+073,2026-12-29,ae47b35,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.2 in run 069's build folder, every stage kept: SIGNOFF PASS (28 passed), 14805 cells, 263 hold buffers, LVT 2147, power 55.13 mW, IR 0.27%/0.23%"
+073,2026-12-29,ae47b35,acl_top,final,4.1,0.0,2.5,0,7891,6852.1,"release run 1.2: SIGNOFF OPEN (28 passed, open only on the drc tool row, 7871 M4.W.3 and 20 M4.S.2 all inside the bitmap macro outlines), port skew 41.6 ps at SS and 22.8 ps at FF, 45642 cells, 3823 hold buffers, LVT 6170, SLVT 2.6%, power 289.48 mW; flat timing passes in every mode (setup +5.0 ps, hold +2.5 ps at FF); budgets, scan, targets and four-state pass; every step passed in 1 h 0 min"

@@ -9,16 +9,24 @@ APB3.
 
 ![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the routed top of release run 065 in outline: the eight search macros (field
+The picture shows the routed top of release run 073 in outline: the eight search macros (field
 and level) in the search region at the west, the four slices in two mirrored pairs on the spine,
 and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
 
-## Repairs after release 1.1 (release 1.2 not yet cut)
+## Release 1.2
 
-Four faults in the RTL at the command and reset boundaries, and the timing of both resets in
-`shift`, are mended in commits 0965c19 to 0e36318 (runs/066-reset-repairs.rst):
+Release 1.2 mends four faults in the RTL at the command and reset boundaries, one fault of that
+repair, and the timing of both resets in `shift`. It rests on release run 073: one
+`make signoff SIGNOFF_ARGS=--record` of commit ae47b35 from a clean checkout
+(runs/073-release-run.rst), in the build folder of run 069, which had built both levels from
+the RTL to GDS in an empty folder from a clean checkout of 944c06c (runs/069-release-run.rst).
+The commits between them change no RTL, constraint, layout script or setting, so the content
+stamps kept every stage from synthesis on (run 071, in the same folder, had synthesized each level
+once more under the new synthesis stamp, to the same netlists), and run 073 ran every sign-off
+and check. The commits after ae47b35 change only documents, run records,
+pictures and `signoff/pending`. What changed against release 1.1:
 
 * A scrub step begins at the slot of its read. One that still waits for that slot gives way to a
   waiting command and stops when `SCRUB_EN` is cleared, so `ERROR_READ` and `BIST_RESULT` no
@@ -28,35 +36,47 @@ Four faults in the RTL at the command and reset boundaries, and the timing of bo
 * Every flop that decides an operation, a command step, a crossing event or a result takes each
   reset from a flop of its own clock, so a reset that falls at any phase is seen at one edge.
   `res_valid` is low from the second `clk` edge after `rst_n` falls.
+* A `WRITE`, `WRITE_RAW` or `CLEAR` is acknowledged only once its last slot operation has left
+  the pipeline, so `DONE` always means that the command took effect.
 * In `shift` both resets are timed as scan inputs (0 and 5 ns) with their hold checked, and in
   `test_mode` they no longer force the APB outputs low.
-* A `WRITE`, `WRITE_RAW` or `CLEAR` is acknowledged only once its last slot operation has left
-  the pipeline (commit 1be6f2e), so `DONE` always means that the command took effect. Before, a
-  write that `rst_n` cut a few cycles after its slot could set `DONE` with the old word kept.
+* Synthesis is stamped on every RTL file, the top's capture pattern names the reset flop that
+  synthesis keeps and loads the result stage's reset flop out of reset, and the release run
+  starts the top's sign-off after the slice's (runs/069-release-run.rst).
 
 The interface, the specification, the integration notes (which also gained the power-up step that
 clears the error counters, the log and `IRQ_STATUS`, and several outcomes at the ports that were
 left open) and the test note describe the repaired design. The bench has new checks in `slots`,
-`core_reset` and `scrub` that fail on the RTL of release 1.1 (the `scrub` check on that of the
-first repair, 0965c19) and pass on the repair. Its `core_reset` run also cuts a `WRITE_RAW`
-and a `CLEAR` by `rst_n` 3 to 7 cycles after their last slot, which fails on a07140a and passes
-on 1be6f2e. Every run of the bench passes on commit 55109df, also with random and all-ones
-initial values as the gate-level runs use them.
+`core_reset` and `scrub` that fail on the RTL of release 1.1, and a `core_reset` case that cuts a
+`WRITE_RAW` and a `CLEAR` by `rst_n` 3 to 7 cycles after their last slot, which fails on the
+first repair (a07140a). Runs 066 to 068 were the working run and the release runs that the
+session ends and a lost build folder stopped (runs/066-reset-repairs.rst to
+runs/068-release-run.rst), and runs 069 to 072 built the layout and failed on faults of the
+release run's own checks and order (runs/069-release-run.rst). The repairs were laid out by a
+new run from the RTL, not by an ECO, so no ECO script or patch belongs to this release.
 
-Run 066 laid the first repairs out as a working run, and run 067 was the release run of commit
-d55f868 (runs/067-release-run.rst). Its slice signed off (SIGNOFF PASS, 28 checks), but the session
-ended while its top was in the `vt` stage, and the acknowledge fault above was found after it. Run
-068 (runs/068-release-run.rst) lays the top out again from the RTL of 1be6f2e, as a `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout in a build folder that holds the slice stages of run
-067, which the content stamps keep because the slice's inputs did not change. Its first session
-routed the top with no overflow and no detailed route violations (setup -23.5 ps at SS before the
-ECO stages) and was in the hold ECO when the session ended. The slice's sign-off in that run
-failed on one gate-level bench item, a false interval in the bench's event spacing check, which
-commit 55109df mends; it runs again when run 068 goes on. The top takes about seven hours, longer
-than a working session, so run 068 goes on from its last finished stage in the same build folder,
-from a clean checkout of the last commit, whose layout inputs are those of 1be6f2e. Until it is
-done the repaired top and the flat design are **not** signed off, and the hold of both resets in
-`shift` is not measured on a routed top. Release 1.1 below is the signed-off state.
+| Figure | Release 1.1 (run 065) | Release 1.2 (run 073) |
+|---|---|---|
+| `acl_slice` sign-off | SIGNOFF PASS (28 passed) | **SIGNOFF PASS** (28 passed) |
+| `acl_top` sign-off | OPEN on the DRC `tool:` row (28 passed) | OPEN on the DRC `tool:` row (28 passed) |
+| Flat timing, func, shift and mbist at SS and FF | pass: setup +5.0 ps at SS, hold +3.1 ps at SS (`shift`) and +3.8 ps at FF | pass: setup +5.0 ps at SS, hold +14.1 ps at SS and +2.5 ps at FF |
+| Top setup at SS and hold at FF in `signoff` | +5.0 and +3.2 ps | +4.1 and +2.5 ps |
+| Port skew of the top at SS and FF (limit 44.4 ps) | 29.9 and 31.8 ps | 41.6 and 22.8 ps |
+| Slice budgets table | no pin outside its budget | no pin outside its budget |
+| Hold buffers in the whole design | 4,134 (4 x 263 + 3,082) | 4,875 (4 x 263 + 3,823) |
+| Placed cells of the whole design | 104,132 (4 x 14,805 + 44,912) | 104,862 (4 x 14,805 + 45,642) |
+| LVT cells, slice and top | 2,147 and 6,247 | 2,147 and 6,170 |
+| SLVT share, slice and top | 0.2% and 2.0% | 0.2% and 2.6% |
+| `power_mw` of slice and top, workload at TT | 55.24 and 289.26 mW | 55.13 and 289.48 mW |
+
+The slice's RTL did not change, and its rebuilt layout gives release 1.1's figures (its power
+moves with the bench's workload). The top holds 730 more cells, about as many as its 741 more
+hold buffers. The tree stage's `shift` hold repair, which now covers both resets,
+inserted 692 buffers against 606 in run 065, and the hold ECO 317 in `func`.
+
+What stays open is the `acl_top:drc` `tool:` row of release 1.0, with 7,871 M4.W.3 and 20 M4.S.2
+markers in run 073, the counts of run 060 (see the release 1.0 section below). The top is
+therefore not signed off.
 
 ## Release 1.1
 
@@ -147,46 +167,59 @@ Open items, from `signoff/pending`:
 
 ## Status
 
-The status of release 1.1, from release run 065 (commit c5bb305). The slice is signed off and the
-top is **not**: its sign-off is open on the DRC `tool:` row of release 1.0. The repairs of the
-section above are not in that layout, and no layout of them is signed off yet; the figures
-below and in the table of targets are release 1.1's.
+The status of release 1.2, from release run 073 (commit ae47b35, on the layout that run 069 built
+from 944c06c). The slice is signed off and the top is **not**: its sign-off is open on the DRC
+`tool:` row of release 1.0. The figures below and in the table of targets are release 1.2's.
 
 * `acl_slice`: **SIGNOFF PASS**, every check that applies (28) passes: setup +5.0 ps at SS,
   hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells.
 * `acl_top`: every check but `drc` passes. Setup and hold pass in every mode at every corner
-  (+5.0 ps setup at SS, +3.2 ps hold at FF), as do port skew (29.9 ps at SS, 31.8 ps at FF,
-  against 44.4 ps), slew and capacitance (worst 293.0 ps against 320 ps, 25.7 fF against the
+  (+4.1 ps setup at SS, +2.5 ps hold at FF), as do port skew (41.6 ps at SS, 22.8 ps at FF,
+  against 44.4 ps), slew and capacitance (worst 299.3 ps against 320 ps, 27.4 fF against the
   slices' 32 fF), static IR drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the
-  rest.
+  rest. In `shift` both resets are timed as scan inputs with their hold.
 * Flat timing across both routed levels passes in every mode at SS and FF (setup +5.0 ps at
-  SS, hold +3.1 ps at SS in `shift` and +3.8 ps at FF).
+  SS, hold +14.1 ps at SS and +2.5 ps at FF).
 * The slice budgets table of the release run has no pin outside its budget, at SS and FF in
   every mode (*Tannate-ACL slice budgets*).
 * The four-state simulation, the scan shift and capture simulation of both routed netlists, the
   floorplan, scan and SLVT targets, and the failing case of each project check pass.
 * Weaknesses that no check fails:
   * Hold is thin at FF, beyond the 8 ps of uncertainty that sign-off holds back: +3.8 ps in the
-    slice on a scan path between neighbouring flops, and +3.2 ps at the top from a lookup flop
-    into `u_slice1/lk_interval[10]`, timed with the slice's view.
+    slice on a scan path between neighbouring flops, and +2.5 ps at the top and in flat timing
+    on a scan path between two boundary register flops of the search region.
+  * Port skew at SS keeps 2.8 ps of margin: `res_index[2]` is clocked 41.6 ps ahead of the
+    mean of the port registers. The result registers' clock balance rests on a 10 ps lead
+    taken from run 063's placement to routing shift, which suited run 065's route better than
+    this one.
   * The level views hold late arcs only: OpenSTA writes each clock-to-output arc from the late
     path, and a Liberty table holds one value. The slice's arcs are thus up to about 9% longer
     than their early value, the top's sign-off reads hold on the slice outputs as better than it
     is, and the top's hold repair derates the slice arcs to 0.76 to stand for it. Flat timing is
     the hold check across the slice boundary (*Tannate-ACL integration notes*, Hand-off).
-  * The result registers' clock balance rests on a 10 ps lead taken from run 063's placement to
-    routing shift; in run 065 the port skew kept 12.6 ps of margin at FF.
   * The clock tree's padding still counts every delay buffer at the step of the first, so most
-    subtrees end up to 28 ps short of their common target. The slice budgets of this release were
-    derived on that tree (runs/064-result-clock-trials.rst).
+    subtrees end up to 28 ps short of their common target. The slice budgets were derived on
+    that tree (runs/064-result-clock-trials.rst).
   * The hold ECO buffers nets within 5% of their slew or capacitance limit before it routes the
-    level again. That covered run 065's route; it is not a bound for other routes.
+    level again. That covered the routes of runs 065 and 069; it is not a bound for other routes.
+  * In the APB access phase, the refusal of a `CMD` write, its launch and the `READY` bit of a
+    `STATUS` read take the core reset as it stands, not from a flop, so that a fall just before
+    the setup edge is still seen (runs/066-reset-repairs.rst). A fall a few ps before the
+    access edge can then reach those flops on either side of that edge.
+  * Synthesis merges the spine's first core reset flop into `u_control.control_rst_n`, which
+    samples the same signal. The result is correct, but the spine's reset then starts in the
+    control block's flop.
+  * The bench's `core_reset` run cut every write that it tried before it landed, so no write
+    that lands after the cut was seen in those tries, and its CLEAR case steers where the cut
+    falls from the memory sizes (399 slots). The bench runs close to its time budget.
+  * A whole release run takes about five hours on this machine, against seven on the last one,
+    so one session may not hold it.
 
 Every run is in runs/runs.csv with its record in runs/, and runs/signoff.csv holds both levels'
 recorded sign-off figures, from run 062.
 
 RTL freeze was declared at commit d454d21. Since then `rtl/` has changed only by the repairs at the
-command and reset boundaries (commits 0965c19, b9b18ef, be539e1 and a83549b). The slice outline is fixed
+command and reset boundaries (commits 0965c19, b9b18ef, be539e1, a83549b and 1be6f2e). The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
 core, and the die at 766.368 x 192.240 um (147,327 um2). Both are goals in the locked limits.
 
@@ -212,28 +245,29 @@ slices of the same run (17,228 cells each) the design holds 117,691 placed cells
 
 Release 1.1 took most of the hold buffers and LVT cells back out. In release run 065 a slice holds
 14,805 placed cells (263 hold buffers) and the top 44,912 (3,082 hold buffers), 104,132 in all,
-and 4,134 hold buffers in the whole design against 18,088. The design was neither padded nor cut
-to reach a size.
+and 4,134 hold buffers in the whole design against 18,088. In release run 073 of release 1.2 the
+slice is unchanged and the top holds 45,642 cells (3,823 hold buffers), 104,862 in all. The
+design was neither padded nor cut to reach a size.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | 065, bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | 065, every bench run |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the routed netlists | 065, bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.0 ps (both routed, in `signoff`) | 065 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +3.2 ps at FF (both routed, in `signoff`) | 065 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +6.5 ps at SS, result flops 29.9 and 31.8 ps from the mean at SS and FF against 44.4 ps) | 065 |
-| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 065 |
-| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+14.7 ps hold at SS) | 065 |
-| SLVT share | at most 32% of cells | slice 0.2%, top 2.0% (both routed) | 065 |
-| Starting utilization of a slice | 54% | 53.9% | 065 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | 065 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 065 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 578 to 579; shift and capture simulation pass on both routed netlists | 065 |
-| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +3.1 ps at SS in shift, +3.8 ps at FF | 065 |
-| Cells | about 113,000 placed | 104,132: 4 x 14,805 in the slices and 44,912 in the top (routed) | 065 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 073, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 073, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 073, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +4.1 ps (both routed, in `signoff`) | 073 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +2.5 ps at FF (both routed, in `signoff`) | 073 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +4.1 ps at SS, result flops 41.6 and 22.8 ps from the mean at SS and FF against 44.4 ps) | 073 |
+| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 073 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+14.1 ps hold at SS, +2.5 ps at FF), both resets timed with their hold | 073 |
+| SLVT share | at most 32% of cells | slice 0.2%, top 2.6% (both routed) | 073 |
+| Starting utilization of a slice | 54% | 53.9% | 073 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 073 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 073 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 073 |
+| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +14.1 ps at SS, +2.5 ps at FF | 073 |
+| Cells | about 113,000 placed | 104,862: 4 x 14,805 in the slices and 45,642 in the top (routed) | 073 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
