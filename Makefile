@@ -137,4 +137,5 @@ include flow/route.mk
 include flow/checks/four_state.mk
 include flow/checks/flat_timing.mk
 include flow/checks/pin_order.mk
+include flow/checks/reset_race.mk
 include flow/release.mk

@@ -3,8 +3,8 @@ SIGNOFF_OUT := $(BUILD)/check
 
 .PHONY: check check-floorplan-ci check-model check-function check-slice-function check-top-function check-early
 
-check: check-model check-function check-four-state check-four-state-fails ci-place check-floorplan-ci \
-  check-floorplan-fails check-scan-acl_slice \
+check: check-model check-function check-four-state check-four-state-fails check-reset-race check-reset-race-fails \
+  ci-place check-floorplan-ci check-floorplan-fails check-scan-acl_slice \
   check-scan-fails check-early check-pin-order
 
 check-model:

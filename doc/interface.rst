@@ -425,7 +425,7 @@ missing key in the pipeline and reaches every memory at the stage where that key
        in the ``pclk`` domain, so a scrub never changes it
    * - a command while one is pending
      - refused with ``apb_pslverr``
-   * - a command while ``rst_n`` is low, or before ``READY`` after either reset
+   * - a command whose setup edge comes while ``rst_n`` is low, or before ``READY`` after either reset
      - refused with ``apb_pslverr``. While ``presetn`` is low, every access is ignored (see Resets)
    * - ``CLEAR`` under traffic
      - it zeroes the level-4 words first, one address of all four fields in each slot from 0 to 63, so that every
@@ -479,7 +479,12 @@ running, which covers the synchronizers, the pipelined core reset and both ends 
        scrubber, checker, BIST controller, counters and log return to idle and zero, and both ends of every
        crossing are cleared, so a command that has not finished is dropped: ``BUSY`` falls with ``RDATA`` unchanged
        and ``DONE`` is not set. A write whose slot came before the fall may still have reached the memories, so
-       software reads the word back or writes it again. APB registers keep their values, and ``READY`` is low until the core is idle again
+       software reads the word back or writes it again. APB registers keep their values, and ``READY`` is low until the core is idle again.
+       A ``CMD`` write is decided at its setup edge. It is refused with ``apb_pslverr`` when ``rst_n`` fell
+       before that edge, and changes nothing. When ``rst_n`` falls after the setup edge, in the access phase or
+       later, ``apb_pslverr`` stays low and the reset drops the command: ``BUSY`` falls, ``DONE`` is not set,
+       ``RSTATUS`` and ``RDATA`` keep their values, and a ``BIST_START`` leaves ``BIST_DONE`` and ``BIST_FAIL``
+       at 0. A fall within a few ps of the setup edge gives one of these two endings, whole
    * - ``presetn`` alone
      - the APB registers return to their reset values and ``irq`` falls. A command not yet in a slot is cancelled.
        One already in a slot completes in the memories, and its result is discarded. Lookups and scrub steps

@@ -344,7 +344,9 @@ phase of a clock, so every flop that decides an operation, a command step, a cro
 from a flop of its own clock and sees it at the same edge. The control unit takes both resets in ``clk`` through one
 flop each, the APB registers take the core reset through one ``pclk`` flop, and the result flops take the core reset
 through one flop at the east edge. Only the APB outputs, ``READY`` and the refusal of a command follow a reset the
-moment it asserts. In ``test_mode``, where the resets come straight from the pins, they no longer force the APB
+moment it asserts. The refusal is taken by one flop at the setup edge, which also drives ``apb_pslverr``, and
+everything a ``CMD`` write does at its access edge follows that flop, so a fall in the access phase cannot leave
+the write half taken. In ``test_mode``, where the resets come straight from the pins, they no longer force the APB
 outputs low. Either reset clears both ends of each handshake, and a
 transfer in flight is completed or dropped as a whole. The sequencer acknowledges a command only once its last slot
 operation has left the pipeline, because until then the core reset can still drop that operation. Neither reset

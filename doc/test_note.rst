@@ -423,8 +423,10 @@ again once its own bench (see below) was added, and its rows give that run under
 
 On the RTL of commit b9b18ef, with the bench of that commit, the top's draws gave the same figures
 (30 of 30, and 19 of 20 with 2 more proved equivalent), with mutant 100 again the one survivor.
+The launch change in the APB block of release 1.3 removed one mutation site ahead of it, and on
+that RTL the same draws gave the same figures, with the same mutation as survivor 101.
 
-Mutant 100 of the top inverts ``is_write`` in ``is_write | is_write_raw``, the load enable of
+Mutant 100 (101 from release 1.3 on) of the top inverts ``is_write`` in ``is_write | is_write_raw``, the load enable of
 the level-4 holding register, and it is equivalent at the ports of ``acl_top``. With it the
 register loads at every level-4 operation except a ``WRITE``. A ``WRITE`` always follows its
 own five ``LOAD`` beats, and the last beat, which carries no data bit, leaves the encoding of
@@ -470,3 +472,39 @@ and 9.3 s before. The machine was shared with other jobs, so these times vary by
 The slice bench simulates 310 ``clk`` edges and runs in a few milliseconds. With ``-j 4`` the
 slice's mutants check took 514 s with it and 486 s without it, and its bench check, which runs
 only the top's bench, 323 s and 266 s, on the same shared machine.
+
+Core reset at a command write
+-----------------------------
+
+A zero-delay simulation cannot show where a reset that falls a few ps before a ``pclk`` edge is
+taken, so ``make check-reset-race`` simulates the ``pclk`` side of the top (``acl_apb`` and the
+two reset synchronizers into ``pclk``) as a gate netlist. Yosys maps it to its own single-bit
+gates, flops and the clock gates' latches, and each instance gets a delay of its own. Delay set
+0 gives 10 ps to every gate and 40 ps to every flop and latch, and sets 1 to 8 draw 5 to 25 ps
+and 30 to 60 ps from the instance name and the set. A behavioural model of the core's end of
+the handshake stands behind it.
+
+Each trial finishes a ``READ`` (``RSTATUS`` 01) or, in ``mbist_mode``, a ``BIST_START`` that
+fails (``BIST_DONE`` and ``BIST_FAIL`` 1), clears ``IRQ_STATUS``, and then writes a ``READ``, a
+``WRITE`` or a ``BIST_START`` to ``CMD`` while ``rst_n`` falls d ps before the setup edge or
+the access edge, for d from -60 ps to 400 ps (setup edge) or 200 ps (access edge) in 1 ps
+steps. ``rst_n`` stays low for 200 ns. Once ``READY`` is back, ``IRQ_STATUS``, ``RSTATUS``,
+``STATUS`` and ``RDATA0`` must show one of the two endings of *Tannate-ACL interface*, section
+"Resets", whole, and agree with ``apb_pslverr``. Around the setup edge every command must end
+both ways, or the sweep has not crossed the refusal. There are 2,166 trials a set, and the nine
+sets run side by side in about 70 s.
+
+On release 1.3's RTL every trial of every set passes. The refusal moves from 121 ps before the
+setup edge (set 0) to about 190 ps, and every write whose fall comes at the access edge is
+accepted and then dropped. On the ``acl_apb`` of release 1.2 every set fails, 40 to 85 trials
+each, all at the access edge: a fall 71 to 80 ps before it in set 0 (to 90 ps for
+``BIST_START``) gives ``apb_pslverr`` 1 and still sets ``DONE`` and loads ``RSTATUS`` and
+``RDATA0`` from the reset core, or clears ``BIST_FAIL`` or both BIST bits. The failing case of
+``make check-reset-race-fails`` puts the raw core reset back into the launch and fails in every
+set.
+
+The netlist has no wire delay and no clock skew beyond the clock gates, and its flops have no
+setup or hold window. The core model clears its result words in reset, which the sequencer does
+not, so that a result copied from a reset core shows in ``RDATA0``. It leaves out slots, scrub,
+cancel and drain. ``presetn`` does not fall during a trial, and ``RDATA1`` to ``RDATA4``,
+``WDATA`` and the command word are not read back.

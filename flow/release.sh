@@ -9,7 +9,8 @@
 #                              ├─ top views
 #                              ├─ scan simulation of the routed netlists
 #                              └─ floorplan, scan and SLVT targets, slice budgets
-#   four-state simulation (RTL) runs beside all of them. Nothing after the top's final stage
+#   four-state simulation (RTL) and the gate-level reset race simulation of the APB side run beside
+#   all of them. Nothing after the top's final stage
 #   reads the top's hand-off views, so they are written beside the checks.
 set -u
 : "${MAKE:?}" "${BUILD:?}"
@@ -32,7 +33,8 @@ step() {
 ok() { [ "$(cat "$logs/$1.status" 2>/dev/null)" = 0 ]; }
 mk() { $MAKE --no-print-directory "$@"; }
 
-( step check-four-state mk check-four-state; step check-four-state-fails mk check-four-state-fails ) &
+( step check-four-state mk check-four-state; step check-four-state-fails mk check-four-state-fails
+  step check-reset-race mk check-reset-race; step check-reset-race-fails mk check-reset-race-fails ) &
 four=$!
 
 step slice-views mk slice-views
@@ -66,7 +68,7 @@ wait "$slice_so" "$top_views" "$top_so" "$scan" "$targets" "$four"
 # every step must have passed; a step without a status never ran, and fails the run
 status=0
 echo "release: summary"
-for name in check-four-state check-four-state-fails slice-views slice-signoff top-final top-views top-signoff \
+for name in check-four-state check-four-state-fails check-reset-race check-reset-race-fails slice-views slice-signoff top-final top-views top-signoff \
   check-flat-timing check-flat-timing-fails release-scan check-scan-fails release-targets \
   check-floorplan-fails check-budgets check-budgets-fails; do
   if ok "$name"; then echo "  passed  $name"; else echo "  FAILED  $name"; status=1; fi

@@ -4,7 +4,8 @@
 // cycle later the request toggle hands it to the core. Results are copied from the core's holding registers
 // once the acknowledge toggle has come back through a synchronizer. The core reset refuses commands and
 // clears READY from the moment it asserts, and reaches the crossing flops through one pclk flop so that all
-// of them take it at the same edge.
+// of them take it at the same edge. Whether a command write is taken is decided once, by the refusal flop
+// at the setup edge, and everything the write does follows that flop.
 module acl_apb
   import acl_pkg::*;
   import acl_control_pkg::*;
@@ -51,7 +52,6 @@ module acl_apb
   logic           core_ready;
   logic           port_live;
   logic           core_live;
-  logic           command_access;
   logic           status_access;
   logic [9:0]     register_index;
   logic           setup_phase;
@@ -65,7 +65,7 @@ module acl_apb
   logic [31:0]    read_value;
   logic [31:0]    read_data;
   logic           refused;
-  logic           write_allowed;
+  logic           write_access;
   logic           write_enable;
   logic           launch;
   logic           launch_pending;
@@ -163,23 +163,21 @@ module acl_apb
     if (!rst_apb_n) begin
       read_data <= '0;
       refused <= 1'b0;
-      write_allowed <= 1'b0;
-      command_access <= 1'b0;
+      write_access <= 1'b0;
       status_access <= 1'b0;
     end else begin
       read_data <= (setup_phase & ~apb_pwrite) ? read_value : '0;
       refused <= setup_phase & apb_pwrite & refuse;
-      write_allowed <= setup_phase & apb_pwrite & ~refuse;
-      command_access <= setup_phase & apb_pwrite & (register_index == REG_CMD);
+      write_access <= setup_phase & apb_pwrite;
       status_access <= setup_phase & ~apb_pwrite & (register_index == REG_STATUS);
     end
   end
 
   // The outputs are forced low as soon as the APB reset asserts, before the next pclk edge clears the
-  // flops. A core reset that falls just before the setup edge may miss the flops above, so in the access
-  // phase it refuses a command write and clears READY directly, and it stops the launch. Scan test turns
-  // the forcing off, because there the resets come straight from the pins, and a path from one pin to
-  // another cannot meet the 5 ns of scan I/O at both ends.
+  // flops. A STATUS read clears READY as soon as the core reset asserts, since a fall just before the
+  // setup edge may miss read_data. Scan test turns the forcing off, because there the resets come
+  // straight from the pins, and a path from one pin to another cannot meet the 5 ns of scan I/O at both
+  // ends.
   assign port_live = rst_apb_n | test_mode;
   assign core_live = rst_core_in_apb_n | test_mode;
   always_comb begin
@@ -189,11 +187,14 @@ module acl_apb
     end
   end
 
-  assign apb_pslverr = (refused | (command_access & ~core_live)) & port_live;
+  assign apb_pslverr = refused & port_live;
   assign apb_pready = 1'b1;
 
-  assign write_enable = write_allowed & apb_psel & apb_penable & apb_pwrite;
-  assign launch = write_enable & (register_index == REG_CMD) & rst_core_in_apb_n;
+  // The launch has no reset term of its own, because a fall that reached the launch flops directly would
+  // be taken by some of them and missed by others. A fall between the setup and access edges lets the
+  // write go ahead, as apb_pslverr says, and core_reset_seen_n then drops the command.
+  assign write_enable = write_access & ~refused & apb_psel & apb_penable & apb_pwrite;
+  assign launch = write_enable & (register_index == REG_CMD);
 
   // control registers
   always_ff @(posedge apb_clk) begin

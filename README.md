@@ -282,14 +282,15 @@ module, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
 
 This runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage` on
 both levels (the slice is tested where it stands, by the top's bench, and by a bench of its own in mutants and coverage), the four-state reset
-simulation and its failing case, synthesis, floorplan and placement of the slice with the floorplan
+simulation and its failing case, the gate-level simulation of the APB side against a core reset at
+each ps around a `CMD` write's setup and access edges (`make check-reset-race`) and its failing case, synthesis, floorplan and placement of the slice with the floorplan
 and scan target check and its failing case, the scan simulation (shift through every chain and one
 capture pattern) and its failing cases, `signoff run --early` on both levels, and the check of the
 spine pin order table against its generator with its failing case. `.ci/run` installs pytest and
 calls it.
 
 `make signoff` rebuilds both levels to GDS and views, runs `signoff` on each, and then the project's
-own checks: flat timing across both levels, the four-state simulation, the scan simulation of
+own checks: flat timing across both levels, the four-state and reset race simulations, the scan simulation of
 the routed netlists and the floorplan, scan and SLVT targets on the final databases. It takes hours.
 `make views` builds each level's hand-off views, which *Tannate-ACL integration notes* lists.
 
