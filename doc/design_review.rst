@@ -128,7 +128,8 @@ covers each case, or says that it has not run yet.
        (+304.1 ps at SS) in ``signoff``. Release run 063 missed the limit at FF (50.5 ps), and with
        the result leaves padded to the key registers the result flops sit 29.9 ps ahead of the mean
        at SS and 31.8 ps after it at FF in release run 065 (+307.0 ps on the budget at SS), and 41.6 ps
-       ahead of it at SS and 22.8 ps after it at FF in release run 073 (+349.9 ps). Closed
+       ahead of it at SS and 22.8 ps after it at FF in release run 073 (+349.9 ps), and 31.8 ps ahead of
+       it at SS and 26.7 ps after it at FF in release run 074. Closed
    * - S3
      - The shift constraints held ``scan_en`` at 1, and in ``func`` the APB registers and the core are
        asynchronous. Capture paths between APB registers and core flops were therefore timed in no mode.

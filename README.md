@@ -9,11 +9,61 @@ APB3.
 
 ![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the routed top of release run 073 in outline: the eight search macros (field
+The picture shows the routed top of release run 074 in outline: the eight search macros (field
 and level) in the search region at the west, the four slices in two mirrored pairs on the spine,
 and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
+
+## Release 1.3
+
+Release 1.3 mends a race in the APB block between the core reset and the launch of a `CMD`
+write, and changes nothing else in the function. It rests on release run 074: one
+`make signoff SIGNOFF_ARGS=--record` of commit be7df05 from a clean checkout, which laid the top
+out again from synthesis (runs/074-release-run.rst). The slice's RTL did not change. Its stages
+were built from the RTL in the same, empty, build folder just before, and the release run's
+synthesis of the slice gave the same netlist, so the content stamps kept them. The commits after
+be7df05 change only documents, run records, pictures and `signoff/pending`. What changed against
+release 1.2:
+
+* A `CMD` write is decided once, by the refusal flop at its setup edge. `apb_pslverr` comes from
+  that flop alone, and everything the write does at its access edge follows it, with no reset
+  term of its own. In release 1.2 a `rst_n` fall a few tens of ps before the access edge could
+  set `DONE` and load `RSTATUS` and `RDATA` for a command that never reached the core, or clear
+  the BIST bits for a refused `BIST_START`. A fall after the setup edge now lets the write go
+  ahead, and the reset drops the command whole (*Tannate-ACL interface*, section "Resets").
+* `make check-reset-race` simulates the APB side as a gate netlist with a delay on every
+  instance, nine delay sets, and `rst_n` falling at each ps around a `CMD` write's setup and
+  access edges. It fails on the RTL of release 1.2 in every set and passes on release 1.3. It
+  runs in `make check` and in the release run, with a failing case.
+
+The repair was laid out by a new run from the RTL, not by an ECO, so no ECO script or patch
+belongs to this release.
+
+| Figure | Release 1.2 (run 073) | Release 1.3 (run 074) |
+|---|---|---|
+| `acl_slice` sign-off | SIGNOFF PASS (28 passed) | **SIGNOFF PASS** (27 passed; `lock` not applicable in the release checkout, passed on its own) |
+| `acl_top` sign-off | OPEN on the DRC `tool:` row (28 passed) | **FAIL** on hold at FF (-5.7 ps), OPEN on the DRC `tool:` row (27 passed) |
+| Flat timing, func, shift and mbist at SS and FF | pass: setup +5.0 ps at SS, hold +14.1 ps at SS and +2.5 ps at FF | pass: setup +5.0 ps at SS, hold +3.4 ps at SS (`shift`) and +3.8 ps at FF |
+| Top setup at SS and hold at FF in `signoff` | +4.1 and +2.5 ps | +5.1 and **-5.7 ps** |
+| Port skew of the top at SS and FF (limit 44.4 ps) | 41.6 and 22.8 ps | 31.8 and 26.7 ps |
+| Slice budgets table | no pin outside its budget | **1 pin outside**: `u_slice2/scan_in[7]` 36.8 ps against 50 ps (`shift`, FF) |
+| Placed cells of the whole design | 104,862 (4 x 14,805 + 45,642) | 104,085 (4 x 14,805 + 44,865) |
+| LVT cells, slice and top | 2,147 and 6,170 | 2,147 and 5,846 |
+| SLVT share, slice and top | 0.2% and 2.6% | 0.2% and 2.1% |
+| `power_mw` of slice and top, workload at TT | 55.13 and 289.48 mW | 55.13 and 289.46 mW |
+
+The top misses hold at FF on three slice inputs (`lk_word_en[0]` of `u_slice1`, and
+`lk_interval[26]` of `u_slice1` and `u_slice0`), whose hold checks the slice views raise to the
+budgets' earliest arrival. The hold ECO's `func` pass read +6.0 ps on those nets with
+global-route parasitics, and the full route after it gave -5.7 ps extracted, where run 069 had
+given +2.5 ps. Flat timing, which reads the slices' own flops, passes in every mode. The top is
+therefore **not signed off** in release 1.3: it fails `slack` as well as the DRC `tool:` row
+(7,871 M4.W.3 and 20 M4.S.2 markers, the counts of runs 060 to 073), and one slice pin is outside
+its budget. Release 1.2 (commit fb3cef3) is the last layout whose top misses only the DRC
+`tool:` row, and the launch race of this release is open in it. Both misses are listed in
+`signoff/pending`. The next step is a second hold round on the routed top, with margin for the
+change from global-route to extracted parasitics on the spine's nets into the slices.
 
 ## Release 1.2
 
@@ -167,31 +217,35 @@ Open items, from `signoff/pending`:
 
 ## Status
 
-The status of release 1.2, from release run 073 (commit ae47b35, on the layout that run 069 built
-from 944c06c). The slice is signed off and the top is **not**: its sign-off is open on the DRC
-`tool:` row of release 1.0. The figures below and in the table of targets are release 1.2's.
+The status of release 1.3, from release run 074 (commit be7df05). The slice is signed off and
+the top is **not**: it misses hold at FF by 5.7 ps and is open on the DRC `tool:` row of release
+1.0. The figures below and in the table of targets are release 1.3's.
 
-* `acl_slice`: **SIGNOFF PASS**, every check that applies (28) passes: setup +5.0 ps at SS,
-  hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells.
-* `acl_top`: every check but `drc` passes. Setup and hold pass in every mode at every corner
-  (+4.1 ps setup at SS, +2.5 ps hold at FF), as do port skew (41.6 ps at SS, 22.8 ps at FF,
-  against 44.4 ps), slew and capacitance (worst 299.3 ps against 320 ps, 27.4 fF against the
-  slices' 32 fF), static IR drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the
-  rest. In `shift` both resets are timed as scan inputs with their hold.
+* `acl_slice`: **SIGNOFF PASS**, every check that applies (27) passes: setup +5.0 ps at SS,
+  hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells. `lock` found no locked copy
+  beside the release checkout and did not apply there. It passes in `make check` and in a run of
+  its own on that checkout.
+* `acl_top`: **FAIL** on `slack`. Hold at FF misses by 5.7 ps in every mode on three slice
+  inputs (`signoff/pending`). Setup passes (+5.1 ps at SS), as do hold at SS, port skew (31.8 ps
+  at SS, 26.7 ps at FF, against 44.4 ps), slew and capacitance (worst 299.8 ps against 320 ps,
+  22.0 fF against the slices' 32 fF), static IR drop (1.08% VDD and 1.10% VSS against 1.5%),
+  routing, LVS and the rest but `drc`.
 * Flat timing across both routed levels passes in every mode at SS and FF (setup +5.0 ps at
-  SS, hold +14.1 ps at SS and +2.5 ps at FF).
-* The slice budgets table of the release run has no pin outside its budget, at SS and FF in
-  every mode (*Tannate-ACL slice budgets*).
-* The four-state simulation, the scan shift and capture simulation of both routed netlists, the
-  floorplan, scan and SLVT targets, and the failing case of each project check pass.
+  SS, hold +3.4 ps at SS in `shift` and +3.8 ps at FF).
+* The slice budgets table of the release run has one pin outside its budget:
+  `u_slice2/scan_in[7]` arrives 36.8 ps after the slice's registers are clocked in `shift` at
+  FF, against 50 ps (*Tannate-ACL slice budgets*, `signoff/pending`).
+* The four-state simulation, the gate-level reset race simulation, the scan shift and capture
+  simulation of both routed netlists, the floorplan, scan and SLVT targets, and the failing case
+  of each project check pass.
 * Weaknesses that no check fails:
   * Hold is thin at FF, beyond the 8 ps of uncertainty that sign-off holds back: +3.8 ps in the
-    slice on a scan path between neighbouring flops, and +2.5 ps at the top and in flat timing
-    on a scan path between two boundary register flops of the search region.
-  * Port skew at SS keeps 2.8 ps of margin: `res_index[2]` is clocked 41.6 ps ahead of the
-    mean of the port registers. The result registers' clock balance rests on a 10 ps lead
-    taken from run 063's placement to routing shift, which suited run 065's route better than
-    this one.
+    slice on a scan path between neighbouring flops, and +3.4 ps (SS, `shift`) and +3.8 ps (FF)
+    in flat timing.
+  * The hold ECO judges the nets that it changes on global-route parasitics until the full
+    route at its end. In run 074 that moved the spine's inputs to the slices by about 12 ps.
+  * The result registers' clock balance rests on a 10 ps lead taken from run 063's placement to
+    routing shift.
   * The level views hold late arcs only: OpenSTA writes each clock-to-output arc from the late
     path, and a Liberty table holds one value. The slice's arcs are thus up to about 9% longer
     than their early value, the top's sign-off reads hold on the slice outputs as better than it
@@ -202,10 +256,13 @@ from 944c06c). The slice is signed off and the top is **not**: its sign-off is o
     that tree (runs/064-result-clock-trials.rst).
   * The hold ECO buffers nets within 5% of their slew or capacitance limit before it routes the
     level again. That covered the routes of runs 065 and 069; it is not a bound for other routes.
-  * In the APB access phase, the refusal of a `CMD` write, its launch and the `READY` bit of a
-    `STATUS` read take the core reset as it stands, not from a flop, so that a fall just before
-    the setup edge is still seen (runs/066-reset-repairs.rst). A fall a few ps before the
-    access edge can then reach those flops on either side of that edge.
+  * The core reset's `pclk` synchronizer reaches the refusal flop, the core reset flop of the
+    APB block and the `READY` bit of a `STATUS` read, and nothing else, on the synthesized top
+    of run 074. The reset race simulation judges that on a Yosys gate netlist without wire
+    delay or clock skew, with a behavioural core. The raw core reset in `clk` still reaches the
+    search and maintenance pipeline flops, where a fall decides whether a slot operation goes
+    on for one more cycle. That case was read in the RTL, not simulated
+    (runs/074-release-run.rst).
   * Synthesis merges the spine's first core reset flop into `u_control.control_rst_n`, which
     samples the same signal. The result is correct, but the spine's reset then starts in the
     control block's flop.
@@ -219,7 +276,8 @@ Every run is in runs/runs.csv with its record in runs/, and runs/signoff.csv hol
 recorded sign-off figures, from run 062.
 
 RTL freeze was declared at commit d454d21. Since then `rtl/` has changed only by the repairs at the
-command and reset boundaries (commits 0965c19, b9b18ef, be539e1, a83549b and 1be6f2e). The slice outline is fixed
+command and reset boundaries (commits 0965c19, b9b18ef, be539e1, a83549b and 1be6f2e) and by the
+APB launch repair (be7df05). The slice outline is fixed
 at 275.184 x 90.720 um (24,965 um2), where the synthesized cells and macros fill 53.9% of the
 core, and the die at 766.368 x 192.240 um (147,327 um2). Both are goals in the locked limits.
 
@@ -246,28 +304,29 @@ slices of the same run (17,228 cells each) the design holds 117,691 placed cells
 Release 1.1 took most of the hold buffers and LVT cells back out. In release run 065 a slice holds
 14,805 placed cells (263 hold buffers) and the top 44,912 (3,082 hold buffers), 104,132 in all,
 and 4,134 hold buffers in the whole design against 18,088. In release run 073 of release 1.2 the
-slice is unchanged and the top holds 45,642 cells (3,823 hold buffers), 104,862 in all. The
-design was neither padded nor cut to reach a size.
+slice is unchanged and the top holds 45,642 cells (3,823 hold buffers), 104,862 in all, and in
+release run 074 of release 1.3 the top holds 44,865, 104,085 in all. The design was neither
+padded nor cut to reach a size.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | 073, bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | 073, every bench run |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 073, bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +4.1 ps (both routed, in `signoff`) | 073 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +2.5 ps at FF (both routed, in `signoff`) | 073 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: key +4.1 ps at SS, result flops 41.6 and 22.8 ps from the mean at SS and FF against 44.4 ps) | 073 |
-| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 073 |
-| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold on the routed top (+14.1 ps hold at SS, +2.5 ps at FF), both resets timed with their hold | 073 |
-| SLVT share | at most 32% of cells | slice 0.2%, top 2.6% (both routed) | 073 |
-| Starting utilization of a slice | 54% | 53.9% | 073 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | 073 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 073 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 073 |
-| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +14.1 ps at SS, +2.5 ps at FF | 073 |
-| Cells | about 113,000 placed | 104,862: 4 x 14,805 in the slices and 45,642 in the top (routed) | 073 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 074, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 074, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 074, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.1 ps (both routed, in `signoff`) | 074 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top **-5.7 ps at FF** on three slice input checks, +4.4 ps at SS in `shift` (both routed, in `signoff`) | 074 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: result flops 31.8 and 26.7 ps from the mean at SS and FF against 44.4 ps) | 074 |
+| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | **one pin outside**: `u_slice2/scan_in[7]` 36.8 ps against 50 ps in `shift` at FF (`make check-budgets`) | 074 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup at SS and FF on the routed top and misses hold at FF with `func` (the three slice inputs); flat timing passes shift (+3.4 ps hold at SS, +3.8 ps at FF) | 074 |
+| SLVT share | at most 32% of cells | slice 0.2%, top 2.1% (both routed) | 074 |
+| Starting utilization of a slice | 54% | 53.9% | 074 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 074 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 074 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 074 |
+| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +3.4 ps at SS, +3.8 ps at FF | 074 |
+| Cells | about 113,000 placed | 104,085: 4 x 14,805 in the slices and 44,865 in the top (routed) | 074 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
@@ -300,7 +359,7 @@ the routed netlists and the floorplan, scan and SLVT targets on the final databa
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` holds the overwrite models of both SRAM macros |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | model tests, scan and four-state benches, and the failing cases of the project's checks |
+| `tests/` | model tests, scan, four-state and reset race benches, and the failing cases of the project's checks |
 | `model/` | the Python reference model and table compiler; its tests are in `tests/model/` |
 | `constraints/` | SDC for each level, with the mode chosen by a variable |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with settings by stage and per level |
