@@ -55,11 +55,11 @@ belongs to this release.
 
 The top misses hold at FF on three slice inputs (`lk_word_en[0]` of `u_slice1`, and
 `lk_interval[26]` of `u_slice1` and `u_slice0`), whose hold checks the slice views raise to the
-budgets' earliest arrival. The hold ECO's `func` pass read +6.0 ps on those nets with
+budgets' earliest arrival. The hold ECO's `func` pass read its worst hold as +6.0 ps with
 global-route parasitics, and the full route after it gave -5.7 ps extracted, where run 069 had
 given +2.5 ps. Flat timing, which reads the slices' own flops, passes in every mode. The top is
 therefore **not signed off** in release 1.3: it fails `slack` as well as the DRC `tool:` row
-(7,871 M4.W.3 and 20 M4.S.2 markers, the counts of runs 060 to 073), and one slice pin is outside
+(7,871 M4.W.3 and 20 M4.S.2 markers, the counts of runs 060, 069 and 073), and one slice pin is outside
 its budget. Release 1.2 (commit fb3cef3) is the last layout whose top misses only the DRC
 `tool:` row, and the launch race of this release is open in it. Both misses are listed in
 `signoff/pending`. The next step is a second hold round on the routed top, with margin for the
