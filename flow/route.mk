@@ -12,11 +12,18 @@ ECO_SCRIPTS := flow/eco.tcl flow/eco_apply.tcl flow/corners.tcl flow/report.tcl 
   flow/settings/eco.tcl
 ECO_HOLD_SCRIPTS := flow/eco_hold.tcl flow/extract.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/eco.tcl
+HOLD_ROUTED_SCRIPTS := flow/hold_routed.tcl flow/settings/hold_routed.tcl
 VT_SCRIPTS := flow/vt_recover.tcl flow/extract.tcl flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/vt.tcl
 FINAL_SCRIPTS := flow/finish.tcl flow/gds_block_copy.py flow/corners.tcl flow/report.tcl flow/settings/cts.tcl \
   flow/settings/route.tcl
 VIEWS_SCRIPTS := flow/views.tcl flow/corners.tcl flow/settings/cts.tcl
+
+# The hold ECO judges its buffers on global-route parasitics and then routes every net again. At
+# the top that moved the worst hold from +6.0 to -5.7 ps (run 074), so the top's repair goes on
+# in rounds on the extracted routed database. The slice's moved from +6.0 to +3.8 ps.
+HOLD_ROUTED_LEVELS := acl_top
+hold_rounds = $(filter $(1),$(HOLD_ROUTED_LEVELS))
 
 # GDS of the blocks hardened below a level, merged into its own
 block_layouts = $(foreach block,$(BLOCKS_$(1)),$(BUILD)/$(block)/final.gds)
@@ -57,15 +64,18 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_openroad,$(1),route,flow/route.tcl)
 
 # Hold repair on extracted parasitics in each mode, each in a session of its own. The last
-# session routes the level again if any of them added buffers.
+# session routes the level again if any of them added buffers. At a level in
+# HOLD_ROUTED_LEVELS, rounds of repair on the extracted routed database follow, each routing
+# only the nets that it changed, until no mode is under the trigger.
 $(BUILD)/$(1)/eco_hold.stamp: $(BUILD)/$(1)/route.odb FORCE
 	+@flow/stamp.sh $$@ "$(TOOLS) $(THREADS)" $$(filter-out FORCE,$$^) $(COMMON) $(ECO_HOLD_SCRIPTS) \
-	  $(call sdc,$(1)) $(call block_views,$(1))
+	  $(if $(call hold_rounds,$(1)),$(HOLD_ROUTED_SCRIPTS)) $(call sdc,$(1)) $(call block_views,$(1))
 
 $(BUILD)/$(1)/eco_hold.odb: $(BUILD)/$(1)/eco_hold.stamp
 	$$(call run_openroad,$(1),eco_hold_func,flow/eco_hold.tcl,MODE=func INPUT=route OUTPUT=eco_hold_func FIRST=1 ROUTE=0)
 	$$(call run_openroad,$(1),eco_hold_shift,flow/eco_hold.tcl,MODE=shift INPUT=eco_hold_func OUTPUT=eco_hold_shift FIRST=0 ROUTE=0)
-	$$(call run_openroad,$(1),eco_hold_mbist,flow/eco_hold.tcl,MODE=mbist INPUT=eco_hold_shift OUTPUT=eco_hold FIRST=0 ROUTE=1)
+	$$(call run_openroad,$(1),eco_hold_mbist,flow/eco_hold.tcl,MODE=mbist INPUT=eco_hold_shift OUTPUT=$(if $(call hold_rounds,$(1)),eco_hold_routed,eco_hold) FIRST=0 ROUTE=1)
+	$(if $(call hold_rounds,$(1)),$$(call run_openroad,$(1),hold_routed,flow/hold_routed.tcl,INPUT=eco_hold_routed OUTPUT=eco_hold))
 
 # Setup repair on extracted parasitics by threshold-voltage swaps, which keep the routing, last
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/eco_hold.odb FORCE
