@@ -691,6 +691,20 @@ tail with buffers at every endpoint near the margin. In run 060 the shift passes
 slice and 25 ps at the top, and so 2,634 hold buffers in each slice and 4,994 at the top, where shift paths can
 take delay freely but nothing needed most of them.
 
+At the top the hold ECO's own route can move hold further than those 2 ps. In release run 074 its ``func`` pass read
++6.0 ps on global-route parasitics for the 446 nets that it changed, and the route of the whole level then gave -5.7 ps
+extracted, on the spine's nets into the slices. The top therefore repairs hold once more on its routed database, in
+rounds. A round extracts the layout, repairs each mode whose worst hold at SS or FF is under 4 ps to the ECO's 6 ps,
+and routes only the nets that the repair changed, so every other net keeps the wires that the extraction read. Nets
+changed by an earlier mode of the same round are timed on their global routes. Rounds go on, three at most, until no
+mode is under 4 ps. A round routes every net again only where the router cannot finish the changed nets alone.
+
+The slice views hold ``scan_in`` and ``scan_en`` constant, as the slice's functional constraints do, so the top sees
+no hold check on those pins. In these rounds each of them gets a minimum delay at its earliest budget, counted from
+the slice's registers as *Tannate-ACL slice budgets* counts it (the midpoint of the early and late clock at the
+slice's ``clk`` pin plus the view's mean insertion delay), and the repair meets it with the same margin. In run 074
+``u_slice2/scan_in[7]`` arrived 36.8 ps after the slice's registers against its budget of 50 ps.
+
 An input port whose paths fall further than its level's margin gets a margin of its own in the repair, never a
 larger level-wide one. In ``shift`` the APB registers are clocked from ``clk`` through the clock mux, and the paths
 from the APB inputs fell by up to 26.7 ps at SS and 18.9 ps at FF in run 060. They take 27 ps in the ``shift``

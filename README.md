@@ -62,8 +62,10 @@ therefore **not signed off** in release 1.3: it fails `slack` as well as the DRC
 (7,871 M4.W.3 and 20 M4.S.2 markers, the counts of runs 060, 069 and 073), and one slice pin is outside
 its budget. Release 1.2 (commit fb3cef3) is the last layout whose top misses only the DRC
 `tool:` row, and the launch race of this release is open in it. Both misses are listed in
-`signoff/pending`. The next step is a second hold round on the routed top, with margin for the
-change from global-route to extracted parasitics on the spine's nets into the slices.
+`signoff/pending`. From commit b686a25 on, the flow repairs hold on the routed top in rounds
+judged on extracted parasitics, and holds the slices' `scan_in` and `scan_en` pins to their
+earliest budget there (*Tannate-ACL specification*, section "Hold margins"). No layout from that
+flow has finished yet.
 
 ## Release 1.2
 
