@@ -272,17 +272,22 @@ if {$role eq "route"} {
       lappend names [[$iterm getNet] getName]
     }
   }
+  # The repair's incremental global route has already taken the wires of the nets that it
+  # changed.
   set taken 0
+  set unrouted 0
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    if {[$net isSpecial]} {
       continue
     }
-    if {$::env(FULL) || [$net getName] in $names} {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    } elseif {$::env(FULL) || [$net getName] in $names} {
       odb::dbWire_destroy [$net getWire]
       incr taken
     }
   }
-  puts "hold_routed: $taken nets lose their wires"
+  puts "hold_routed: $unrouted nets without wires, $taken more lose their wires"
 
   set_thread_count $detailed_route_threads($level)
   set drc $out/reports/hold_routed_drc.rpt
