@@ -236,13 +236,13 @@ Timing in each mode
 -------------------
 
 Setup and hold slack in ps at SS and FF, with 5% OCV, 27 ps of setup and 8 ps of hold
-uncertainty, and the SRAM views derated by 10%, from release run 074. The levels' figures come
+uncertainty, and the SRAM views derated by 10%, from release run 075. The levels' figures come
 from ``signoff`` on the extracted layout, and the top's are timed with the slice's timing views.
 The flat figures come from ``make check-flat-timing``, which reads both routed netlists with
 their extracted parasitics. The SRAM views are typical only, so every path through a macro is an
 estimate.
 
-.. list-table:: Worst slack in each mode, run 074 (ps)
+.. list-table:: Worst slack in each mode, run 075 (ps)
    :header-rows: 1
 
    * - Level
@@ -271,48 +271,46 @@ estimate.
      - +3.8
    * - ``acl_top``, with the slice views
      - ``func``
+     - +5.0
+     - +250.3
+     - +9.1
      - +5.1
-     - +248.8
-     - +9.2
-     - -5.7
    * - ``acl_top``, with the slice views
      - ``shift``
-     - +1,183.4
-     - +2,540.4
-     - +4.4
-     - -5.7
+     - +1,185.1
+     - +2,541.1
+     - +9.1
+     - +5.1
    * - ``acl_top``, with the slice views
      - ``mbist``
+     - +5.0
+     - +250.3
+     - +9.1
      - +5.1
-     - +248.8
-     - +9.2
-     - -5.7
    * - flat, both levels
      - ``func``
      - +5.0
-     - +226.9
-     - +9.2
+     - +227.0
+     - +9.1
      - +3.8
    * - flat, both levels
      - ``shift``
      - +1,189.3
-     - +2,519.8
-     - +3.4
+     - +2,519.7
+     - +9.1
      - +3.8
    * - flat, both levels
      - ``mbist``
      - +5.0
-     - +226.9
-     - +9.2
+     - +227.0
+     - +9.1
      - +3.8
 
-The slice and flat timing pass setup and hold in every mode at SS and FF. The top misses hold at
-FF by 5.7 ps in every mode on three slice inputs (``lk_word_en[0]`` of ``u_slice1`` and
-``lk_interval[26]`` of ``u_slice1`` and ``u_slice0``), whose hold checks the slice views raise to
-the earliest arrival of the budgets. Flat timing reads the slices' own flops there and passes.
-Hold is otherwise thinnest at FF, +3.8 ps in the slice and in flat timing, and +3.4 ps at SS in
-``shift`` in flat timing. In ``shift`` both resets are timed as scan inputs, with their hold, in
-these figures.
+Both levels and flat timing pass setup and hold in every mode at SS and FF. The top's hold at FF
+is thinnest on the slice inputs (``lk_word_en[0]`` of ``u_slice1``), whose hold checks the slice
+views raise to the earliest arrival of the budgets. Hold is otherwise thinnest at FF, +3.8 ps in
+the slice and in flat timing, on a scan path between neighbouring flops of the slice. In
+``shift`` both resets are timed as scan inputs, with their hold, in these figures.
 
 Testbench runs and mutants
 --------------------------

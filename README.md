@@ -9,11 +9,46 @@ APB3.
 
 ![Outline of the routed top](runs/acl_top-outline.png)
 
-The picture shows the routed top of release run 074 in outline: the eight search macros (field
+The picture shows the routed top of release run 075 in outline: the eight search macros (field
 and level) in the search region at the west, the four slices in two mirrored pairs on the spine,
 and the result region at the east edge, with the standard-cell density shaded.
 runs/acl_top-final.png shows its routed wiring, and runs/acl_slice-outline.png and
 runs/acl_slice-final.png the slice of the same run.
+
+## Release 1.4
+
+Release 1.4 signs off the layout of release 1.3's RTL (commit be7df05), which carries the mend of
+the launch race, and changes no function. The flow gained one stage at the top, and no RTL,
+constraint, budget, limit or check changed. Its layout is that of release run 075, which laid
+out both levels from synthesis in an empty folder (runs/075-release-run.rst). That run's top
+sign-off failed only because the pending row of the top's hold had nothing left under it, and
+commit 2209455 removes the row. A release run of 2209455 on this layout had not finished at this
+commit. What changed against release 1.3:
+
+* After the hold ECO, the stage `hold_routed` repairs hold on the routed top in rounds judged on
+  extracted parasitics, and routes only the nets that it changed (*Tannate-ACL specification*,
+  section "Hold margins"). In run 075 one round added 27 cells on 54 nets, and the extraction
+  after their route read +5.1 ps in every mode.
+* In that stage each slice `scan_in` and `scan_en` pin is held to its earliest budget, counted
+  from the slice's registers, since the slice views carry no hold check there.
+* `signoff/pending` no longer lists the top's hold or the slice budgets.
+
+| Figure | Release 1.3 (run 074) | Release 1.4 (run 075) |
+|---|---|---|
+| `acl_slice` sign-off | SIGNOFF PASS (27 passed) | **SIGNOFF PASS** (28 passed) |
+| `acl_top` sign-off | FAIL on hold at FF (-5.7 ps), OPEN on the DRC `tool:` row (27 passed) | FAIL only on the empty pending row of `slack`, OPEN on the DRC `tool:` row (27 passed) |
+| Flat timing, func, shift and mbist at SS and FF | pass: setup +5.0 ps at SS, hold +3.4 ps at SS (`shift`) and +3.8 ps at FF | pass: setup +5.0 ps at SS, hold +9.1 ps at SS and +3.8 ps at FF |
+| Top setup at SS and hold at FF in `signoff` | +5.1 and -5.7 ps | +5.0 and **+5.1 ps** |
+| Port skew of the top at SS and FF (limit 44.4 ps) | 31.8 and 26.7 ps | 31.8 and 26.7 ps |
+| Slice budgets table | 1 pin outside: `u_slice2/scan_in[7]` 36.8 ps against 50 ps | **no pin outside its budget**; earliest `scan_in` 60.3 ps |
+| Placed cells of the whole design | 104,085 (4 x 14,805 + 44,865) | 104,112 (4 x 14,805 + 44,892) |
+| LVT cells, slice and top | 2,147 and 5,846 | 2,147 and 5,837 |
+| SLVT share, slice and top | 0.2% and 2.1% | 0.2% and 2.1% |
+| `power_mw` of slice and top, workload at TT | 55.13 and 289.46 mW | 55.13 and 289.47 mW |
+
+The top stays open on the `acl_top:drc` `tool:` row of release 1.0 (7,871 M4.W.3 and 20 M4.S.2
+markers in run 075, the counts of runs 060 and 069 to 074), so it is not signed off. The launch
+race is mended in this layout.
 
 ## Release 1.3
 
@@ -62,10 +97,7 @@ therefore **not signed off** in release 1.3: it fails `slack` as well as the DRC
 (7,871 M4.W.3 and 20 M4.S.2 markers, the counts of runs 060, 069 and 073), and one slice pin is outside
 its budget. Release 1.2 (commit fb3cef3) is the last layout whose top misses only the DRC
 `tool:` row, and the launch race of this release is open in it. Both misses are listed in
-`signoff/pending`. From commit b686a25 on, the flow repairs hold on the routed top in rounds
-judged on extracted parasitics, and holds the slices' `scan_in` and `scan_en` pins to their
-earliest budget there (*Tannate-ACL specification*, section "Hold margins"). No layout from that
-flow has finished yet.
+`signoff/pending`. Release 1.4 mends both in the flow.
 
 ## Release 1.2
 
@@ -219,33 +251,37 @@ Open items, from `signoff/pending`:
 
 ## Status
 
-The status of release 1.3, from release run 074 (commit be7df05). The slice is signed off and
-the top is **not**: it misses hold at FF by 5.7 ps and is open on the DRC `tool:` row of release
-1.0. The figures below and in the table of targets are release 1.3's.
+The status of release 1.4, from release run 075 (commits 9702dd9 to 66eb0ec). The slice is
+signed off. The top's sign-off failed only on the pending row of its hold, which had nothing left
+under it and which commit 2209455 removes, and is open on the DRC `tool:` row of release 1.0, so
+the top is not signed off. The figures below and in the table of targets are release 1.4's.
 
-* `acl_slice`: **SIGNOFF PASS**, every check that applies (27) passes: setup +5.0 ps at SS,
-  hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells. `lock` found no locked copy
-  beside the release checkout and did not apply there. It passes in `make check` and in a run of
-  its own on that checkout.
-* `acl_top`: **FAIL** on `slack`. Hold at FF misses by 5.7 ps in every mode on three slice
-  inputs (`signoff/pending`). Setup passes (+5.1 ps at SS), as do hold at SS, port skew (31.8 ps
-  at SS, 26.7 ps at FF, against 44.4 ps), slew and capacitance (worst 299.8 ps against 320 ps,
-  22.0 fF against the slices' 32 fF), static IR drop (1.08% VDD and 1.10% VSS against 1.5%),
-  routing, LVS and the rest but `drc`.
+* `acl_slice`: **SIGNOFF PASS**, every check that applies (28) passes: setup +5.0 ps at SS,
+  hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells.
+* `acl_top`: **OPEN** on the DRC `tool:` row (7,871 M4.W.3 and 20 M4.S.2 markers, all inside
+  the bitmap macro outlines), and FAIL on the empty pending row of `slack`. Setup passes (+5.0 ps at SS), as do hold (+5.1 ps at FF,
+  +9.1 ps at SS), port skew (31.8 ps at SS, 26.7 ps at FF, against 44.4 ps), slew and
+  capacitance (worst 299.8 ps against 320 ps, 22.0 fF against the slices' 32 fF), static IR
+  drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the rest.
 * Flat timing across both routed levels passes in every mode at SS and FF (setup +5.0 ps at
-  SS, hold +3.4 ps at SS in `shift` and +3.8 ps at FF).
-* The slice budgets table of the release run has one pin outside its budget:
-  `u_slice2/scan_in[7]` arrives 36.8 ps after the slice's registers are clocked in `shift` at
-  FF, against 50 ps (*Tannate-ACL slice budgets*, `signoff/pending`).
+  SS, hold +9.1 ps at SS and +3.8 ps at FF).
+* The slice budgets table of the release run has no pin outside its budget at SS and FF in any
+  mode. The earliest `scan_in` arrives 60.3 ps after the slice's registers against 50 ps
+  (*Tannate-ACL slice budgets*).
 * The four-state simulation, the gate-level reset race simulation, the scan shift and capture
   simulation of both routed netlists, the floorplan, scan and SLVT targets, and the failing case
   of each project check pass.
 * Weaknesses that no check fails:
   * Hold is thin at FF, beyond the 8 ps of uncertainty that sign-off holds back: +3.8 ps in the
-    slice on a scan path between neighbouring flops, and +3.4 ps (SS, `shift`) and +3.8 ps (FF)
-    in flat timing.
-  * The hold ECO judges the nets that it changes on global-route parasitics until the full
-    route at its end. In run 074 that moved the spine's inputs to the slices by about 12 ps.
+    slice and in flat timing on a scan path between neighbouring flops of the slice, and +5.1 ps
+    at the top.
+  * The hold ECO judges the nets that it changes on global-route parasitics, and its full
+    route moves the top's hold by up to 12 ps (run 074). The `hold_routed` stage repairs what
+    is left, but a round whose changed nets cannot be routed alone routes every net again and
+    needs the next round, so the stage's time is not bounded by one incremental route.
+  * The minimum delays that hold the slices' `scan_in` and `scan_en` pins to their budget are
+    set from the clock at FF, since a minimum delay has no corner. At SS only
+    `make check-budgets` judges those pins (146.3 ps against 50 ps in run 075).
   * The result registers' clock balance rests on a 10 ps lead taken from run 063's placement to
     routing shift.
   * The level views hold late arcs only: OpenSTA writes each clock-to-output arc from the late
@@ -271,8 +307,8 @@ the top is **not**: it misses hold at FF by 5.7 ps and is open on the DRC `tool:
   * The bench's `core_reset` run cut every write that it tried before it landed, so no write
     that lands after the cut was seen in those tries, and its CLEAR case steers where the cut
     falls from the memory sizes (399 slots). The bench runs close to its time budget.
-  * A whole release run takes about five hours on this machine, against seven on the last one,
-    so one session may not hold it.
+  * A release run from an empty build folder took 5 h 32 min in run 075, with the slice's views
+    built first, so one session may not hold it.
 
 Every run is in runs/runs.csv with its record in runs/, and runs/signoff.csv holds both levels'
 recorded sign-off figures, from run 062.
@@ -307,28 +343,31 @@ Release 1.1 took most of the hold buffers and LVT cells back out. In release run
 14,805 placed cells (263 hold buffers) and the top 44,912 (3,082 hold buffers), 104,132 in all,
 and 4,134 hold buffers in the whole design against 18,088. In release run 073 of release 1.2 the
 slice is unchanged and the top holds 45,642 cells (3,823 hold buffers), 104,862 in all, and in
-release run 074 of release 1.3 the top holds 44,865, 104,085 in all. The design was neither
+release run 074 of release 1.3 the top holds 44,865, 104,085 in all. The layout of release 1.4
+(run 075) holds 44,892 in the top, 104,112 in all, with the 27 cells of its hold rounds. The design was neither
 padded nor cut to reach a size.
 
 ## Targets
 
+Figures are from release run 075.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | 074, bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | 074, every bench run |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 074, bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.1 ps (both routed, in `signoff`) | 074 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top **-5.7 ps at FF** on three slice input checks, +4.4 ps at SS in `shift` (both routed, in `signoff`) | 074 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: result flops 31.8 and 26.7 ps from the mean at SS and FF against 44.4 ps) | 074 |
-| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | **one pin outside**: `u_slice2/scan_in[7]` 36.8 ps against 50 ps in `shift` at FF (`make check-budgets`) | 074 |
-| Scan capture between APB registers and core | timed in shift mode | shift passes setup at SS and FF on the routed top and misses hold at FF with `func` (the three slice inputs); flat timing passes shift (+3.4 ps hold at SS, +3.8 ps at FF) | 074 |
-| SLVT share | at most 32% of cells | slice 0.2%, top 2.1% (both routed) | 074 |
-| Starting utilization of a slice | 54% | 53.9% | 074 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | 074 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 074 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 074 |
-| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +3.4 ps at SS, +3.8 ps at FF | 074 |
-| Cells | about 113,000 placed | 104,085: 4 x 14,805 in the slices and 44,865 in the top (routed) | 074 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 075, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 075, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 075, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.0 ps (both routed, in `signoff`) | 075 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +5.1 ps at FF and +9.1 ps at SS (both routed, in `signoff`) | 075 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: result flops 31.8 and 26.7 ps from the mean at SS and FF against 44.4 ps) | 075 |
+| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 075 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold at SS and FF on the routed top; flat timing passes shift (+9.1 ps hold at SS, +3.8 ps at FF) | 075 |
+| SLVT share | at most 32% of cells | slice 0.2%, top 2.1% (both routed) | 075 |
+| Starting utilization of a slice | 54% | 53.9% | 075 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 075 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 075 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 075 |
+| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +9.1 ps at SS, +3.8 ps at FF | 075 |
+| Cells | about 113,000 placed | 104,112: 4 x 14,805 in the slices and 44,892 in the top (routed) | 075 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
