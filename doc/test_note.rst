@@ -236,13 +236,14 @@ Timing in each mode
 -------------------
 
 Setup and hold slack in ps at SS and FF, with 5% OCV, 27 ps of setup and 8 ps of hold
-uncertainty, and the SRAM views derated by 10%, from release run 075. The levels' figures come
+uncertainty, and the SRAM views derated by 10%, on the layout of release run 075, as release
+run 076 signed it off. The levels' figures come
 from ``signoff`` on the extracted layout, and the top's are timed with the slice's timing views.
 The flat figures come from ``make check-flat-timing``, which reads both routed netlists with
 their extracted parasitics. The SRAM views are typical only, so every path through a macro is an
 estimate.
 
-.. list-table:: Worst slack in each mode, run 075 (ps)
+.. list-table:: Worst slack in each mode, runs 075 and 076 (ps)
    :header-rows: 1
 
    * - Level

@@ -121,5 +121,6 @@ The top's sign-off reported the empty pending row as::
    FAIL  slack        66 of 67 items passed, 612 s
            fail pending/*: nothing fails under the pending row acl_top:slack: remove the row
 
-Commit 2209455 removes that row and the ``budgets`` row. The DRC ``tool:`` row was tried again here, with the counts of
+Commit 2209455 removes that row and the ``budgets`` row, and release run 076 signs off on this
+layout (runs/076-release-run.rst). The DRC ``tool:`` row was tried again here, with the counts of
 runs 060 and 069 to 074. Not run: flat timing at TT, which the targets do not ask for.

@@ -92,3 +92,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 074,2026-12-29,be7df05,acl_top,final,5.1,0.0,-5.7,0,7891,6802.2,"release run 1.3 from synthesis: SIGNOFF FAIL on slack (hold at FF -5.7 ps on three slice inputs, after the hold ECO read +6.0 ps on global-route parasitics of its 446 changed nets) and OPEN on the drc tool row (7871 M4.W.3, 20 M4.S.2); port skew 31.8/26.7 ps, 44865 cells, LVT 5846, SLVT 2.1%, power 289.46 mW; flat timing passes in every mode (setup +5.0, hold +3.4 SS, +3.8 FF); check-budgets fails on u_slice2/scan_in[7] (36.8 ps against 50 in shift at FF); reset race, four-state, scan and targets pass; 4 h 44 min"
 075,2027-01-01,66eb0ec,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run from an empty folder (slice views built first by make slice-views, kept by the stamps): SIGNOFF PASS (28 passed), 14805 cells, power 55.13 mW, the figures of run 074"
 075,2027-01-01,66eb0ec,acl_top,final,5.0,0.0,5.1,0,7891,6804.2,"release run from synthesis with the new hold_routed stage (one round: 27 cells on 54 nets, routed alone; extracted hold +5.1 ps in every mode): SIGNOFF FAIL only because the acl_top:slack pending row had nothing left under it, OPEN on the drc tool row (7871 M4.W.3, 20 M4.S.2); 44892 cells, LVT 5837, SLVT 2.1%, power 289.47 mW, port skew 31.8/26.7 ps; flat timing passes (setup +5.0, hold +9.1 SS, +3.8 FF); check-budgets passes (scan_in earliest 60.3 ps against 50); 5 h 32 min"
+076,2027-01-01,2209455,acl_slice,final,5.0,0.0,3.8,0,0,2329.4,"release run 1.4 in run 075's build folder, every stage kept: SIGNOFF PASS (28 passed), 14805 cells, power 55.13 mW, IR 0.27%/0.23%"
+076,2027-01-01,2209455,acl_top,final,5.0,0.0,5.1,0,7891,6804.2,"release run 1.4 in run 075's build folder, every stage kept: SIGNOFF OPEN (28 passed, open only on the drc tool row, 7871 M4.W.3 and 20 M4.S.2), hold +5.1 ps at FF and +9.1 ps at SS, port skew 31.8/26.7 ps, 44892 cells, LVT 5837, SLVT 2.1%, power 289.47 mW; flat timing passes in every mode (setup +5.0, hold +9.1 SS, +3.8 FF); budgets, reset race, scan, targets and four-state pass; every step passed in 49 min"

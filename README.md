@@ -19,11 +19,10 @@ runs/acl_slice-final.png the slice of the same run.
 
 Release 1.4 signs off the layout of release 1.3's RTL (commit be7df05), which carries the mend of
 the launch race, and changes no function. The flow gained one stage at the top, and no RTL,
-constraint, budget, limit or check changed. Its layout is that of release run 075, which laid
-out both levels from synthesis in an empty folder (runs/075-release-run.rst). That run's top
-sign-off failed only because the pending row of the top's hold had nothing left under it, and
-commit 2209455 removes the row. A release run of 2209455 on this layout had not finished at this
-commit. What changed against release 1.3:
+constraint, budget, limit or check changed. It rests on release run 076: one
+`make signoff SIGNOFF_ARGS=--record` of commit 2209455 from a clean checkout, in the build
+folder of release run 075, which had laid out both levels from synthesis in an empty folder
+(runs/075-release-run.rst and runs/076-release-run.rst). What changed against release 1.3:
 
 * After the hold ECO, the stage `hold_routed` repairs hold on the routed top in rounds judged on
   extracted parasitics, and routes only the nets that it changed (*Tannate-ACL specification*,
@@ -33,10 +32,10 @@ commit. What changed against release 1.3:
   from the slice's registers, since the slice views carry no hold check there.
 * `signoff/pending` no longer lists the top's hold or the slice budgets.
 
-| Figure | Release 1.3 (run 074) | Release 1.4 (run 075) |
+| Figure | Release 1.3 (run 074) | Release 1.4 (run 076 on run 075's layout) |
 |---|---|---|
 | `acl_slice` sign-off | SIGNOFF PASS (27 passed) | **SIGNOFF PASS** (28 passed) |
-| `acl_top` sign-off | FAIL on hold at FF (-5.7 ps), OPEN on the DRC `tool:` row (27 passed) | FAIL only on the empty pending row of `slack`, OPEN on the DRC `tool:` row (27 passed) |
+| `acl_top` sign-off | FAIL on hold at FF (-5.7 ps), OPEN on the DRC `tool:` row (27 passed) | **OPEN** on the DRC `tool:` row alone (28 passed) |
 | Flat timing, func, shift and mbist at SS and FF | pass: setup +5.0 ps at SS, hold +3.4 ps at SS (`shift`) and +3.8 ps at FF | pass: setup +5.0 ps at SS, hold +9.1 ps at SS and +3.8 ps at FF |
 | Top setup at SS and hold at FF in `signoff` | +5.1 and -5.7 ps | +5.0 and **+5.1 ps** |
 | Port skew of the top at SS and FF (limit 44.4 ps) | 31.8 and 26.7 ps | 31.8 and 26.7 ps |
@@ -251,15 +250,15 @@ Open items, from `signoff/pending`:
 
 ## Status
 
-The status of release 1.4, from release run 075 (commits 9702dd9 to 66eb0ec). The slice is
-signed off. The top's sign-off failed only on the pending row of its hold, which had nothing left
-under it and which commit 2209455 removes, and is open on the DRC `tool:` row of release 1.0, so
-the top is not signed off. The figures below and in the table of targets are release 1.4's.
+The status of release 1.4, from release run 076 (commit 2209455) on the layout of release run
+075. The slice is signed off, and the top's sign-off is open only on the DRC `tool:` row of
+release 1.0, so the top is not signed off. The figures below and in the table of targets are
+release 1.4's.
 
 * `acl_slice`: **SIGNOFF PASS**, every check that applies (28) passes: setup +5.0 ps at SS,
   hold +3.8 ps at FF, IR 0.27% VDD / 0.23% VSS, 14,805 cells.
-* `acl_top`: **OPEN** on the DRC `tool:` row (7,871 M4.W.3 and 20 M4.S.2 markers, all inside
-  the bitmap macro outlines), and FAIL on the empty pending row of `slack`. Setup passes (+5.0 ps at SS), as do hold (+5.1 ps at FF,
+* `acl_top`: **OPEN** on the DRC `tool:` row alone (7,871 M4.W.3 and 20 M4.S.2 markers, all
+  inside the bitmap macro outlines). Setup passes (+5.0 ps at SS), as do hold (+5.1 ps at FF,
   +9.1 ps at SS), port skew (31.8 ps at SS, 26.7 ps at FF, against 44.4 ps), slew and
   capacitance (worst 299.8 ps against 320 ps, 22.0 fF against the slices' 32 fF), static IR
   drop (1.08% VDD and 1.10% VSS against 1.5%), routing, LVS and the rest.
@@ -349,25 +348,25 @@ padded nor cut to reach a size.
 
 ## Targets
 
-Figures are from release run 075.
+Layout figures are from release run 075's layout, as release run 076 signed it off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | at least 0.968 results per cycle | 0.96875 | 075, bench `test=workload` |
-| Latency | at most 19 cycles, fixed | 18 in every run | 075, every bench run |
-| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 075, bench `test=bist` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.0 ps (both routed, in `signoff`) | 075 |
-| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +5.1 ps at FF and +9.1 ps at SS (both routed, in `signoff`) | 075 |
-| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: result flops 31.8 and 26.7 ps from the mean at SS and FF against 44.4 ps) | 075 |
-| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 075 |
-| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold at SS and FF on the routed top; flat timing passes shift (+9.1 ps hold at SS, +3.8 ps at FF) | 075 |
-| SLVT share | at most 32% of cells | slice 0.2%, top 2.1% (both routed) | 075 |
-| Starting utilization of a slice | 54% | 53.9% | 075 |
-| Channels between slices | at most 12 um | 10.8 um spine and gap | 075 |
-| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 075 |
-| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 075 |
-| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +9.1 ps at SS, +3.8 ps at FF | 075 |
-| Cells | about 113,000 placed | 104,112: 4 x 14,805 in the slices and 44,892 in the top (routed) | 075 |
+| Throughput | at least 0.968 results per cycle | 0.96875 | 076, bench `test=workload` |
+| Latency | at most 19 cycles, fixed | 18 in every run | 076, every bench run |
+| Memory BIST time | at most 4,000 cycles | 2,725; all 40 macros pass on the RTL and the synthesized netlists | 076, bench `test=bist` |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | WNS 0 | slice +5.0 ps, top +5.0 ps (both routed, in `signoff`) | 076 |
+| Hold at SS and FF, 8 ps uncertainty | WNS 0 | slice +3.8 ps at FF; top +5.1 ps at FF and +9.1 ps at SS (both routed, in `signoff`) | 076 |
+| Port delays: key 400 ps, result 355 ps, APB and scan 5 ns | as stated | every port budget and port skew passes in `signoff` at both levels (top: result flops 31.8 and 26.7 ps from the mean at SS and FF against 44.4 ps) | 076 |
+| Port budgets per slice | as derived in *Tannate-ACL slice budgets* | no pin outside its budget at SS and FF in any mode (`make check-budgets`) | 076 |
+| Scan capture between APB registers and core | timed in shift mode | shift passes setup and hold at SS and FF on the routed top; flat timing passes shift (+9.1 ps hold at SS, +3.8 ps at FF) | 076 |
+| SLVT share | at most 32% of cells | slice 0.2%, top 2.1% (both routed) | 076 |
+| Starting utilization of a slice | 54% | 53.9% | 076 |
+| Channels between slices | at most 12 um | 10.8 um spine and gap | 076 |
+| Static IR drop | 2% per rail (0.5% slice, 1.5% top) | slice 0.27% VDD, 0.23% VSS; top 1.08% VDD, 1.10% VSS; at most 1.35% in all (both in `signoff`) | 076 |
+| Scan chains | at most 600 flops, balanced within 10% | slice 311 to 312, top 579 to 580; shift and capture simulation pass on both routed netlists | 076 |
+| Flat timing across both levels in func, shift, mbist | no violation | pass in every mode at SS and FF: setup +5.0 ps at SS, hold +9.1 ps at SS, +3.8 ps at FF | 076 |
+| Cells | about 113,000 placed | 104,112: 4 x 14,805 in the slices and 44,892 in the top (routed) | 076 |
 | SRAMs | 40 | 40 | |
 
 ## Tools
